@@ -11,16 +11,21 @@ Outline
 
 The starting utilization is 53% of the core, counted as sign-off counts it: standard cells, tap cells and macros over
 the core area. The cell area is that of the scan-swapped netlist, so every flop counts at the area of its scan twin
-(SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1). The floorplan stage computes
+(SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1). The outline was derived as
 
 .. math::
 
    A_{core} = \frac{A_{cells} + A_{taps} + A_{macros}}{0.53}, \qquad
    H = \sqrt{A_{core} / 1.6}, \qquad W = 1.6\,H
 
-and rounds ``H`` to whole rows (0.270 um) and ``W`` to whole sites (0.054 um). The tap area is estimated from the
-rows and the tap pitch, and the estimate is refined twice. The die is the core with a margin of 1.08 um on every
-side. At the built memory depth of two taps the nine macros take 1,742.2 um2:
+with ``H`` rounded to whole rows (0.270 um) and ``W`` to whole sites (0.054 um). The tap area was estimated from the
+rows and the tap pitch, and the estimate refined twice. The die is the core with a margin of 1.08 um on every side.
+
+On the netlist of the RTL freeze this gave a core of 182.088 x 113.670 um (421 rows of 3,372 sites) and a die of
+184.248 x 115.830 um (21,341 um2). The outline is fixed at these figures in ``flow/settings.tcl`` and is no longer
+recomputed from the netlist. The floorplan stage prints the starting utilization that the current netlist gives in
+it, and the floorplan check holds that figure to 53% within 0.5 points and the die and core to the frozen figures.
+At the built memory depth of two taps the nine macros take 1,742.2 um2:
 
 .. list-table::
    :header-rows: 1
@@ -201,13 +206,15 @@ Checks
 ------
 
 ``scripts/check_floorplan.tcl`` holds a database and the flow's settings to the targets, which it states itself. On
-the scan-swapped database it checks the outline, the utilization (53% within 0.5 points), macro orientation and
+the scan-swapped database it checks the outline (aspect, and die and core against the frozen figures to 0.5 nm),
+the utilization (53% within 0.5 points), macro orientation and
 edges, channels, taps in every row, the pins against the pin order file and the routing layers. On the placed
 database it also checks that no macro has the cells on its nets behind its back edge and that every port register
 lies within 10 um of its pin, and it traces the eight chains from ``scan_in`` to ``scan_out``: every scan flop on
 exactly one chain, domains in the order clk_dp, clk_lb, clk_ring with a lockup at each change, lengths within 10% and
-no chain ending on a synchronizer's first stage. ``tests/floorplan/run.sh`` runs it on the placed design and on a copy
-with the table channel narrowed to 11 um, where it must fail.
+no chain ending on a synchronizer's first stage. ``tests/floorplan/run.sh`` runs it on the placed design and on two
+copies where it must fail: one with the table channel narrowed to 11 um, and one with the die a site wider than the
+frozen outline.
 
 Clock tree and routing
 ----------------------

@@ -41,21 +41,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# outline, with the taps that its rows will need
+# taps that the fixed outline's rows will need
 set tap_master_db [$db findMaster $tap_master]
 set tap_area [expr {[um [$tap_master_db getWidth]] * [um [$tap_master_db getHeight]]}]
-set tap_total 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area + $tap_total) / $core_utilization}]
-  set core_height [expr {sqrt($core_area / $core_aspect)}]
-  set core_width [expr {$core_height * $core_aspect}]
-  set rows [expr {round($core_height / $row_height)}]
-  set taps_per_row [expr {ceil($core_width / $tap_distance) + 2}]
-  set tap_total [expr {$rows * $taps_per_row * $tap_area}]
-}
+set rows [expr {round($core_height / $row_height)}]
 set sites [expr {round($core_width / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set taps_per_row [expr {ceil($core_width / $tap_distance) + 2}]
+set tap_total [expr {$rows * $taps_per_row * $tap_area}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is not whole rows and sites"
+}
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -64,7 +59,10 @@ set die_x1 [expr {$core_x1 + $core_margin}]
 set die_y1 [expr {$core_y1 + $core_margin}]
 puts [format "floorplan: cells %.1f um2 (scan flops counted), macros %.1f um2, taps %.1f um2" \
   $cell_area $macro_area $tap_total]
-puts [format "floorplan: core %.3f x %.3f um, %d rows of %d sites" $core_width $core_height $rows $sites]
+puts [format "floorplan: core %.3f x %.3f um, %d rows of %d sites, die %.3f x %.3f um" $core_width $core_height \
+  $rows $sites $die_x1 $die_y1]
+puts [format "floorplan: starting utilization %.2f%%" \
+  [expr {100 * ($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_x1 $die_y1] \

@@ -45,9 +45,13 @@ set row_height 0.270
 set site_width 0.054
 
 # floorplan
+# The outline is fixed at the RTL freeze: 53% of the scan-swapped netlist with taps and macros, at 1.6:1. The
+# utilization and aspect stay as the targets that the floorplan check holds the outline to.
 set core_utilization 0.53
 set core_aspect 1.6
 set core_margin 1.08
+set core_width 182.088
+set core_height 113.670
 set macro_halo 2.0
 set channel_rows_min 14.0
 # half a micron more than the rows need, for the macros' snap to tracks and the rows' snap to sites

@@ -35,6 +35,10 @@ set target_channel_rows 14.0
 set target_chains 8
 set target_chain_spread 0.10
 set target_top_layer M7
+# outline fixed at the RTL freeze
+set target_die {184.248 115.830}
+set target_core {182.088 113.670}
+set target_margin 1.08
 
 verdict [expr {abs(100 * $core_utilization - $target_utilization) < 0.01}] "setting: utilization [expr {100 * $core_utilization}]%"
 verdict [expr {abs($core_aspect - $target_aspect) < 0.001}] "setting: aspect ratio $core_aspect"
@@ -57,6 +61,14 @@ set width [expr {$core_x1 - $core_x0}]
 set height [expr {$core_y1 - $core_y0}]
 verdict [expr {abs($width / $height - $target_aspect) < 0.01 && $width > $height}] \
   [format "outline %.2f x %.2f um, aspect %.3f, long edge south" $width $height [expr {$width / $height}]]
+lassign $target_die die_width die_height
+verdict [expr {$die_x0 == 0 && $die_y0 == 0 && abs($die_x1 - $die_width) < 0.0005 && abs($die_y1 - $die_height) < 0.0005}] \
+  [format "die (%.3f %.3f) to (%.3f %.3f) um against 0 0 %s" $die_x0 $die_y0 $die_x1 $die_y1 $target_die]
+lassign $target_core core_width core_height
+verdict [expr {abs($core_x0 - $target_margin) < 0.0005 && abs($core_y0 - $target_margin) < 0.0005 \
+  && abs($width - $core_width) < 0.0005 && abs($height - $core_height) < 0.0005}] \
+  [format "core %.3f x %.3f um at (%.3f %.3f) against %s at a %.2f um margin" $width $height $core_x0 $core_y0 \
+    $target_core $target_margin]
 
 # utilization at the start counts cells, taps and macros over the core
 set used 0.0

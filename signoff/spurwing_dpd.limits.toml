@@ -85,3 +85,9 @@ max = 128
 [[goal]]
 figure = "bench_output_samples_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: 184.248 x 115.830 um, 53% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 21340
+max = 21342

@@ -1,5 +1,6 @@
 #!/bin/sh
-# The floorplan check must pass on the placed design and fail on a copy whose table channel is narrowed.
+# The floorplan check must pass on the placed design, and fail on a copy whose table channel is narrowed and on one
+# whose die is a site wider than the frozen outline.
 set -u
 placed=$1
 work=$(dirname "$placed")/test_floorplan
@@ -32,4 +33,23 @@ if ! grep -q "^FAIL .*facing macro pairs" "$work/bad.log"; then
   exit 1
 fi
 grep "^FAIL" "$work/bad.log"
-echo "1 passed, 0 failed"
+
+if ! SOURCE_DB=$placed BAD_DB=$work/wrong_outline.odb $PNR tests/floorplan/wrong_outline.tcl > "$work/wrong_outline.log" 2>&1; then
+  tail -5 "$work/wrong_outline.log"
+  echo "floorplan test: the wider die could not be made"
+  echo "1 passed, 1 failed"
+  exit 1
+fi
+if CHECK_DB=$work/wrong_outline.odb $PNR scripts/check_floorplan.tcl > "$work/bad_outline.log" 2>&1; then
+  echo "floorplan test: the check passes a die one site wider than the frozen outline"
+  echo "1 passed, 1 failed"
+  exit 1
+fi
+if ! grep -q "^FAIL die " "$work/bad_outline.log"; then
+  tail -5 "$work/bad_outline.log"
+  echo "floorplan test: the check fails, but not on the die"
+  echo "1 passed, 1 failed"
+  exit 1
+fi
+grep "^FAIL" "$work/bad_outline.log"
+echo "2 passed, 0 failed"
