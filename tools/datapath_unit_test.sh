@@ -3,9 +3,10 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out="$root/build/datapath/unit"
-mkdir -p "$out"
 cd "$root"
+out=${OUT:-build/datapath/unit}
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
 rtl=$(grep '^rtl/' tests/datapath/files.f)
 for depth in 2 3 4; do
@@ -23,5 +24,5 @@ grep -q '^DATAPATH PASS' "$out/run.log"
 
 # the same testbench in four states, so that an unknown value on a checked output fails
 poppy sim -f tests/datapath/files.f --top dpd_datapath_tb --seed 1 > "$out/poppy.log" 2>&1 || true
-grep -q '^DATAPATH PASS' "$out/poppy.log"
+grep -q '^DATAPATH PASS' "$out/poppy.log" || { tail -n 5 "$out/poppy.log"; exit 1; }
 echo "four-state run: DATAPATH PASS"

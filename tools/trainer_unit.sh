@@ -1,10 +1,13 @@
 #!/bin/sh
 # Trainer unit test: vectors from the bit-exact model, then the testbench under Verilator.
+# RLS_UPDATE_LIMIT is the most cycles allowed from one update start to the next.
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/trainer/unit
-mkdir -p "$out"
 cd "$root"
+out=${OUT:-build/trainer/unit}
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+limit=${RLS_UPDATE_LIMIT:?no update limit given}
 
 python3 tests/trainer/trainer_golden.py "$out/vectors"
 
@@ -15,5 +18,9 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   rtl/dpd_rf_64x64.sv rtl/dpd_clock_gate.sv tb/models/fakeregfile_64x64.sv \
   tests/trainer/icg_model.sv tests/trainer/trainer_unit_tb.sv > "$out/build.log"
 
-"$out/obj/Vtrainer_unit_tb" +vectors="$out/vectors" | tee "$out/run.log"
+status=0
+"$out/obj/Vtrainer_unit_tb" +vectors="$out/vectors" +update_limit="$limit" > "$out/run.log" 2>&1 || status=$?
+cat "$out/run.log"
+grep -q "^FIGURE rls_update_cycles_3taps [0-9]" "$out/run.log"
 grep -q "^TRAINER UNIT PASS" "$out/run.log"
+exit $status

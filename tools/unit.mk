@@ -1,0 +1,4 @@
+# unit tests whose scripts call the simulator or name it
+DATAPATH_UNIT_TEST = sh tools/datapath_unit_test.sh
+TRAINER_UNIT_TEST = sh tools/trainer_unit.sh
+RING_FOUR_STATE_TEST = sh tools/ring_test_poppy.sh
