@@ -5,7 +5,7 @@ MEMORY_DEPTH = 2
 
 include tools/tools.mk
 
-.PHONY: all synth equivalence equivalence-placed bench early ci signoff FORCE
+.PHONY: all synth equivalence equivalence-placed bench early ci signoff unit-tests FORCE
 FORCE:
 .DELETE_ON_ERROR:
 all: synth
@@ -49,6 +49,7 @@ LAYOUT_NETLIST = $(NETLIST)
 LAYOUT_SDC = constraints/func.sdc
 include flow/layout.mk
 include scripts/checks.mk
+include tests/unit.mk
 
 PLACED_DEF = $(LAYOUT_DIR)/6_detail_place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/6_detail_place.v
@@ -67,12 +68,19 @@ bench:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
 
+# the unit tests run beside the flow, and their table is printed once both have ended
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) place
-	$(MAKE) equivalence-placed
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	@mkdir -p $(UNIT_DIR)
+	$(MAKE) unit-tests > $(UNIT_DIR)/unit-tests.log 2>&1 & unit_tests=$$!; \
+	status=0; \
+	{ $(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci \
+	  && $(MAKE) place \
+	  && $(MAKE) equivalence-placed \
+	  && $(MAKE) early \
+	  && $(MAKE) check-floorplan; } || status=1; \
+	wait $$unit_tests || status=1; \
+	cat $(UNIT_DIR)/unit-tests.log; \
+	exit $$status
 
 # the sign-off command, then the project's own checks and the four-state reset check, all run whatever one gives
 signoff:

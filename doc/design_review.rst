@@ -26,7 +26,8 @@ run that covers it. Rows R1 to R14 come from the first review, rows S1 to S6 fro
      - high
      - Each lane has a pipelined real scaler behind its complex MAC, and a third, scalar complex MAC computes e, h and
        w beside the lanes.
-     - ``FIGURE rls_update_cycles`` of the workload run against 128
+     - ``FIGURE rls_update_cycles_3taps`` of the trainer unit test against 128, and ``FIGURE rls_update_cycles`` of
+       the workload run at the built depth
    * - R3
      - The trainer regressed on raw loopback, so with 6 dB of ADC headroom the tables converged to a gain of 2 and the
        DAC saturated.

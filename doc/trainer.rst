@@ -219,7 +219,10 @@ every six cycles, in five steps on its pair of multipliers, and the first sample
 cycles after it. Skipped samples therefore cost no update time unless more than 17 of them run in a row, and each one
 beyond that adds six cycles to the interval.
 
-At three taps an update takes 120 cycles from one start to the next in the unit test, against the limit of 128. The
+At three taps an update takes 120 cycles from one start to the next, against the limit of 128 (trainer unit test on
+the frozen RTL, 1bb1cc4). The unit test counts the clock cycles between consecutive update starts of a training cycle,
+prints the largest as ``FIGURE rls_update_cycles_3taps``, and fails when it exceeds the limit in the locked sign-off
+limits or differs from ``UPDATE_INTERVAL_MAX``. It runs in CI with the other unit tests (``make unit-tests``). The
 issue cycles of the lanes (41 in pass 1 and 23 in pass 3) and of h and the weight update on the scalar unit (9
 each) make up 82 of them. The rest is pipeline depth: the lanes, the scalar unit (five stages from operand to
 result) and the reciprocal (eight stages).

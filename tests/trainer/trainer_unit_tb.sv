@@ -55,6 +55,10 @@ module trainer_unit_tb;
   int          errors = 0;
   int          writes;
   int          once_pulses = 0;
+  int          update_limit;
+  int          cycle = 0;
+  int          last_start = -1;
+  int          interval_max = 0;
   string       folder;
 
   always #0.5 clk = ~clk;
@@ -120,6 +124,19 @@ module trainer_unit_tb;
       end
       written_table[64 * refill_tap + refill_addr] <= refill_wdata;
       writes <= writes + 1;
+    end
+  end
+
+  // update interval, counted on the ungated clock from each update start to the next of one training cycle
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cap_start) begin
+      last_start <= -1;
+    end else if (dut.take) begin
+      if (last_start >= 0 && cycle - last_start > interval_max) begin
+        interval_max <= cycle - last_start;
+      end
+      last_start <= cycle;
     end
   end
 
@@ -284,14 +301,23 @@ module trainer_unit_tb;
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = "build/trainer/vectors";
     end
+    if (!$value$plusargs("update_limit=%d", update_limit)) begin
+      $fatal(1, "no update limit given (+update_limit=N)");
+    end
     repeat (10) @(negedge clk);
     rst = 1'b0;
     for (int index = 0; index < CYCLES; index++) begin
       train_continuous = index != CYCLES - 1;
       run_cycle(index);
     end
-    if (update_interval_max > 16'd128 || update_interval_max == 16'd0) begin
-      $error("update interval %0d against the limit of 128", update_interval_max);
+    $display("FIGURE rls_update_cycles_%0dtaps %0d", MEMORY_DEPTH, interval_max);
+    if (interval_max == 0 || interval_max > update_limit) begin
+      $display("MISS rls_update_cycles_%0dtaps %0d against the limit of %0d", MEMORY_DEPTH, interval_max,
+               update_limit);
+      errors++;
+    end
+    if (interval_max != int'(update_interval_max)) begin
+      $error("UPDATE_INTERVAL_MAX %0d, counted %0d", update_interval_max, interval_max);
       errors++;
     end
     if (overflow) begin

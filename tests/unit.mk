@@ -1,0 +1,53 @@
+include tools/unit.mk
+
+UNIT_DIR ?= build/unit
+UNIT_TESTS = model datapath trainer ring ring_four_state capture regfile
+
+# the specification's limit on the update interval, as the locked limits give it
+RLS_UPDATE_LIMIT ?= $(shell python3 -c 'import tomllib; \
+  goals = tomllib.load(open("signoff/$(DESIGN).limits.toml", "rb"))["goal"]; \
+  print(*[goal["max"] for goal in goals if goal["figure"] == "bench_max_rls_update_cycles"])')
+
+.PHONY: $(addprefix unit-test-,$(UNIT_TESTS))
+
+# $(call unit_test,NAME,COMMAND,PASS_LINE) keeps the log and writes the exit status and seconds to NAME.status.
+# A test passes only on exit 0 with a line matching PASS_LINE in its log.
+unit_test = mkdir -p $(UNIT_DIR); rm -f $(UNIT_DIR)/$(1).status; start=$$(date +%s); status=0; \
+  ( $(2) ) > $(UNIT_DIR)/$(1).log 2>&1 || status=$$?; \
+  if [ $$status -eq 0 ] && ! grep -Eq '$(3)' $(UNIT_DIR)/$(1).log; then \
+    echo 'no line matching $(3)' >> $(UNIT_DIR)/$(1).log; status=1; fi; \
+  echo "$$status $$(( $$(date +%s) - start ))" > $(UNIT_DIR)/$(1).status
+
+# every test runs whatever another gives, then the table of results
+unit-tests: $(addprefix unit-test-,$(UNIT_TESTS))
+	@failed=0; for test in $(UNIT_TESTS); do \
+	  status=missing; seconds=-; \
+	  if [ -f $(UNIT_DIR)/$$test.status ]; then read status seconds < $(UNIT_DIR)/$$test.status; fi; \
+	  if [ "$$status" = 0 ]; then result=PASS; else result="FAIL, exit $$status"; failed=$$((failed + 1)); fi; \
+	  printf 'unit test %-16s %5s s  %s\n' $$test "$$seconds" "$$result"; \
+	  if [ "$$status" != 0 ]; then tail -n 20 $(UNIT_DIR)/$$test.log 2>/dev/null | sed 's/^/    /'; fi; \
+	done; \
+	grep -h -E '^(FIGURE|MISS) ' $(foreach test,$(UNIT_TESTS),$(UNIT_DIR)/$(test).log) 2>/dev/null; \
+	if [ $$failed -ne 0 ]; then echo "$$failed of $(words $(UNIT_TESTS)) unit tests failed, logs in $(UNIT_DIR)"; exit 1; fi
+
+unit-test-model:
+	@$(call unit_test,model,python3 tests/model/test_model.py,^([0-9]+) of \1 passed$$)
+
+unit-test-datapath:
+	@$(call unit_test,datapath,OUT=$(UNIT_DIR)/datapath $(DATAPATH_UNIT_TEST),^four-state run: DATAPATH PASS$$)
+
+unit-test-trainer:
+	@$(call unit_test,trainer,OUT=$(UNIT_DIR)/trainer RLS_UPDATE_LIMIT=$(RLS_UPDATE_LIMIT) \
+	  $(TRAINER_UNIT_TEST),^TRAINER UNIT PASS$$)
+
+unit-test-ring:
+	@$(call unit_test,ring,OUT=$(UNIT_DIR)/ring sh tests/ring/run.sh,^BENCH PASS$$)
+
+unit-test-ring_four_state:
+	@$(call unit_test,ring_four_state,OUT=$(UNIT_DIR)/ring_four_state $(RING_FOUR_STATE_TEST),^BENCH PASS$$)
+
+unit-test-capture:
+	@$(call unit_test,capture,OUT=$(UNIT_DIR)/capture sh tests/capture/run.sh,^BENCH PASS$$)
+
+unit-test-regfile:
+	@$(call unit_test,regfile,OUT=$(UNIT_DIR)/regfile sh tests/regfile/run.sh,^BENCH PASS$$)
