@@ -177,7 +177,7 @@ foreach held $held_pins {
   set outward [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -1 : 1}]
   set location [list [expr {double($pin_x) / $dbu + $outward * ($macro_halo + 1.0)}] [expr {double($pin_y) / $dbu}]]
   set pin [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]
-  insert_buffer -load_pins $pin -buffer_cell $clock_leaf_buffer -location $location \
+  insert_buffer -load_pins $pin -buffer_cell $macro_clock_buffer -location $location \
     -buffer_name macro_clock_$macro_buffers -net_name macro_clock_${macro_buffers}_net
   incr macro_buffers
   puts [format "clock tree: %s/%s has its own buffer beside it, fed from %s at depth %d (%.1f um away); no register within %.1f um" \

@@ -15,7 +15,7 @@ proc failing_scenes {} {
   foreach scene [scenes] {
     foreach side {max min} {
       set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
-      set floor [expr {$side eq "min" ? $::eco_hold_margin : 0}]
+      set floor [expr {$side eq "min" ? $::eco_hold_floor : 0}]
       if {$path ne "" && [get_property $path slack] < $floor} {
         lappend failing $scene/$side
       }
@@ -29,16 +29,16 @@ proc failing_scenes {} {
 }
 
 # A round repairs on extracted parasitics, places the new and resized cells, and lets the router redo only the
-# nets that changed. Only an endpoint that fails starts one.
+# nets that changed. Only an endpoint under the floor starts one.
+set round 0
 set failing [failing_scenes]
-if {[llength $failing] == 0} {
-  puts "eco: nothing to repair"
-} else {
-  puts "eco: failing in [join $failing {, }]"
+while {[llength $failing] > 0 && $round < $eco_rounds} {
+  incr round
+  puts "eco: round $round, failing in [join $failing {, }]"
   global_route -start_incremental
   # the incremental session drops the extracted parasitics, and repair would fall back on placement estimates
   read_spef $extracted
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
   repair_timing -setup -setup_margin 0
   repair_design
   detailed_placement
@@ -53,7 +53,16 @@ if {[llength $failing] == 0} {
   if {$violations > 0} {
     error "eco: the route is not clean"
   }
-  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $extracted
+  read_spef $extracted
+  report_scenes eco_round_$round
+  set failing [failing_scenes]
+}
+if {[llength $failing] == 0} {
+  puts "eco: nothing left to repair after $round rounds"
+} else {
+  puts "eco: still failing in [join $failing {, }] after $round rounds"
 }
 
 report_scenes eco

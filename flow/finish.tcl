@@ -19,7 +19,10 @@ save_stage 12_finish
 write_def [file join $layout_dir final.def]
 write_verilog -remove_cells [concat $tap_master $fill_cells] [file join $layout_dir final.v]
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_parasitics -ext_model_file $extraction_rules
+set extracted [file join $layout_dir 12_finish.spef]
+write_spef $extracted
+read_spef $extracted
 report_scenes finish
 report_cells finish
 report_clock_skew -digits 1

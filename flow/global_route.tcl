@@ -17,7 +17,7 @@ report_scenes global_route_start
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin_routed
+repair_hold $hold_margin_routed
 detailed_placement
 global_route -end_incremental
 check_placement

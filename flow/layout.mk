@@ -49,7 +49,7 @@ place-picture: $(LAYOUT_DIR)/6_detail_place.odb
 LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 PYTHON_EXE ?= python3
 ROUTE_ENV = $(LAYOUT_ENV) SHIFT_SDC_FILE=$(LAYOUT_SHIFT_SDC)
-ROUTE_COMMON = $(LAYOUT_COMMON) flow/open_scenes.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
+ROUTE_COMMON = $(LAYOUT_COMMON) flow/open_scenes.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(PNR_HOOKS)
 
 define route_stage
 $(LAYOUT_DIR)/$(1).odb: flow/$(2).tcl $(3) $(ROUTE_COMMON)

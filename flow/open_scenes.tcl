@@ -34,6 +34,14 @@ foreach mode $timing_modes {
 }
 set_mode [lindex $timing_modes 0]
 
+# hold repair to a margin; a tool's hook may replace it
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 proc mode_sdc {mode} {
   return [expr {$mode eq "func" ? $::sdc_file : $::shift_sdc_file}]
 }

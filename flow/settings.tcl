@@ -117,6 +117,9 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
+# An SRAM clock pin loads 25 fF. Behind a BUFx4 of its own it was clocked 40 ps after the registers at FF and up to
+# 358 ps at SS, over the 350 ps insertion limit, and its write data then needed hold buffers.
+set macro_clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 60
 set clock_sink_cluster 24
 set macro_clock_pins {clk wclk rclk}
@@ -135,9 +138,12 @@ set hold_margin 15
 # Behind the global routes only a small margin is kept: the routes take little more hold, and the ECO stage
 # repairs what extraction shows, where a full margin here cost about four buffers a pin.
 set hold_margin_routed 5
-# the ECO round repairs hold to a few ps above zero, because sign-off's extraction read 0.4 ps less than the flow's
-# on one SRAM data pin at FF
-set eco_hold_margin 3
+# The ECO repairs hold to 4 ps on the flow's extraction, and starts another round while an end is under 3 ps. On the
+# same layout sign-off's parasitics read hold up to 2.8 ps lower than the flow's at FF, and the route of a round
+# took up to 0.5 ps more than the repair counted (runs/hold_repair_cause.rst).
+set eco_hold_margin 4
+set eco_hold_floor 3
+set eco_rounds 3
 set setup_margin 10
 
 # routing

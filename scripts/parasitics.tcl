@@ -13,6 +13,9 @@ if {$spef ne "" && [file exists $spef] && [file mtime $spef] >= [file mtime $che
   set parasitics_source "extracted by sign-off in $spef"
 } elseif {$routed && [info exists extraction_rules]} {
   extract_parasitics -ext_model_file $extraction_rules
+  set extracted [file join [file dirname $check_layout] [file rootname [file tail $check_layout]].check.spef]
+  write_spef $extracted
+  read_spef $extracted
   set parasitics_source "extracted with the flow's rules"
 } else {
   source $rc_script

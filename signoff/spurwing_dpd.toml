@@ -2,10 +2,14 @@ include = "signoff/spurwing_dpd.limits.toml"
 design = "design.json"
 related_clocks = [["clk_dp", "clk_lb"]]
 
+# a trial layout is judged with -D layout=FOLDER
+[vars]
+layout = "build/spurwing_dpd/layout"
+
 [files]
 synth = "build/spurwing_dpd/synth/spurwing_dpd.v"
-def = "build/spurwing_dpd/layout/final.def"
-gds = "build/spurwing_dpd/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
