@@ -50,6 +50,8 @@ LAYOUT_SDC = constraints/func.sdc
 include flow/layout.mk
 include scripts/checks.mk
 include tests/unit.mk
+include flow/handoff.mk
+include scripts/hold_report.mk
 
 PLACED_DEF = $(LAYOUT_DIR)/6_detail_place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/6_detail_place.v
@@ -82,11 +84,15 @@ ci:
 	cat $(UNIT_DIR)/unit-tests.log; \
 	exit $$status
 
-# the sign-off command, then the project's own checks and the four-state reset check, all run whatever one gives
+# The sign-off command with its figures recorded, then the project's own checks, the four-state reset check and the
+# hand-off views with their check and the hold report, all run whatever one gives.
 signoff:
 	$(MAKE) finish
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	sh tests/xcheck/run.sh || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) check-views || status=1; \
+	$(MAKE) hold-report || status=1; \
 	exit $$status

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+
+set handoff_dir [setting HANDOFF_DIR build/$design/handoff]
+set work_dir [setting HANDOFF_WORK $handoff_dir/work]
+set model_corner [setting MODEL_CORNER SS]
+file mkdir $work_dir
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach file $liberty_files {
+  read_liberty [string map [list _${corner}_ _${model_corner}_] $file]
+}
+
+set ::clock_tree_built 1
+read_db [file join $layout_dir 12_finish.odb]
+
+# The model stands behind the top's own drivers, so the SDC's driving cell at the inputs stays out. A timer that
+# counts it would add its delay to every arc, the clock's included.
+set model_sdc [file join $work_dir model_$model_corner.sdc]
+set source [open $sdc_file]
+set target [open $model_sdc w]
+set removed 0
+foreach line [split [read $source] \n] {
+  if {[regexp {^\s*set_driving_cell\s} $line]} {
+    incr removed
+    continue
+  }
+  puts $target $line
+}
+close $source
+close $target
+if {$removed == 0} {
+  error "handoff: $sdc_file sets no driving cell to leave out"
+}
+read_sdc $model_sdc
+read_spef [file join $handoff_dir ${design}_$model_corner.spef]
+
+write_timing_model -library_name ${design}_$model_corner -cell_name $design \
+  [file join $handoff_dir ${design}_$model_corner.lib]
