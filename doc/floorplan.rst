@@ -51,9 +51,6 @@ At the built memory depth of two taps the nine macros take 1,742.2 um2:
      - 2
      - 8.36 x 28.00
 
-The outline therefore follows the netlist. It is fixed from the first synthesis of the full design, and the run that
-fixed it is recorded in ``runs/``.
-
 Macros
 ------
 
@@ -100,7 +97,8 @@ Rows are cut 2 um (the keep-out) around every macro. A row shorter than 14 um be
 channel that ends rows, between two macros or between a macro and the core edge, leaves at least 14 um of rows. Two
 facing macros therefore stand at least 18.5 um apart: 14 um of rows, two keep-outs and 0.5 um for the snap of the
 macros to tracks and of the rows to sites. A macro that touches the core edge is flush with it, and macros stacked in
-one column stand two M4 tracks (0.096 um) apart, for the reason given under Routing. Tap cells stand at most 25 um apart in every row, with one at each end of a row piece.
+one column stand two M4 tracks (0.096 um) apart, for the reason given under Routing. Tap cells stand at most 25 um
+apart in every row, with one at each end of a row piece.
 
 Soft placement blockages cover the channels narrower than 1.5 channel widths between two macros: the central table
 channel and the channels inside the loopback and covariance pairs. Global placement keeps logic out of them, and the
@@ -143,7 +141,8 @@ the rows' keep-out, so the last rail beside a macro still meets a strap.
 The M7 straps stand every half pitch, VDD and VSS in turn, except near a macro's pin edge. The grid stage finds each
 macro's pin edge from its signal pins, and a strap that would come within 2 um of a pin edge is moved onto that
 macro's body, 2 um inside the edge. A strap over a pin edge, with the macro grid's M6 straps and the vias that reach
-it, left the router no way out of the western loopback macro's pins (``runs/clock_tree_and_routing_first.rst``).
+it, left the router no way out of the western loopback macro's pins (run record "Clock tree and routing of the full
+netlist", section "Detailed routing of stacked tables").
 Moving the whole set of M7 straps instead set one beside the macro grid, where its vias and the core grid's met.
 With the straps moved onto the bodies, every macro has M7 straps of both nets over it, so its own grid connects
 there and no macro grid strap runs out over a pin edge to reach one. The M6 to M7 vias use a cut pitch of 0.34 by
@@ -184,7 +183,8 @@ Port registers
 
 Each flop that a port reaches through at most two buffers or inverters is a port register. Before global placement
 it is set just inside the core beside its pin and held there, legalized with the other cells after global placement,
-and then fixed for the later stages. The floorplan check requires every port register within 10 um of its pin, counted along x and y.
+and then fixed for the later stages. The floorplan check requires every port register within 10 um of its pin,
+counted along x and y.
 
 Scan
 ----
@@ -205,16 +205,15 @@ until the port drives at most 24 pins.
 Checks
 ------
 
-``scripts/check_floorplan.tcl`` holds a database and the flow's settings to the targets, which it states itself. On
-the scan-swapped database it checks the outline (aspect, and die and core against the frozen figures to 0.5 nm),
-the utilization (53% within 0.5 points), macro orientation and
-edges, channels, taps in every row, the pins against the pin order file and the routing layers. On the placed
-database it also checks that no macro has the cells on its nets behind its back edge and that every port register
-lies within 10 um of its pin, and it traces the eight chains from ``scan_in`` to ``scan_out``: every scan flop on
-exactly one chain, domains in the order clk_dp, clk_lb, clk_ring with a lockup at each change, lengths within 10% and
-no chain ending on a synchronizer's first stage. ``tests/floorplan/run.sh`` runs it on the placed design and on two
-copies where it must fail: one with the table channel narrowed to 11 um, and one with the die a site wider than the
-frozen outline.
+``scripts/check_floorplan.tcl`` holds a database and the flow's settings to the targets, which it states itself. On the
+scan-swapped database it checks the outline (aspect, and die and core against the frozen figures to 0.5 nm), the
+utilization (53% within 0.5 points), macro orientation and edges, channels, taps in every row, the pins against the pin
+order file and the routing layers. On the placed database it also checks that no macro has the cells on its nets behind
+its back edge and that every port register lies within 10 um of its pin, and it traces the eight chains from ``scan_in``
+to ``scan_out``: every scan flop on exactly one chain, domains in the order clk_dp, clk_lb, clk_ring with a lockup at
+each change, lengths within 10% and no chain ending on a synchronizer's first stage. ``tests/floorplan/run.sh`` runs it
+on the placed design and on two copies where it must fail: one with the table channel narrowed to 11 um, and one with
+the die a site wider than the frozen outline.
 
 Clock tree and routing
 ----------------------
@@ -238,13 +237,13 @@ at the root) and no inverters, at most 24 sinks a leaf and a skew bound of 60 ps
 target to routing. The tree builder balances the branches behind the two clock gates against the free branches.
 
 The SRAM clock pins are disconnected before the build, because the tree builder would otherwise put the macros on a
-tree of their own and clock them early. Afterwards each pin joins the leaf net of its own clock that has a register
-nearest the pin, so a macro is clocked like the registers around it. Where no such register stands within 12 um,
-the wire from a leaf would make the macro late (about 100 ps on a pin 31 um away), so the pin gets a BUFx4 of its
-own beside it instead, fed from the net that feeds the nearest leaf buffer at the tree's usual leaf depth. That
-buffer stands at the level of a leaf buffer and drives one pin, so the macro is clocked about as that leaf's
-registers are. A leaf buffer nearer the root is passed over, because it would clock the macro early. The two loopback write clocks (``wclk``) are the only
-loads of the ``clk_lb`` clock gate and stay on it.
+tree of their own and clock them early. Afterwards each pin gets a BUFx12 of its own beside it, fed from the net that
+feeds the nearest leaf buffer at the tree's usual leaf depth. That buffer stands at the level of a leaf buffer and
+drives one pin, so the macro is clocked about as that leaf's registers are. A leaf buffer nearer the root is passed
+over, because it would clock the macro early. A pin of 25 fF behind a BUFx4 was clocked about 40 ps after the
+registers at FF and reached 358.6 ps of insertion at SS, over the limit of 350 ps (run record "Hold repair at its
+cause", section "SRAM clock pins"). The two loopback write clocks (``wclk``) are the only loads of the ``clk_lb``
+clock gate and stay on it.
 
 ``clk_lb`` is then matched to ``clk_dp`` at its root. BUFx4 cells are added one at a time after the ``clk_lb`` mux
 until the mean insertion of ``clk_lb`` at the slow corner is within 20 ps of that of ``clk_dp`` (the limit is 40 ps).
@@ -302,10 +301,13 @@ ECO and finishing
 
 The ECO stage extracts the routed design and times all four scenes. The timer takes the extracted parasitics through
 a SPEF file (``11_eco_start.spef``), which the stage reads again once an incremental route has begun, because that
-drops them and repair would otherwise fall back on placement estimates. Only a failing endpoint or a pin over its
-slew limit starts a round: hold and setup repair with no margin, design repair (slew, capacitance and fanout),
-legalization of the new and resized cells, an incremental global route of the nets that changed, and a detailed
-route that must end clean. The design repair is there for the hold cells, which drive weakly: behind the global
+drops them and repair would otherwise fall back on placement estimates. A round starts while an end is under 3 ps of
+hold, or under 0 ps of setup, or a pin is over its slew limit, for at most three rounds. Each round repairs hold to
+4 ps, pads only the ends under that margin, repairs setup with no margin and then the design (slew, capacitance and
+fanout), legalizes the new and resized cells, routes the changed nets again globally, and ends with a detailed route
+that must be clean. The margins come from a comparison of the flow's slack with sign-off's on one layout, where
+sign-off's extraction read hold up to 2.8 ps lower (run record "Hold repair at its cause", section "Flow against
+sign-off"). The design repair is there for the hold cells, which drive weakly: behind the global
 routes four of them drove routes long enough to reach 348 ps of slew at SS, against the limit of 320 ps.
 
 The finishing stage fills the rows with FILLER and FILLERxp5 cells of both flavours, because each flavour has its own
@@ -319,9 +321,10 @@ and fakeregfile macros, so these alone stay empty cells, which sign-off treats a
 Results
 ~~~~~~~
 
-The figures below come from the run of the whole flow recorded in ``runs/layout_depth2_clean.rst``, on the depth-2
-netlist of 61,290 cells, on 4 threads. The tree to the global route are timed on estimates, and the ECO and
-finishing stages on extracted parasitics. Slack is in ps and is the worst over the scenes of the stage.
+The figures below come from the whole-flow run in the run record "Clean layout at a memory depth of two" (section
+"Results"), on the depth-2 netlist of 61,290 cells, on 4 threads. The stages from the clock tree to the global route are
+timed on estimates, and the ECO and finishing stages on extracted parasitics. Slack is in ps and is the worst over the
+scenes of the stage.
 
 .. list-table::
    :header-rows: 1

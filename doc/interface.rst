@@ -42,7 +42,7 @@ Ports
      - out
      - clk_dp
      - south, centre
-     - DAC sample, I in [31:16], Q in [15:0], Q1.15; 0 whenever ``dac_valid`` is 0
+     - DAC sample, I in [31:16], Q in [15:0], Q1.15, and 0 whenever ``dac_valid`` is 0
    * - ``dac_valid``
      - 1
      - out
@@ -54,8 +54,8 @@ Ports
      - in
      - clk_lb
      - south, centre
-     - four loopback samples, sample 0 (first in time) in [23:0]; each sample has I12 in its upper half and Q12 in
-       its lower half, Q1.11
+     - four loopback samples, sample 0 (first in time) in [23:0], each with I12 in its upper half and Q12 in its
+       lower half, Q1.11
    * - ``lb_valid``
      - 1
      - in
@@ -167,7 +167,7 @@ Ports
 
 The converter edge carries, from west to east, band A, then the DAC and loopback group, then band B. In the DAC and
 loopback group each DAC bit is followed by three loopback bits, and ``clk_dp`` and ``clk_lb`` stand in its centre. The
-exact order is the committed pin order file ``constraints/converter_edge.pins``.
+exact order is given by the pin order file ``constraints/converter_edge.pins``.
 
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
@@ -183,7 +183,7 @@ Timing at the ports
      - input delay 470 ps maximum, 60 ps minimum
    * - ``dac_*``
      - clk_dp
-     - output delay 420 ps; data held 30 ps after the clock
+     - output delay 420 ps, with data held 30 ps after the clock
    * - ``lb_*``
      - clk_lb
      - input delay 850 ps maximum, 60 ps minimum
@@ -235,11 +235,11 @@ handshakes that the reset must clear:
   margin.
 * ``rst_lb_n``: two ``clk_lb`` cycles of synchronizer and four ``clk_dp`` cycles (two ``clk_lb`` cycles) in which the
   clk_dp side must see the loopback toggle stand still. 16 cycles (30.1 ns) covers these with margin.
-* ``rst_ring_n``: two cycles of synchronizer, and one cycle to drop the bridge request; the clk_dp side then finishes
+* ``rst_ring_n``: two cycles of synchronizer, and one cycle to drop the bridge request. The clk_dp side then finishes
   its half of the handshake in three ``clk_dp`` cycles.
 
-The resets may be asserted in any order and together. The registers of the datapath pipeline carry no reset; only
-their valid bits do.
+The resets may be asserted in any order and together. Of the datapath pipeline registers, only the valid bits carry
+a reset.
 
 Data path
 ---------
@@ -290,9 +290,10 @@ between ``APPLY`` and that frame start are held for the next ``APPLY``. ``STATUS
 ``APPLY`` is waiting.
 
 Let ``F`` be the frame-start cycle at which an apply takes effect. The held values are those that stood when the
-``APPLY`` took effect in the clk_dp domain, and ``NCO_X_START`` is taken as it stands in the decision cycle ``F - 8``. The new alignment delay selects the output of the delay line from edge
-``F + 1`` on. The mixer phase of each band follows the sample in the alignment delay output register: the sample that
-this register holds during cycle ``c`` is rotated by ``phase(c)``, where
+``APPLY`` took effect in the clk_dp domain, and ``NCO_X_START`` is taken as it stands in the decision cycle ``F - 8``.
+The new alignment delay selects the output of the delay line from edge ``F + 1`` on. The mixer phase of each band
+follows the sample in the alignment delay output register: the sample that this register holds during cycle ``c`` is
+rotated by ``phase(c)``, where
 
 * ``phase(F + 1)`` is the band's ``NCO_X_START`` if its phase clear bit was set, else ``phase(F) + FREQ_new``;
 * ``phase(c + 1) = phase(c) + FREQ`` (modulo 2^32) in all other cycles, with the frequency word in effect.
@@ -316,13 +317,13 @@ least one cycle between packets.
    * - 0
      - hop count
    * - 1
-     - command: 0x01 write, 0x02 read; other values are executed as no operation with status 0x03
+     - command: 0x01 write, 0x02 read, and any other value is executed as no operation with status 0x03
    * - 2
      - register address, bits [15:8]
    * - 3
      - register address, bits [7:0]
    * - 4 to 7
-     - data, bits [31:24] first; the host sends 0 for a read
+     - data, bits [31:24] first, sent as 0 by the host for a read
    * - 8
      - status: the host sends 0x00
 
@@ -366,7 +367,7 @@ Ordering
 ~~~~~~~~
 
 * Packets are executed in the order in which they arrive. A packet never overtakes another one on the ring.
-* Two packets for one node are executed one after the other; the second sees the effect of the first.
+* Two packets for one node are executed one after the other, and the second sees the effect of the first.
 * Registers of the ring domain (``RING_ID``, ``RING_SCRATCH``, ``RING_STATUS``) are answered locally and stay
   accessible while ``rst_dp_n`` is asserted.
 * All other registers belong to the clk_dp domain. An access passes the register bridge, a four-phase request and
@@ -451,7 +452,7 @@ ignore writes.
      - trainer parameters
      - RW
      -
-     - see the trainer specification
+     - see the trainer specification, section "Parameter registers"
    * - 0x0020
      - ``NCO_A_FREQ``
      - RW, held
@@ -502,7 +503,7 @@ ignore writes.
      - ``WEIGHT_I[i]``
      - RO
      -
-     - real part of RLS weight ``i`` (see the trainer specification)
+     - real part of RLS weight ``i`` (trainer specification, section "Parameter registers")
    * - 0x0101 + 2i
      - ``WEIGHT_Q[i]``
      - RO
@@ -598,8 +599,9 @@ Outcomes where requests meet
    * - trainer swap request and ``HOST_SWAP`` both pending
      - impossible: only the owner can request a swap
    * - ``P_REINIT`` during an update or a refill
-     - the training cycle ends without swap; if the trainer owns the shadow set its refill is abandoned and the set has
-       no owner; P and the weights are set to their initial values; ``P_READY`` returns to 1 when P is written
+     - The training cycle ends without swap. If the trainer owns the shadow set, its refill is abandoned and the set
+       has no owner. P and the weights are set to their initial values, and ``P_READY`` returns to 1 when P is
+       written.
    * - ``CONTROL`` write clearing ``TRAIN_ENABLE`` during a training cycle
      - the cycle runs to its end, swap included; no new capture starts
    * - capture start against ``rst_lb_n``

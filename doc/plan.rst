@@ -10,8 +10,9 @@ byte-wide register ring configures the engine.
 
 The design is one flat level, ``spurwing_dpd``, on ASAP7. It was planned at a memory depth of three taps with 11
 SRAM macros, and is built at two taps with 9, the depth whose synthesized size comes nearest the planned 50,000
-cells (section "Memory depth"). Being flat, its sign-off timing is flat timing of the whole block. The ports, registers and cycle-level behaviour
-are specified in the interface document; the trainer's arithmetic in the trainer specification.
+cells (section "Memory depth"). Being flat, its sign-off timing is flat timing of the whole block. The ports,
+registers and cycle-level behaviour are specified in the interface document, and the trainer's arithmetic in the
+trainer specification.
 
 Units
 -----
@@ -114,7 +115,7 @@ Clocks and modes
      - 1.882 ns
      - func
      - 56.5 ps
-     - same source, edges aligned with every other clk_dp edge within 40 ps; timed both ways
+     - same source, edges aligned with every other clk_dp edge within 40 ps, timed both ways
    * - clk_ring
      - 10 ns
      - func
@@ -285,7 +286,7 @@ Memories
      - fakeregfile_64x64
      - 2
      - clk_dp on both ports
-     - upper triangle of P, split between the two lanes (trainer specification)
+     - upper triangle of P, split between the two lanes (trainer specification, section "Covariance memories")
 
 The valid bits of the 256 reference samples are kept in registers beside the reference capture.
 
@@ -299,7 +300,7 @@ every corner.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1bb1cc4, on which the bench, coverage and mutant checks pass. The starting utilization of
-53%, taken on the scan-swapped netlist with taps and macros, gives a die of 184.248 x 115.830 um (21,341 um2) and a
-core of 182.088 x 113.670 um (20,698 um2). A later change of the RTL needs a reason from a report, a review or a
-failing test.
+The RTL is frozen at commit 1bb1cc4, on which the testbench, coverage and mutant checks pass. The starting utilization
+of 53%, taken on the scan-swapped netlist with taps and macros, gives a die of 184.248 x 115.830 um (21,341 um2) and a
+core of 182.088 x 113.670 um (20,698 um2). A later change of the RTL needs a reason from a report, a review or a failing
+test.

@@ -17,8 +17,7 @@ Parameter registers
 The host sets the trainer through addresses 0x0018 to 0x001C. The values are sampled in the frame-start cycle in
 which a capture starts, together with ``LOOP_GAIN`` and ``DECIMATION_PHASE``, and held for the whole training cycle,
 except ``TRAIN_P_INIT``, which is read when P is initialized. ``TRAIN_ENABLE`` is read in the same frame-start
-cycle. Addresses 0x001D to
-0x001F are stored and read back but have no effect.
+cycle. Addresses 0x001D to 0x001F are stored and read back but have no effect.
 
 .. list-table::
    :header-rows: 1
@@ -89,21 +88,21 @@ Pass 1, gain and error:
 
 Pass 2, normalization:
 
-* ``alpha = max(0, sum_i rnd(Re(conj(u_i) g_i), 15))``, Q.20; a negative sum, which rounding can give when P is nearly
-  singular along the regressor, is taken as 0;
+* ``alpha = max(0, sum_i rnd(Re(conj(u_i) g_i), 15))``, Q.20, where a negative sum, which rounding can give when P is
+  nearly singular along the regressor, is taken as 0;
 * ``x = 16 lambda + alpha``, Q.20, and ``x >= 2^19``;
-* reciprocal of ``x``: let ``b`` be the position of its leading one and ``E = b - 20``; the mantissa ``m`` is ``x``
-  shifted to have its leading one at bit 23 (``x << (23 - b)``, or ``x >> (b - 23)`` truncated); ``k = m[22:16]``,
-  ``y0 = floor(1024 / (1 + (k + 0.5) / 128) + 0.5)``, ``t = rnd(m y0, 17)``, ``rm = rnd(y0 (2^17 - t), 10)``. Then
-  ``1 / x ~ rm 2^-16 2^-E``;
+* reciprocal of ``x``: let ``b`` be the position of its leading one and ``E = b - 20``. The mantissa ``m`` is ``x``
+  shifted to have its leading one at bit 23 (``x << (23 - b)``, or ``x >> (b - 23)`` truncated). Then
+  ``k = m[22:16]``, ``y0 = floor(1024 / (1 + (k + 0.5) / 128) + 0.5)``, ``t = rnd(m y0, 17)`` and
+  ``rm = rnd(y0 (2^17 - t), 10)``, so that ``1 / x ~ rm 2^-16 2^-E``;
 * ``sm = rnd(rm il, 16)``, where ``il`` is 1 / lambda (below), so ``r / lambda ~ sm 2^-15 2^-E``;
 * ``h_i = sat_18(rnd(g_i sm, 22 + E))``, each part, Q5.13;
 * ``q = sat_18(rnd(conj(e) rm, 16))``, each part, so ``r e* ~ q 2^-16 2^-E``.
 
 Pass 3, covariance and weights, for ``i <= j``:
 
-* ``P_ij = sat_32(rnd(P_ij il, 15) - rnd(h_i conj(g_j), 13))``, each part; for ``i = j`` the imaginary part is written
-  as 0;
+* ``P_ij = sat_32(rnd(P_ij il, 15) - rnd(h_i conj(g_j), 13))``, each part, with the imaginary part written as 0 for
+  ``i = j``;
 * ``w_i = sat_32(w_i + rnd(g_i q, 8 + E))``, each part, which is ``w + lambda h e*``.
 
 ``il`` is taken once per training cycle, before its first update, by the same reciprocal applied to ``x = 16 lambda``
@@ -117,18 +116,17 @@ After ``rst_dp_n`` and at each ``P_REINIT`` the trainer writes ``P = TRAIN_P_INI
 the linear element of tap 0) with every other weight 0, so that a refill from untrained weights gives a gain of one.
 ``P_READY`` is 0 until all entries are written, which takes less than 32 cycles.
 
-If a diagonal entry written in pass 3 is at least ``TRAIN_P_CEILING``, both compared as signed Q12.20 numbers, the
-whole next update, which may belong to the
-next training cycle, runs with lambda = 1 in the gain, in P and in the weights alike. Single entries are never
-clipped, because that makes P indefinite on a steady tone. With lambda = 1 the update cannot raise the diagonal, so a
-tone that excites only part of the regressor holds P at the ceiling while alpha stays at or above 0. ``rst_dp_n``
-and ``P_REINIT`` clear the lambda = 1 state. Note that on a pure tone P stays at the ceiling, so every later update
-runs with lambda = 1 and the trainer forgets nothing until the signal widens again.
+If a diagonal entry written in pass 3 is at least ``TRAIN_P_CEILING``, both compared as signed Q12.20 numbers, the whole
+next update, which may belong to the next training cycle, runs with lambda = 1 in the gain, in P and in the weights
+alike. Single entries are never clipped, because that makes P indefinite on a steady tone. With lambda = 1 the update
+cannot raise the diagonal, so a tone that excites only part of the regressor holds P at the ceiling while alpha stays at
+or above 0. ``rst_dp_n`` and ``P_REINIT`` clear the lambda = 1 state. Note that on a pure tone P stays at the ceiling,
+so every later update runs with lambda = 1 and the trainer forgets nothing until the signal widens again.
 
 ``OVERFLOW`` is set when a saturation clips an element of g, h, a weight or an entry of P. Saturation of e, q, y,
-y3 and y5 does not set it. The update in which it happens still completes and counts in ``UPDATE_COUNT``, no further
-sample of the cycle is updated, and the training cycle then ends without refill or swap, and no capture starts until
-``P_REINIT`` clears the flag.
+y3 and y5 does not set it. The update in which it happens still completes and counts in ``UPDATE_COUNT``, but no
+further sample of the cycle is updated. The training cycle then ends without refill or swap, and no capture starts
+until ``P_REINIT`` clears the flag.
 
 Refill
 ------
@@ -157,8 +155,8 @@ Training cycle
      - ``cap_done`` (next: updates) or ``cap_failed`` (next: idle)
    * - updates
      - walks ``n`` from 0 to 255, one update for each sample that passes the skip rules
-     - the last sample, or an update that sets ``OVERFLOW``; next: refill if at least ``TRAIN_MIN_UPDATES`` updates were taken and ``OVERFLOW`` is 0,
-       else idle
+     - the last sample, or an update that sets ``OVERFLOW``; next: refill if at least ``TRAIN_MIN_UPDATES`` updates
+       were taken and ``OVERFLOW`` is 0, else idle
    * - refill
      - holds ``refill_req`` until ``refill_grant``, then writes the ``64 x MEMORY_DEPTH`` entries and pulses
        ``trainer_swap_req``
@@ -189,12 +187,13 @@ entries, four of them diagonal. Each macro is used as one read and one write por
 Schedule and cycle budget
 -------------------------
 
-Each lane has one complex multiplier of 32 x 18 bits a cycle, built from three real products. It conjugates its
-32-bit operand by turning the pre-sum ``a_re + a_im`` into a difference and changing the sign of one product in the
-final sum. The scalar unit has four real products of 33 x 19 bits. In pass 3 they multiply both lanes' entries by
-``il``, two products a lane and cycle. In every other cycle they form one complex product ``a b`` as
-``a_re b_re - a_im b_im`` and ``a_re b_im + a_im b_re`` for e, alpha, ``sm``, q, h and the weight updates. Both lanes add their pass 1 products into one sum of 40 bits for each
-element of g. The reciprocal has its own two small multipliers, and the regressor one pair of 18 x 18 multipliers.
+Each lane has one complex multiplier of 32 x 18 bits a cycle, built from three real products. It conjugates its 32-bit
+operand by turning the pre-sum ``a_re + a_im`` into a difference and changing the sign of one product in the final sum.
+The scalar unit has four real products of 33 x 19 bits. In pass 3 they multiply both lanes' entries by ``il``, two
+products a lane and cycle. In every other cycle they form one complex product ``a b`` as ``a_re b_re - a_im b_im`` and
+``a_re b_im + a_im b_re`` for e, alpha, ``sm``, q, h and the weight updates. Both lanes add their pass 1 products into
+one sum of 40 bits for each element of g. The reciprocal has its own two small multipliers, and the regressor one pair
+of 18 x 18 multipliers.
 
 * Pass 1: a lane reads its entries in address order. A diagonal entry takes one cycle (``P_ii u_i`` into ``g_i``), an
   off-diagonal entry two (``P_ij u_j`` into ``g_i``, then ``conj(P_ij) u_i`` into ``g_j``), so lane 0 issues 41

@@ -78,8 +78,7 @@ detailed_placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
   -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
 
-# Each SRAM joins the leaf net of its own tree that has a register nearest its clock pin. The added wire is then short,
-# and the macro is clocked like that register; the leaf's buffer can stand 30 um away.
+# leaf nets of a tree, and the register on them nearest an SRAM clock pin
 proc leaf_nets {net} {
   set leaves {}
   set drives_sinks 0

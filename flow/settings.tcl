@@ -140,7 +140,8 @@ set hold_margin 15
 set hold_margin_routed 5
 # The ECO repairs hold to 4 ps on the flow's extraction, and starts another round while an end is under 3 ps. On the
 # same layout sign-off's parasitics read hold up to 2.8 ps lower than the flow's at FF, and the route of a round
-# took up to 0.5 ps more than the repair counted (runs/hold_repair_cause.rst).
+# took up to 0.5 ps more than the repair counted (run record "Hold repair at its cause", section "Flow against
+# sign-off").
 set eco_hold_margin 4
 set eco_hold_floor 3
 set eco_rounds 3

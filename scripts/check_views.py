@@ -5,7 +5,7 @@ import sys
 
 # Constraint arcs are read at their own grid point, so print precision alone separates them from flat timing.
 # Delay arcs are read between load points, and the table adds the load at the driver where flat timing has it at the
-# end of the port wire. The derivation is in the integration notes.
+# end of the port wire. The derivation is in Spurwing-DPD integration, section "View check".
 TOLERANCE_PS = 2.0
 UNCOMPARED = ("min_pulse_width", "minimum_period")
 

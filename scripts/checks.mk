@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-# The own checks read the final layout and netlist; CHECK_STAGE=6_detail_place runs them on the placed design.
+# project checks on the final layout and netlist; CHECK_STAGE=6_detail_place runs them on the placed design
 CHECK_STAGE ?= final
 CHECK_DIR = build/$(DESIGN)/checks/$(CHECK_STAGE)
 CHECK_LAYOUT = $(LAYOUT_DIR)/$(CHECK_STAGE).def
