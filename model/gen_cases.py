@@ -208,6 +208,17 @@ def case_train_tone(writer, rng, memory_depth):
     return training_case(writer, memory_depth, band_a, band_b, pa, 0, parameters)
 
 
+def case_train_delay0(writer, rng, memory_depth):
+    # a loop path short enough for LOOP_DELAY 0
+    length = 1300
+    band_a = band(band_limited(rng, length, 0.2, 0.2, 0.6))
+    band_b = band(band_limited(rng, length, 0.2, 0.15, 0.6))
+    pa = PowerAmplifier(am_pm_degrees=8.0, memory_gain=0.04 * np.exp(0.7j), loop_gain=0.7, loop_phase_degrees=75.0,
+                        delay=35)
+    parameters = TrainerParameters(lambda_word=0xFD71, p_init=0x0100_0000, energy_floor=0x21, min_updates=64)
+    return training_case(writer, memory_depth, band_a, band_b, pa, 2, parameters)
+
+
 CASES = {
     "passthrough": case_passthrough,
     "delay7": case_delay7,
@@ -215,6 +226,7 @@ CASES = {
     "tables": case_tables,
     "train_open": case_train_open,
     "train_tone": case_train_tone,
+    "train_delay0": case_train_delay0,
 }
 
 

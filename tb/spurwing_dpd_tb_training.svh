@@ -397,6 +397,9 @@
       distance = $sqrt((w_i[run] - w_i[0]) * (w_i[run] - w_i[0]) + (w_q[run] - w_q[0]) * (w_q[run] - w_q[0]));
       if (distance > 0.01) fail($sformatf("phases: w0 of run %0d is %0.4f from run 0", run, distance));
     end
+
+    // LOOP_DELAY 0: the first loopback word is written on the edge that takes the request
+    run_case("train_delay0");
   endtask
 
   initial if (selected("phases")) begin
