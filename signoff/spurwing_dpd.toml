@@ -84,6 +84,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# checks every clock gate cell from inside dut, which the main bench must not reach into
+[[extra_bench]]
+top = "spurwing_dpd_tb"
+files = [
+  "tb/models/fakeram7_64x28.sv",
+  "tb/models/fakeram7_128x64.sv",
+  "tb/models/fakeregfile_128x64.sv",
+  "tb/models/fakeregfile_64x64.sv",
+  "tb/tb_ring_host.sv",
+  "tb/tb_scoreboard.sv",
+  "tb/tb_pa_model.sv",
+  "tb/spurwing_dpd_tb.sv",
+  "tb/tb_clock_gate_check.sv"
+]
+inc = ["tb"]
+plusargs = ["+test=retune"]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_dp_n", "rst_lb_n", "rst_ring_n"]
