@@ -111,6 +111,75 @@ Mutant 97 loads the reference registers in cycles where the unmutated design hol
 change only in the cycle after a reference read would see a different value was not tried, since such a check could
 not name them in the mutant netlist either.
 
+Unit tests for mutants 94 and 96
+--------------------------------
+
+The unit tests simulate the RTL with its hierarchy, so their checks can name ``p_ready`` and ``capture_number``. Each
+of the two mutants now has a check there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - mutant
+     - unit test
+     - check
+   * - 94
+     - trainer
+     - After the three training cycles, ``rst`` is held for 8 cycles and released. ``p_ready`` must be 0 in every
+       cycle of the reset and while the trainer is in its initialization state, which it must leave within 32
+       cycles.
+   * - 96
+     - capture
+     - Each rise of the clk_dp side's request must carry the number of the request before it plus 1, modulo 4,
+       counted from 0 after ``rst``. The run must raise six requests, so the number wraps once.
+
+Each check was seen to fail once. The mutant's change was made in a scratch copy of its RTL file, and the unit test
+was built with the copy in place of the file in the RTL folder. The trainer unit test failed on mutant 94::
+
+    ERROR P_READY high during the reset
+    ERROR P_READY high in cycle 1 of the P initialization after the reset
+    ...
+    ERROR P_READY high in cycle 25 of the P initialization after the reset
+    TRAINER UNIT FAIL: 33 errors
+
+and the capture unit test on mutant 96::
+
+    ERROR request 1 at cycle 18 carries capture number 0, expected 1
+    ...
+    ERROR request 6 at cycle 2160 carries capture number 0, expected 1
+    BENCH FAIL
+
+The two limits were each seen to fail with a scratch copy of the testbench. With 20 cycles allowed for the
+initialization the trainer unit test failed with "P initialization not complete 20 cycles after the reset", and with
+seven requests expected the capture unit test failed with "capture requests seen: 0000000000000006, expected
+0000000000000007". With the RTL as it stands, ``make unit-test-trainer unit-test-capture`` passes both, and
+``P_READY`` rises in the 26th cycle after the reset is released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit test
+     - before
+     - after
+   * - trainer, build and run
+     - 13 s
+     - 14 s
+   * - trainer, simulation alone
+     - 0.33 s
+     - 0.30 s
+   * - capture, build and run
+     - 18 s
+     - 18 s
+   * - capture, simulation alone
+     - 0.006 s
+     - 0.006 s
+
+Most of each time is the simulator's C++ build, which varies by several seconds on the shared machine.
+
+The mutant check does not run the unit tests, so its count is unchanged at 17 of 20 for the control draw, and 94
+and 96 stay survivors there. The mutant check was not run again for these tests.
+
 Equivalence of mutant 28
 ------------------------
 

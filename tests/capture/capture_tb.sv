@@ -160,6 +160,26 @@ module capture_tb;
     end
   endtask
 
+  // every request carries the next capture number, modulo 4
+  logic       request_before = 1'b0;
+  logic [1:0] number_last = 2'd0;
+  int         requests = 0;
+
+  always @(negedge clk_dp) begin
+    request_before <= u_capture.capture_request;
+    if (rst) begin
+      number_last <= 2'd0;
+    end else if (u_capture.capture_request && !request_before) begin
+      requests++;
+      checks++;
+      if (u_capture.capture_number !== 2'(number_last + 2'd1)) begin
+        fail($sformatf("request %0d at cycle %0d carries capture number %0d, expected %0d", requests, dp_cycle,
+                       u_capture.capture_number, 2'(number_last + 2'd1)));
+      end
+      number_last <= u_capture.capture_number;
+    end
+  end
+
   int frame;
 
   initial begin
@@ -227,6 +247,8 @@ module capture_tb;
     start_capture(frame);
     repeat (4) @(posedge clk_dp);
     check("start against clk_lb reset failed", 64'(failed_count), 64'(2));
+
+    check("capture requests seen", 64'(requests), 64'(6));
 
     if (errors == 0) begin
       $display("%0d passed, 0 failed", checks);

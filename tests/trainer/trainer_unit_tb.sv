@@ -298,6 +298,7 @@ module trainer_unit_tb;
   endtask
 
   initial begin
+    int init_cycles;
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = "build/trainer/vectors";
     end
@@ -324,6 +325,32 @@ module trainer_unit_tb;
       $error("overflow set");
       errors++;
     end
+
+    // rst_dp_n after training: P_READY stays low through the reset and the P initialization that follows
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (8) begin
+      @(negedge clk);
+      if (p_ready) begin
+        $display("ERROR P_READY high during the reset");
+        errors++;
+      end
+    end
+    rst = 1'b0;
+    init_cycles = 0;
+    do begin
+      @(negedge clk);
+      init_cycles++;
+      if (p_ready && dut.state == dut.INIT) begin
+        $display("ERROR P_READY high in cycle %0d of the P initialization after the reset", init_cycles);
+        errors++;
+      end
+    end while (dut.state == dut.INIT && init_cycles < 32);
+    if (!p_ready || dut.state == dut.INIT) begin
+      $display("ERROR P initialization not complete %0d cycles after the reset", init_cycles);
+      errors++;
+    end
+    $display("P_READY after the reset in cycle %0d", init_cycles);
     if (errors == 0) begin
       $display("TRAINER UNIT PASS");
     end else begin
