@@ -90,3 +90,5 @@ gds: $(FINAL_GDS)
 final-picture: $(FINAL_DEF) flow/final_picture.tcl
 	@QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) $(OPENROAD) -no_init -exit flow/final_picture.tcl \
 	  > $(LAYOUT_DIR)/final_picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/final_picture.log; exit 1)
+	@convert $(LAYOUT_DIR)/final.png -resize 1000x -colors 128 $(LAYOUT_DIR)/final_small.png
+	@echo "final picture: $(LAYOUT_DIR)/final.png, and at 1000 px for the README in $(LAYOUT_DIR)/final_small.png"
