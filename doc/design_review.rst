@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed twice before design work, by readers who had only the requirements and the plan. Each finding
 below is a case that failed on the plan as it stood, with the fix that the specification now carries and the test or
-run that covers it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second.
+run that covers it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second. Every row has a test
+or run. The bench runs and sign-off's checks are those of every whole sign-off run, and the unit tests run in CI.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +41,8 @@ run that covers it. Rows R1 to R14 come from the first review, rows S1 to S6 fro
      - medium
      - Frame starts fall only in coincident cycles. The loop delay counts clk_lb words, and a decimation phase of 0 to
        3 picks the loopback sample.
-     - bench run ``phases``: both clk_lb phases after rst_dp_n, every decimation phase
+     - bench run ``phases``: both clk_lb phases after rst_dp_n, every decimation phase, and training at a loop delay
+       of 0 (case ``train_delay0``)
    * - R5
      - The latency table added up to 16 stages while the text said 17.
      - medium
@@ -58,7 +60,8 @@ run that covers it. Rows R1 to R14 come from the first review, rows S1 to S6 fro
        trainer saw no edge during reset.
      - high
      - Every clock gate is held open while its domain is in reset, and the minimum reset lengths count the gate.
-     - the four-state reset check; gate-level runs from random starts
+     - the four-state reset check; sign-off's gate-level simulation of every bench run from three random starts and
+       from all ones
    * - R8
      - During a traffic gap every update still divided P by lambda, so P overflowed or the weights collapsed and were
        swapped in.
@@ -87,7 +90,7 @@ run that covers it. Rows R1 to R14 come from the first review, rows S1 to S6 fro
      - 145 x 91 um at 53% was too small once the flops became scan flops, so the block started at 56 to 61%.
      - medium
      - Utilization is taken on the scan-swapped netlist with taps and macros.
-     - the floorplan check's utilization figure on the placed design
+     - the floorplan check's utilization figure on the scan-swapped design, and its check of the frozen outline
    * - R13
      - No legal orientation faces a macro's pins north, and a centre stack of macros left 4 um for the trainer.
      - medium
@@ -127,7 +130,7 @@ run that covers it. Rows R1 to R14 come from the first review, rows S1 to S6 fro
      - After rst_dp_n alone the capture number restarted, and an old complete mark matched the first new capture.
      - medium
      - clk_lb clears its mark while the request is low, and clk_dp raises a request only after the mark is clear.
-     - bench run ``resets``
+     - bench run ``resets``; the capture unit test, which checks that each request carries the next capture number
    * - S6
      - Decimation phase 3 needed loopback samples past the end of the capture, and samples before its start or in
        invalid words were used.
