@@ -78,8 +78,9 @@ against 35.4 ps.
 
 The ECO now repairs hold to 4 ps and starts another round while any end is under 3 ps: the worst gap in
 extraction was 2.8 ps, and a round's route cost up to 0.5 ps against the repair's estimate. On the trial layout the
-first round left 2.5 ps at an SRAM write-data pin and sign-off read 0.4 ps there. With the second round the flow ended
-at 4.1 ps.
+first round left 2.5 ps at an SRAM write-data pin and sign-off read 0.4 ps there. With the second round (one more
+buffer) the flow ended at 4.1 ps and sign-off at 1.9 ps, at the scan input of chain 7, a shift-mode port path
+(run record "Sign-off verdict").
 
 Before and after
 ----------------
@@ -127,6 +128,15 @@ whole run where named.
      - +31.3
      - 18.9 / 15.0 / 0.4
      - 9.2 / 6.2 / 0.4
+   * - verdict run (35b93c6): as ``layout_e``, with a second ECO round
+     - 2.25% (3,471)
+     - 1.78
+     - 0.30
+     - 0.03
+     - 0.15
+     - +31.3
+     - 18.9 / 15.0 / 2.5
+     - 9.2 / 6.3 / 1.9
 
 Hold stays met in every scene with the 10 ps uncertainty of the constraints. The lower SS and TT hold figures are
 the padding that is no longer given. The own clock-tree check on ``layout_e`` gave a ``clk_dp`` skew of 26.6 ps and
@@ -135,5 +145,5 @@ an insertion of 338.9 ps at SS (47.1 and 358.6 ps on ``layout_d``).
 Not checked
 -----------
 
-The correlation was measured on one layout. Shift-mode port paths read up to 7.2 ps better in the flow than alone,
-and the flow does not repair them to that figure. The trial layouts were judged on slack and electrical checks only.
+The correlation was measured on the third run's layout, and checked once more by the verdict run. Shift-mode port
+paths read up to 7.2 ps better in the flow than alone, and the flow does not repair them to that figure. The trial layouts were judged on slack and electrical checks only.

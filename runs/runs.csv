@@ -13,3 +13,6 @@ layout_depth2_b,GDS,2,1bb1cc4,61290,,8819,9853.1,26.9,0,6.5,0,0,15.9,final files
 signoff_whole_a,sign-off,2,1bb1cc4,61281,,8819,9853.3,33.9,0,4.0,0,0,15.9,first whole sign-off run: FAIL on lockup latches, scan_out drivers, reset synchronizer into a lockup, clock-pin slew at TT; other failures were stale pending rows
 signoff_whole_b,sign-off,2,1bb1cc4,61281,,8819,9848.3,33.7,0,-0.4,0,0,,second whole run (--record): FAIL on one hold endpoint at FF by 0.4 ps; clock-pin slew at TT open; 26 checks pass
 signoff_whole_c,sign-off,2,1bb1cc4,61281,,8819,9860.4,35.4,0,4.4,0,0,,third whole run (--record): every check passes; only the stale clock-slew pending row failed; pending emptied after it
+layout_d,GDS,2,1bb1cc4,61290,,8819,,29.9,0,3.2,0,0,16.4,hold repair pads only ends under the margin; sign-off slack check setup +34.8 hold +2.2; hold buffers 2.39% by the own check; clk_dp insertion 358.6 ps at SS (SRAM clock pins)
+layout_e,GDS,2,1bb1cc4,61290,,8819,,23.5,0,2.5,0,0,13.6,and BUFx12 on SRAM clock pins; one ECO round; sign-off slack check setup +31.3 hold +0.4; hold buffers 2.25%; insertion 338.9 ps
+signoff_verdict,sign-off,2,1bb1cc4,61281,,8819,9689.3,31.3,0,1.9,0,0,13.6,whole run --record from a clean clone at 35b93c6: SIGNOFF PASS; own checks 7 of 7; four-state reset check and view check pass; hold buffers 2.25%

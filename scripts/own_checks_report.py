@@ -65,11 +65,8 @@ def main():
     kept += [f"{name:<16}{reason}" for name, reason in rows.items()]
     while kept and not kept[-1].strip():
         kept.pop()
-    if kept:
-        with open(arguments.pending, "w") as pending:
-            pending.write("\n".join(kept) + "\n")
-    elif os.path.exists(arguments.pending):
-        os.remove(arguments.pending)
+    with open(arguments.pending, "w") as pending:
+        pending.write("".join(line + "\n" for line in kept))
 
     print(f"own checks: {len(arguments.checks) - len(rows)} passed, {len(rows)} failed")
     return 1 if rows else 0
