@@ -1,7 +1,7 @@
 # synthesis, place and route, simulation and equivalence
 SYNTH   = gatesyn
 PNR_HOOKS = tools/layout_hooks.tcl
-PNR     = LAYOUT_HOOKS=$(PNR_HOOKS) laypnr -no_init -no_splash -threads 4 -exit
+PNR     = env LAYOUT_HOOKS=$(PNR_HOOKS) laypnr -no_init -no_splash -threads 4 -exit
 SIM     = poppy sim
 EQCHECK = sh tools/eqcheck/run.sh
 
