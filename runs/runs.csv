@@ -16,3 +16,4 @@ signoff_whole_c,sign-off,2,1bb1cc4,61281,,8819,9860.4,35.4,0,4.4,0,0,,third whol
 layout_d,GDS,2,1bb1cc4,61290,,8819,,29.9,0,3.2,0,0,16.4,hold repair pads only ends under the margin; sign-off slack check setup +34.8 hold +2.2; hold buffers 2.39% by the own check; clk_dp insertion 358.6 ps at SS (SRAM clock pins)
 layout_e,GDS,2,1bb1cc4,61290,,8819,,23.5,0,2.5,0,0,13.6,and BUFx12 on SRAM clock pins; one ECO round; sign-off slack check setup +31.3 hold +0.4; hold buffers 2.25%; insertion 338.9 ps
 signoff_verdict,sign-off,2,1bb1cc4,61281,,8819,9689.3,31.3,0,1.9,0,0,13.6,whole run --record from a clean clone at 35b93c6: SIGNOFF PASS; own checks 7 of 7; four-state reset check and view check pass; hold buffers 2.25%
+signoff_release,sign-off,2,1bb1cc4,61281,,8819,9689.3,31.3,0,1.9,0,0,13.6,signoff run --release on the verdict layout at 513a8c3: SIGNOFF PASS, 29 passed, record within 2%; mutants 29 of 30 and 17 of 20 by the main bench
