@@ -82,6 +82,38 @@ first round left 2.5 ps at an SRAM write-data pin and sign-off read 0.4 ps there
 buffer) the flow ended at 4.1 ps and sign-off at 1.9 ps, at the scan input of chain 7, a shift-mode port path
 (run record "Sign-off verdict").
 
+On the verdict run's layout the worst figures of the flow's finishing report and of sign-off compare as follows
+(ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - flow, setup / hold
+     - sign-off, setup / hold
+   * - func SS
+     - +23.5 / +17.4
+     - +31.3 / +18.9
+   * - func TT
+     - +243.5 / +14.5
+     - +243.8 / +15.0
+   * - func FF
+     - +273.1 / +4.8
+     - +273.4 / +2.5
+   * - shift SS
+     - +900.4 / +15.2
+     - +900.5 / +9.2
+   * - shift TT
+     - +911.5 / +7.0
+     - +911.6 / +6.3
+   * - shift FF
+     - +917.8 / +4.1
+     - +917.8 / +1.9
+
+Setup at SS reads 7.8 ps better in sign-off, so the flow's setup figure keeps margin in hand. Hold at FF reads 2.2 to
+2.3 ps worse in sign-off, inside the 3 ps floor of the ECO. Shift-mode hold at SS reads 6.0 ps worse, the effect of
+the port reference described above, on a loopback port path with 9.2 ps left.
+
 Before and after
 ----------------
 
