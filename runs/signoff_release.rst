@@ -35,8 +35,18 @@ checks (18 of 18), the view check (6 of 6), the hold report (14 of 14) and the p
 where it must. The floorplan and own-check tests first failed to start, because the make variable that runs the
 layout tool held an environment setting that a shell variable cannot carry. It now runs through ``env``.
 
-The release is the commit whose README says release 1.0. ``make signoff`` from a clean checkout of it rebuilds every
-result, the views included.
+The release is the commit whose README says release 1.0. ``make signoff`` was run from a clean clone of commit
+1ca7cfe, the first with that README, with an empty ``build/``, and rebuilt every result in 40 min 30 s::
+
+    SIGNOFF PASS spurwing_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    own checks: 7 passed, 0 failed
+    XCHECK PASS
+    check views: PASS
+    hold report: build/spurwing_dpd/handoff/hold_report.txt, worst hold slack +1.4 ps, hold buffers 2.25%
+
+Its ``final.def`` equals the verdict run's byte for byte, the figures that it recorded left ``runs/signoff.csv``
+unchanged, and its hold report equals the one committed in ``runs/``. CI (``.ci/run`` with no ``HOME``) passed on a
+fresh clone of the same commit in 10 min 57 s.
 
 Not checked
 -----------
