@@ -19,8 +19,9 @@ pixels.
 **Release 1.0.** The block is signed off. The whole sign-off run of `make signoff` from a clean checkout at commit
 35b93c6 ended in `SIGNOFF PASS spurwing_dpd: 28 passed`, and the project's own checks (7 of 7), the four-state reset
 check and the view check passed on the same layout (run record "Sign-off verdict"). The release run, `signoff run
---release` on that layout, ended in `SIGNOFF PASS` as well (run record "Release 1.0"). The RTL is frozen at 1bb1cc4
-(the plan, section "RTL freeze").
+--release` on that layout, ended in `SIGNOFF PASS` as well, and `make signoff` from a clean checkout of the first
+commit with this README (1ca7cfe) rebuilt every result equal to the verdict run's (run record "Release 1.0"). The RTL
+is frozen at 1bb1cc4 (the plan, section "RTL freeze").
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -40,7 +41,7 @@ check and the view check passed on the same layout (run record "Sign-off verdict
 | clock-pin slew at TT (kit) | 60 ps | 23.6 ps | verdict run, 35b93c6 |
 | port hold at FF, converter interfaces | met | band A +30.7, band B +31.1, loopback +26.2, DAC +40.8 ps (func) | hold report, verdict run |
 | equivalence, RTL, gate-level simulation, crossings | pass | pass | verdict run, 35b93c6 |
-| bench, coverage, mutants | pass | 98.8% lines, 97.0% branches, mutants 30 of 30 and 17 of 20 | verdict run, 35b93c6 |
+| bench, coverage, mutants | pass | 98.8% lines, 97.0% branches, mutants 30 of 30 and 17 of 20 (29 of 30 at the release, which counts the design's own bench alone) | verdict and release runs |
 | size | about 50,000 cells | 61,281 synthesized cells (68,402 placed) | verdict run, 35b93c6 |
 
 Figures that `signoff` marks as estimates rest on typical-only SRAM models: every path, power and IR figure that
@@ -64,7 +65,7 @@ Open, and noticed:
   to 7.2 ps better than a session of one corner does, so it does not repair them to its own margin.
 - Mutants 94 and 96 are caught only by unit tests, which the sign-off mutant count does not run, and mutant 97 changes
   no value that any test can see (run record "Surviving mutants and a loop delay of zero").
-- The timing models cover the functional mode only; shift mode must be timed flat at the chip.
+- The timing models cover the functional mode only, so shift mode must be timed flat at the chip.
 - The comparison of the flow's slack with sign-off's was made on one layout and checked once more on the verdict run.
 
 ## Hand-off
