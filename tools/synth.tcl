@@ -1,7 +1,6 @@
-# gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC [NAME=VALUE ..]
-lassign $argv out_dir file_list sdc_file
-set parameters [lrange $argv 3 end]
-set top spurwing_dpd
+# gatesyn tools/synth.tcl TOP OUT_DIR FILE_LIST SDC [NAME=VALUE ..]
+lassign $argv top out_dir file_list sdc_file
+set parameters [lrange $argv 4 end]
 
 set_thread_count 4
 file mkdir $out_dir
@@ -58,6 +57,9 @@ foreach assignment $parameters {
 }
 set channel [open [file join $out_dir parameters.txt] w]
 puts $channel [join $parameters \n]
+close $channel
+set channel [open [file join $out_dir top.txt] w]
+puts $channel $top
 close $channel
 read_rtl -top $top {*}$parameter_options {*}$sources
 link_design $top

@@ -5,11 +5,11 @@ PNR     = env LAYOUT_HOOKS=$(PNR_HOOKS) laypnr -no_init -no_splash -threads 4 -e
 SIM     = poppy sim
 EQCHECK = sh tools/eqcheck/run.sh
 
-# $(call synthesize,OUT_DIR,FILE_LIST,SDC,PARAMETERS), one run at a time in a folder
+# $(call synthesize,TOP,OUT_DIR,FILE_LIST,SDC,PARAMETERS), one run at a time in a folder
 define synthesize
-	flock $(1).lock sh -c '$(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1' \
-	  || (tail -30 $(1)/synth.log; exit 1)
-	@grep -h "FLOW-040" $(1)/synth.log
+	flock $(2).lock sh -c '$(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(2)/synth.log 2>&1' \
+	  || (tail -30 $(2)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(2)/synth.log
 endef
 
 # $(call prove_equal,SYNTH_DIR,NETLIST,WORK_DIR)

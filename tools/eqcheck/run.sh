@@ -16,7 +16,8 @@ cd "$work"
 # reference from the RTL, scan outputs removed
 liberty_options=$(sed 's/^/--lib /' "$synth_dir/liberty.txt" | tr '\n' ' ')
 parameter_options=$(sed '/^$/d; s/^/-G /' "$synth_dir/parameters.txt" | tr '\n' ' ')
-gatesyn ref --top spurwing_dpd $liberty_options $parameter_options --remove-port scan_out \
+top=$(cat "$synth_dir/top.txt")
+gatesyn ref --top "$top" $liberty_options $parameter_options --remove-port scan_out \
   --findings in/ref.findings -o in/ref.v $(cat "$synth_dir/files.txt") > ref.log 2>&1
 
 # netlist copy with scan_out as an inner wire
@@ -28,6 +29,6 @@ if [ -d "$synth_dir/stages" ]; then
   hints="'in/stages'"
 fi
 liberty=$(sed "s/.*/'&'/" "$synth_dir/liberty.txt" | paste -sd, - | sed 's/,/, /g')
-sed -e "s#@LIBERTY@#$liberty#" -e "s#@HINTS@#$hints#" "$tools_dir/job.yaml.in" > job.yaml
+sed -e "s#@LIBERTY@#$liberty#" -e "s#@HINTS@#$hints#" -e "s#@TOP@#$top#" "$tools_dir/job.yaml.in" > job.yaml
 
 eqcheck --config job.yaml
