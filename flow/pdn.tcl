@@ -48,7 +48,8 @@ set m7_reach [expr {$pin_edge_clearance + $m7_width / 2}]
 set m7_straps {}
 set x [expr {$core_x0 + [dict get $strap_m7 offset]}]
 set index 0
-while {$x + $m7_width / 2 < $core_x1} {
+# the grid generator takes a strap's offset to its west edge, so the whole strap must fit in the core
+while {$x + $m7_width < $core_x1} {
   set centre $x
   foreach edge $pin_edges {
     lassign $edge edge_x body_side

@@ -45,13 +45,11 @@ set row_height 0.270
 set site_width 0.054
 
 # floorplan
-# The outline is fixed at the RTL freeze: 53% of the scan-swapped netlist with taps and macros, at 1.6:1. The
-# utilization and aspect stay as the targets that the floorplan check holds the outline to.
+# Each level's outline is fixed at its RTL freeze in its own file: 53% of the scan-swapped netlist with taps and
+# macros, at 1.6:1. The utilization and aspect stay as the targets that the floorplan check holds the outline to.
 set core_utilization 0.53
 set core_aspect 1.6
 set core_margin 1.08
-set core_width 182.088
-set core_height 113.670
 set macro_halo 2.0
 set channel_rows_min 14.0
 # half a micron more than the rows need, for the macros' snap to tracks and the rows' snap to sites
@@ -166,3 +164,6 @@ foreach vt $vt_tags {
 }
 set layer_map [file join $platform KLayout asap7.lyt]
 set empty_gds_masters {fake.*}
+
+# the level's own outline and floorplan
+source [file join [file dirname [info script]] level_$design.tcl]

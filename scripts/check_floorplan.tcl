@@ -35,9 +35,13 @@ set target_channel_rows 14.0
 set target_chains 8
 set target_chain_spread 0.10
 set target_top_layer M7
-# outline fixed at the RTL freeze
-set target_die {184.248 115.830}
-set target_core {182.088 113.670}
+# each level's outline, fixed at its RTL freeze
+set target_outlines {
+  spurwing_dpd    {die {184.248 115.830} core {182.088 113.670}}
+  spurwing_dpd_m3 {die {192.672 121.230} core {190.512 119.070}}
+}
+set target_die [dict get $target_outlines $design die]
+set target_core [dict get $target_outlines $design core]
 set target_margin 1.08
 
 verdict [expr {abs(100 * $core_utilization - $target_utilization) < 0.01}] "setting: utilization [expr {100 * $core_utilization}]%"
