@@ -1,38 +1,48 @@
-DESIGN = spurwing_dpd
+# LEVEL=spurwing_dpd_m3 builds and signs off the derivative at memory depth three
+LEVEL = spurwing_dpd
+DESIGN = $(LEVEL)
 CONFIG = signoff/$(DESIGN).toml
 SIGNOFF = signoff
-MEMORY_DEPTH = 2
+
+ifeq ($(LEVEL),spurwing_dpd)
+DESIGN_JSON = design.json
+SYNTH_PARAMETERS = MEMORY_DEPTH=2
+else ifeq ($(LEVEL),spurwing_dpd_m3)
+DESIGN_JSON = designs/spurwing_dpd_m3.json
+SYNTH_PARAMETERS =
+else
+$(error LEVEL is spurwing_dpd or spurwing_dpd_m3)
+endif
 
 include tools/tools.mk
 
-.PHONY: all synth equivalence equivalence-placed bench early ci signoff unit-tests FORCE
+.PHONY: all synth equivalence equivalence-placed bench early ci ci-level signoff unit-tests FORCE
 FORCE:
 .DELETE_ON_ERROR:
 all: synth
 
-# design sources, as design.json lists them
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# design sources, as the level's design description lists them
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage is redone only
 # when the content of its inputs changes, not their dates.
 define content_stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); new=$@.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
 SYNTH_DIR = build/$(DESIGN)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_SDC = constraints/func.sdc
-SYNTH_INPUTS = design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),MEMORY_DEPTH=$(MEMORY_DEPTH))
+	$(call content_stamp,$(SYNTH_INPUTS),$(DESIGN) $(SYNTH_PARAMETERS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/files.txt
-	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DIR)/files.txt,$(SYNTH_SDC),MEMORY_DEPTH=$(MEMORY_DEPTH))
+	$(call synthesize,$(DESIGN),$(SYNTH_DIR),$(SYNTH_DIR)/files.txt,$(SYNTH_SDC),$(SYNTH_PARAMETERS))
 
 synth: $(NETLIST)
 
@@ -70,19 +80,32 @@ bench:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
 
-# the unit tests run beside the flow, and their table is printed once both have ended
+# Both levels run side by side, with the unit tests beside them; their logs are printed once all have ended.
+CI_LEVELS = spurwing_dpd spurwing_dpd_m3
+
 ci:
-	@mkdir -p $(UNIT_DIR)
+	@mkdir -p $(UNIT_DIR) build
 	$(MAKE) unit-tests > $(UNIT_DIR)/unit-tests.log 2>&1 & unit_tests=$$!; \
+	for level in $(CI_LEVELS); do \
+	  $(MAKE) ci-level LEVEL=$$level > build/ci_$$level.log 2>&1 & echo $$! > build/ci_$$level.pid; \
+	done; \
 	status=0; \
-	{ $(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci \
-	  && $(MAKE) place \
-	  && $(MAKE) equivalence-placed \
-	  && $(MAKE) early \
-	  && $(MAKE) check-floorplan; } || status=1; \
+	for level in $(CI_LEVELS); do \
+	  wait $$(cat build/ci_$$level.pid) || { status=1; echo "ci: $$level FAILED"; }; \
+	  echo "==== $$level"; cat build/ci_$$level.log; \
+	done; \
 	wait $$unit_tests || status=1; \
-	cat $(UNIT_DIR)/unit-tests.log; \
+	echo "==== unit tests"; cat $(UNIT_DIR)/unit-tests.log; \
 	exit $$status
+
+# one level: the sources' checks, the flow through detailed placement with equivalence, the early sign-off and the
+# floorplan check
+ci-level:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
+	$(MAKE) place
+	$(MAKE) equivalence-placed
+	$(MAKE) early
+	$(MAKE) check-floorplan
 
 # The sign-off command with its figures recorded, then the project's own checks, the four-state reset check and the
 # hand-off views with their check and the hold report, all run whatever one gives.
