@@ -21,33 +21,75 @@ the core area. The cell area is that of the scan-swapped netlist, so every flop 
 with ``H`` rounded to whole rows (0.270 um) and ``W`` to whole sites (0.054 um). The tap area was estimated from the
 rows and the tap pitch, and the estimate refined twice. The die is the core with a margin of 1.08 um on every side.
 
-On the netlist of the RTL freeze this gave a core of 182.088 x 113.670 um (421 rows of 3,372 sites) and a die of
-184.248 x 115.830 um (21,341 um2). The outline is fixed at these figures in ``flow/settings.tcl`` and is no longer
-recomputed from the netlist. The floorplan stage prints the starting utilization that the current netlist gives in
-it, and the floorplan check holds that figure to 53% within 0.5 points and the die and core to the frozen figures.
-At the built memory depth of two taps the nine macros take 1,742.2 um2:
+Each level's outline was derived once, on the netlist of its first synthesis at the frozen RTL, and is fixed in its
+own settings file (``flow/level_spurwing_dpd.tcl`` and ``flow/level_spurwing_dpd_m3.tcl``). It is no longer
+recomputed from the netlist. The floorplan stage prints the starting utilization that the current netlist gives in it,
+and the floorplan check holds that figure to 53% within 0.5 points and the die and core to the fixed figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (um2)
+     - taps (um2)
+     - macros (um2)
+     - core (um)
+     - rows x sites
+     - die (um)
+     - die area (um2)
+     - starting utilization
+   * - ``spurwing_dpd``
+     - 9,116.4
+     - 122.8
+     - 1,742.2
+     - 182.088 x 113.670
+     - 421 x 3,372
+     - 184.248 x 115.830
+     - 21,341
+     - 53.06%
+   * - ``spurwing_dpd_m3``
+     - 9,974.1
+     - 128.6
+     - 1,917.8
+     - 190.512 x 119.070
+     - 441 x 3,528
+     - 192.672 x 121.230
+     - 23,358
+     - 52.99%
+
+The figures are those each level's floorplan stage prints at the frozen RTL. The derivative's come from its first
+synthesis (65,691 cells, 9,854 registers): the rule gives 22,680 um2 of core, ``H`` = 119.06 um, rounded to 441 rows
+(119.070 um), and ``W`` = 190.49 um, rounded to 3,528 sites (190.512 um). Each level's die area is a goal of its
+sign-off configuration.
+
+The macros of each level:
 
 .. list-table::
    :header-rows: 1
 
    * - macro
      - use
-     - count
+     - ``spurwing_dpd``
+     - ``spurwing_dpd_m3``
      - size (um)
    * - fakeram7_64x28
      - tap gain tables
      - 4
+     - 6
      - 14.63 x 6.00
    * - fakeram7_128x64
      - reference capture
+     - 1
      - 1
      - 16.72 x 21.60
    * - fakeregfile_128x64
      - loopback capture
      - 2
+     - 2
      - 8.36 x 33.60
    * - fakeregfile_64x64
      - covariance
+     - 2
      - 2
      - 8.36 x 28.00
 
@@ -65,8 +107,8 @@ used, and a pin edge faces east (MY) or west (R0). The macros are placed in two 
      - orientation
      - pin edge faces
    * - tap gain tables
-     - two columns of two (one macro a tap in each column), stacked 0.096 um apart, starting at 30% of the core
-       height, either side of a 20 um central channel on the core's centre line
+     - two columns of one macro a tap (two at ``spurwing_dpd``, three at ``spurwing_dpd_m3``), stacked 0.096 um
+       apart, starting at 30% of the core height, either side of a 20 um central channel on the core's centre line
      - west column MY, east column R0
      - the central channel
    * - loopback pair

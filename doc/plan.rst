@@ -8,11 +8,11 @@ intermodulation lies in its basis, and drives the DAC. A recursive least-squares
 samples with the loopback from the power amplifier and refills the tables, which swap in at a frame boundary. A
 byte-wide register ring configures the engine.
 
-The design is one flat level, ``spurwing_dpd``, on ASAP7. It was planned at a memory depth of three taps with 11
-SRAM macros, and is built at two taps with 9, the depth whose synthesized size comes nearest the planned 50,000
-cells (section "Memory depth"). Being flat, its sign-off timing is flat timing of the whole block. The ports,
-registers and cycle-level behaviour are specified in the interface document, and the trainer's arithmetic in the
-trainer specification.
+The engine is built as two flat levels on ASAP7 from one frozen RTL. ``spurwing_dpd`` (release 1.0) has a memory
+depth of two taps and 9 SRAM macros, the depth whose synthesized size came nearest the first planned 50,000 cells.
+``spurwing_dpd_m3`` is the derivative at the planned depth of three taps with 11 macros (section "Levels"). Being
+flat, each level's sign-off timing is flat timing of the whole block. The ports, registers and cycle-level behaviour
+are specified in the interface document, and the trainer's arithmetic in the trainer specification.
 
 Units
 -----
@@ -70,8 +70,8 @@ macros a tap), the regressor length N = 3 x ``MEMORY_DEPTH`` and the covariance 
 Memory depth
 ~~~~~~~~~~~~
 
-The depth is the one whose synthesized size comes nearest 50,000 cells. Logic cells, counted as sign-off counts them
-(buffers and ties left out), at the slow corner:
+The depth was chosen as the one whose synthesized size came nearest 50,000 cells. Logic cells, counted as sign-off
+counts them (buffers and ties left out), at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +89,110 @@ The depth is the one whose synthesized size comes nearest 50,000 cells. Logic ce
      - 65,508
      -
 
-Depth 2 comes nearest at every synthesis so far, so ``MEMORY_DEPTH`` defaults to 2, with 4 table macros and 9 in all.
-The trainer keeps its parameter, and its own unit test runs at three taps, where the update interval limit of 128
-cycles is stated. The whole block is still about 19% over the planned size at depth 2. Most of the excess is in the
-trainer (about 41,000 cells at three taps against 24,500 planned), whose wide complex products (P in I32/Q32 against
-an 18-bit regressor) the plan undercounted.
+Depth 2 came nearest at every synthesis, so ``MEMORY_DEPTH`` defaults to 2, with 4 table macros and 9 in all, and
+release 1.0 was built there. The planned size undercounted the trainer, whose wide complex products (P in I32/Q32
+against an 18-bit regressor) take about 42,000 cells at three taps against 24,500 planned.
+
+Size
+~~~~
+
+Logic cells of each unit in the netlist of each level's first synthesis at the frozen RTL (``make synth``, counted by
+``scripts/cells_by_unit.py``). Flattening leaves logic cells without a hierarchical name, so each one is counted with
+the unit of the first register or macro that its output reaches. Buffers, ties and physical cells are left out, as in
+sign-off's size count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first plan
+     - depth 2
+     - depth 3
+   * - band input and alignment delay (two)
+     - 1,800
+     - 1,395
+     - 1,385
+   * - NCO (two)
+     - 5,000
+     - 2,718
+     - 2,606
+   * - complex mixer (two)
+     - 6,000
+     - 5,059
+     - 4,958
+   * - saturating band sum
+     - 300
+     - 231
+     - 222
+   * - predistorter
+     - 9,600
+     - 6,219
+     - 8,653
+   * - DAC output register
+     - 200
+     - 67
+     - 67
+   * - frame timer
+     - 300
+     - 127
+     - 132
+   * - reference and loopback capture
+     - 1,500
+     - 1,672
+     - 1,683
+   * - RLS trainer
+     - 24,500
+     - 39,965
+     - 42,363
+   * - ring node and register file
+     - 2,000
+     - 3,196
+     - 2,908
+   * - register bridge
+     - 1,000
+     - 511
+     - 488
+   * - reset synchronizers and top
+     -
+     - 18
+     - 18
+   * - total
+     - about 52,000
+     - 61,178
+     - 65,483
+
+The planned size at three taps is corrected to about 65,500 cells. Each tap adds about 2,400 cells in the predistorter
+and 2,400 in the trainer. The wider units (NCO, mixer) came in under the first plan, and the trainer at 1.7 times its
+estimate.
+
+Levels
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - top module
+     - memory depth
+     - macros
+     - instance path of the engine
+   * - ``spurwing_dpd``
+     - ``spurwing_dpd``
+     - 2 (the parameter's default)
+     - 9
+     - top
+   * - ``spurwing_dpd_m3``
+     - ``spurwing_dpd_m3``
+     - 3
+     - 11
+     - ``u_engine``
+
+The derivative's top is a wrapper that instantiates ``spurwing_dpd`` with ``MEMORY_DEPTH`` = 3 and passes every port
+through unchanged. A wrapper was chosen over a second default of the parameter, because the frozen RTL then stays as it
+is, the released level's netlist stays that of release 1.0, and each level has a top module of its own name, so that
+the two levels' GDS cells and views cannot collide at the chip. Instance names in the derivative carry the prefix
+``u_engine.``. Both levels keep every clock, mode, port, port budget and constraint. ``make`` builds the released level
+by default and the derivative with ``LEVEL=spurwing_dpd_m3``.
 
 Clocks and modes
 ----------------
