@@ -81,8 +81,8 @@ FINAL_GDS = $(LAYOUT_DIR)/final.gds
 $(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/12_finish.odb
 	@test -f $@
 
-$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py flow/settings.tcl
-	@$(PYTHON_EXE) flow/merge_gds.py $(FINAL_DEF) $@ > $(LAYOUT_DIR)/merge_gds.log 2>&1 \
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py flow/settings.tcl flow/level_$(DESIGN).tcl
+	@DESIGN_NAME=$(DESIGN) $(PYTHON_EXE) flow/merge_gds.py $(FINAL_DEF) $@ > $(LAYOUT_DIR)/merge_gds.log 2>&1 \
 	  || (tail -20 $(LAYOUT_DIR)/merge_gds.log; exit 1)
 	@tail -3 $(LAYOUT_DIR)/merge_gds.log
 
