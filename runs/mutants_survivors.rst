@@ -288,3 +288,152 @@ The draw was the same again. Every mutant caught before was caught again, and mu
      - 319 s, one more bench build included
 
 Coverage is 98.8% of lines and 97.0% of branches, with the clock gate bench and by the main bench alone.
+
+Derivative at memory depth three
+--------------------------------
+
+The derivative ``spurwing_dpd_m3`` runs the same bench on the same RTL at three taps. The bench takes its top module
+from the define ``DPD_TOP`` and its vectors from ``tests/cases/depth3``. Every instance name of the derivative
+starts with ``u_engine.``, so the mutant check draws another 30 and 20 mutants from the same code. The first check,
+``signoff run signoff/spurwing_dpd_m3.toml --only design,bench,coverage,mutants``, caught 25 of 30, one under the bar
+of 26, and 15 of 20. Five of its ten survivors now have a test that catches them. The other five are listed with the
+reason why no run of the bench can see them. The RTL was not changed.
+
+Before that check, two runs failed at three taps on timing that the bench had taken from two taps. Run ``converge``
+read ``UPDATE_COUNT`` while a continuous training cycle was still updating and required 32, which the slower updates
+had not reached (31 and 27). It now reads the count once the cycle in progress has ended. Run ``ring`` found the
+trainer's swap already taken when it sent the accesses that must be refused while the trainer owns the shadow set,
+because at 30% traffic the updates filled 15,300 of the 16,400 cycles of a frame. At 15% traffic the swap waits about
+8,000 cycles for its frame start at three taps.
+
+New tests
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 34 8 26
+
+   * - mutant
+     - change
+     - test
+     - run
+     - failure on the mutant
+   * - 0
+     - bit 16 of the refill's step stuck at 0 in ``total_re + step_re``
+     - the case ``train_tone`` is now run, with its weights and its refill compared bit for bit; it also checks the
+       ceiling rule, under which 251 of its 254 updates run with lambda = 1
+     - ``gap``
+     - ``case: refill entry 164 is 00283fff, expected 00287fff``
+   * - 6
+     - ``reference_wait != 2'd0`` stuck at 1, so a pending sample is offered to the update every fourth cycle
+     - each once-mode cycle with gaps must show the ``UPDATE_INTERVAL_MAX`` of a cycle in which every sample is valid,
+       since skipped samples cost no update time unless more than the regressor prepares run in a row (trainer
+       specification, section "Schedule and cycle budget")
+     - ``phases``
+     - ``phases: UPDATE_INTERVAL_MAX 122 with gaps, 120 with every sample valid``
+   * - 12
+     - address bit 3 of the set 0 macro of tap 2 stuck at 0
+     - ``TABLE`` writes bin 0, each power of two and bin 63 of every tap in both sets, and reads both sets back after
+       all their writes, so that a stuck address bit folds one written bin onto another
+     - ``ring``
+     - ``register 1080 reads 0bb02401, expected 09f45639``
+   * - 17
+     - the write enable of set 1 of tap 1 ignores that the bank is active, so a shadow write while set 1 is active
+       also writes the active bank at the address of the data path
+     - after the case ``tables``, which leaves set 1 active with known tables and predistortion on, ``TABLE`` writes
+       into the shadow set while the scoreboard checks random traffic
+     - ``vectors``
+     - 3,787 scoreboard errors, the first ``cycle 63017 dac_data baab1674, expected 0f1e0d97``
+   * - 97 (control)
+     - ``clear_rewritten`` stuck at 1, so ``PHASE_CLEAR`` keeps its bits after the apply
+     - ``PHASE_CLEAR`` must read 0 after the apply that used it (interface document, section "NCO and alignment
+       settings")
+     - ``retune``
+     - ``register 0025 reads 00000002, expected 00000000``
+
+Each test was first run on a bench built with the check's own build command, from its mutant netlist with the new
+bench files, once with the mutant selected and once with none. The failures above are from those runs, and the check
+that followed repeated them. Without a mutant every run passed.
+
+The test of mutant 0 rests on one table entry. The mutant changes the sum before rounding by less than 2^22 of the
+2^30 units of a table step, so only an entry that lies that close to a rounding boundary changes. With the refill
+written out in Python on each case's ``weights.hex``, it changes 1 of the 192 entries of ``train_tone`` at three
+taps, and none of ``train_open``, ``train_delay0`` or any case at two taps.
+
+Survivors
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - mutant
+     - change
+     - why no run of the bench can catch it
+   * - 21
+     - the frame timer's ``late`` stuck at 0
+     - ``late`` moves a decision from a cycle that is not coincident to the next. While ``clk_lb`` runs, that next
+       cycle is coincident and decides by itself, so ``late`` matters only when the loopback toggle stops at a
+       decision, in the four cycles after ``rst_lb_n`` in which the clk_dp side has not yet seen the standstill. The
+       mutant then decides one or two cycles later. In that window the interface document counts coincidence by
+       the clock edges, while the frame timer sees it through the toggle, which has stopped, so the two can differ
+       by a cycle and the bench follows such frames as unknown. A unit test of the frame timer that drives
+       ``lb_running`` and ``lb_coincident`` could pin it, but the mutant check runs no unit test and none was
+       written.
+   * - 94 (control)
+     - the enable of the reference capture macro stuck at 1
+     - The macro then reads the address of the regressor's read port in every idle cycle. The regressor takes the
+       read data only in the cycle after its own read, when both designs read the same word, and the capture writes
+       are unchanged. Only the macro's pins change while idle.
+   * - 95 (control)
+     - the pass start no longer clears ``read_valid`` of lane 1
+     - A pass starts only when both passes of the lane have ended, and the last branch of the same statement then
+       clears ``read_valid`` too. No reachable state differs.
+   * - 96 (control)
+     - bit 12 of the update interval counter stuck at 0
+     - The counter runs between two update starts of one training cycle. With 256 samples and six cycles for each
+       skipped sample beyond the first 17, an interval stays under about 1,700 cycles at three taps, so bit 12
+       (4,096) is never set.
+   * - 102 (control)
+     - ``alpha_sum`` takes the code ``OP_ALPHA`` without its valid bit
+     - The combine step issues ``OP_ALPHA`` without valid before its first element and after its last, with an
+       operand index outside the N elements, where both operands are 0. The first valid ``OP_ALPHA`` loads the sum
+       afresh, and the later ones add 0. No reachable state differs at three taps.
+
+Check runs
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first check
+     - with the new tests
+   * - mutants caught, all modules
+     - 25 of 30
+     - 29 of 30
+   * - mutants caught, control logic
+     - 15 of 20
+     - 16 of 20
+   * - coverage, lines and branches
+     - 98.9% and 97.2%
+     - 98.9% and 97.4%
+   * - simulated time of the eight runs
+     - 1,645 us
+     - 1,793 us
+   * - simulator CPU time of the eight runs (``rtl_simulation_s``)
+     - 28.2 s
+     - 28.4 s, and 32.9 s in a later run at a load average of 21 to 25
+   * - mutant check
+     - 433 s
+     - 500 s
+
+The bench's figures at three taps are 16 cycles of latency with no spread, 1.0 output samples a cycle and 120 cycles
+between update starts. The runs that grew are ``gap`` (222 to 302 us, the case ``train_tone``), ``phases`` (354 to
+389 us, the cycle with every sample valid), ``ring`` (203 to 224 us) and ``vectors`` (71 to 83 us).
+
+The released level was checked again with the same bench, ``signoff run signoff/spurwing_dpd.toml --only
+design,bench,coverage,mutants``. It passed with its own draw as before: 30 of 30, 29 of them by the main bench
+alone, and 17 of 20, with the same survivors 94, 96 and 97 of the table at the top. Coverage is 98.9% of lines and
+97.4% of branches, and the eight runs take 1,344 us of simulated time against 1,255 us with the bench before these
+changes.

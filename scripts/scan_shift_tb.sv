@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// top of the level under test
+`ifndef DPD_TOP
+`define DPD_TOP spurwing_dpd
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -15,7 +20,7 @@ module scan_shift_tb;
   wire [7:0] ring_out_data;
 
   // shift mode, with the functional clocks held low and the resets released
-  spurwing_dpd dut (
+  `DPD_TOP dut (
     .band_a_valid   (1'b0),
     .band_b_valid   (1'b0),
     .clk_dp         (1'b0),

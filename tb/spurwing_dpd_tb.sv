@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// top of the level under test
+`ifndef DPD_TOP
+`define DPD_TOP spurwing_dpd
+`endif
+
 module spurwing_dpd_tb;
 
   // register map
@@ -95,7 +100,7 @@ module spurwing_dpd_tb;
   logic [7:0]  scan_in = 8'h0;
   wire  [7:0]  scan_out;
 
-  spurwing_dpd dut (
+  `DPD_TOP dut (
     .clk_dp         (clk_dp),
     .clk_lb         (clk_lb),
     .clk_ring       (clk_ring),

@@ -1,4 +1,4 @@
-  // vector cases written by the reference model into tests/cases/<case>/
+  // vector cases written by the reference model into tests/cases/depth<memory depth>/<case>/
 
   logic [47:0] case_regs[64];
   logic [31:0] case_tables[256];
@@ -27,7 +27,7 @@
   // each array is filled with ones first, which no line of its format can hold
   function automatic bit load_case(input string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = $sformatf("tests/cases/depth%0d/%s/", memory_depth, name);
     if (!file_exists({folder, "regs.hex"}) || !file_exists({folder, "bands.hex"})
         || !file_exists({folder, "dac.hex"})) return 0;
     foreach (case_regs[i]) case_regs[i] = '1;
@@ -125,8 +125,10 @@
   task automatic run_case(input string name);
     logic [31:0] value;
 
+    // the reset finds the memory depth, which picks the set of cases
+    fresh_start(-1);
     if (!load_case(name)) begin
-      fail($sformatf("case %s is missing from tests/cases", name));
+      fail($sformatf("case %s is missing from tests/cases/depth%0d", name, memory_depth));
       return;
     end
     $display("case %s: %0d register writes, %0d table entries, %0d band lines, %0d dac lines", name, regs_count,
@@ -136,7 +138,6 @@
       return;
     end
 
-    fresh_start(-1);
     if (tables_count != 0) begin
       if (tables_count != 64 * memory_depth) begin
         fail($sformatf("case %s: %0d table lines for a memory depth of %0d", name, tables_count, memory_depth));

@@ -99,11 +99,12 @@
     return 28'(32'h9E37_79B9 * 32'(256 * set + 64 * tap + bin + 1));
   endfunction
 
-  // TABLE reaches the shadow bank of every tap in either set, and a swap keeps what was written
+  // TABLE reaches the shadow bank of every tap in either set, and a swap keeps what was written. Bin 0, each power of
+  // two and bin 63 are written, so that an address bit stuck at either level folds one written bin onto another.
   task automatic ring_tables();
-    int          bin_list[3];
+    int          bin_list[8];
     logic [15:0] address;
-    bin_list = '{0, 29, 63};
+    bin_list = '{0, 1, 2, 4, 8, 16, 32, 63};
     for (int s = 0; s < 2; s++) begin
       check(STATUS, s, ACTIVE_SET | SHADOW_OWNER);
       for (int m = 0; m < memory_depth; m++) begin
@@ -117,10 +118,18 @@
       write(COMMAND, HOST_SWAP);
       poll(STATUS, 32'h0, SWAP_PENDING, 20, 4, 0);
     end
-    for (int m = 0; m < memory_depth; m++) begin
-      foreach (bin_list[b]) begin
-        check(TABLE_BASE + 16'(64 * m + bin_list[b]), {4'h0, table_pattern(1, m, bin_list[b])}, 32'hFFFF_FFFF);
+
+    // both sets read back after all their writes, then set 0 active again
+    for (int s = 0; s < 2; s++) begin
+      check(STATUS, s, ACTIVE_SET | SHADOW_OWNER);
+      for (int m = 0; m < memory_depth; m++) begin
+        foreach (bin_list[b]) begin
+          address = TABLE_BASE + 16'(64 * m + bin_list[b]);
+          check(address, {4'h0, table_pattern(1 - s, m, bin_list[b])}, 32'hFFFF_FFFF);
+        end
       end
+      write(COMMAND, HOST_SWAP);
+      poll(STATUS, 32'h0, SWAP_PENDING, 20, 4, 0);
     end
     check(STATUS, 32'h0, ACTIVE_SET | SHADOW_OWNER);
     sync();
@@ -261,7 +270,9 @@
 
     board.data_known = 0;
     set_loop(0.10, 0.0, 0.0, 1.0, 0.0, 0);
-    start_training_traffic(30, 9000);
+    // Sparse traffic gives few updates, so that the trainer's swap waits several thousand cycles for its frame start
+    // at every depth. The ownership checks below fall in that wait.
+    start_training_traffic(15, 9000);
     // frames longer than 2^14 cycles, so that the top bits of the frame length count
     push_training(0, 0, 8, 32'h0, 16400);
 

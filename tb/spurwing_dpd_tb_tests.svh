@@ -90,11 +90,24 @@
     if (latency_max != 16) fail($sformatf("latency %0d stages, the specification gives 16", latency_max));
   endfunction
 
+  // Writes into the shadow set while the active set serves checked traffic must leave the output as it was. The case
+  // "tables" leaves set 1 active with known tables and predistortion on.
+  task automatic shadow_writes_under_traffic();
+    start_checked_traffic(BANDS_RANDOM);
+    for (int m = 0; m < memory_depth; m++) begin
+      for (int k = 0; k < 64; k += 4) write(TABLE_BASE + 16'(64 * m + k), $urandom() & 32'h0FFF_FFFF);
+    end
+    sync();
+    wait_cycle(cycle + 2000);
+    stop_traffic();
+  endtask
+
   // R5, R10 and the model's vector cases
   task automatic run_vectors();
     string names[4];
     names = '{"passthrough", "delay7", "fullscale", "tables"};
     foreach (names[i]) run_case(names[i]);
+    shadow_writes_under_traffic();
 
     // latency at delays 0 and 7 on both bands
     fresh_start(-1);
@@ -189,6 +202,8 @@
     write(COMMAND, APPLY);
     sync();
     wait_cycle(last_frame + 100);
+    check(PHASE_CLEAR, 32'h0, 32'h3);
+    sync();
 
     // the same retune after each kind of reset gives the same phases
     for (int kind = 0; kind < 5; kind++) retune_after(kind);

@@ -268,10 +268,7 @@
     end
     read_weight_during_updates({"converge ", label});
     check(STATUS, 32'h0, OVERFLOW);
-    read(UPDATE_COUNT);
     sync();
-    value = take();
-    if (value < 32) fail($sformatf("converge %s: UPDATE_COUNT %0d", label, value));
     if (error_db[2] > error_off - 10.0) begin
       fail($sformatf("converge %s: error %0.1f dB against %0.1f dB without", label, error_db[2], error_off));
     end
@@ -281,9 +278,14 @@
     if (dac_peak >= 32767) fail($sformatf("converge %s: DAC saturated", label));
     read_weights();
     $display("converge %s: w0 %0.4f at %0.1f degrees", label, weight_magnitude(0), weight_angle(0));
+
+    // the cycle in progress runs to its end, so that UPDATE_COUNT holds a whole cycle's updates at any depth
     control_at_frame(PD_ENABLE, frame);
     push_wait_idle(60000);
+    read(UPDATE_COUNT);
     sync();
+    value = take();
+    if (value < 32) fail($sformatf("converge %s: UPDATE_COUNT %0d", label, value));
   endtask
 
   // LOOP_GAIN at a third of the inverse loop gain makes w_0 about 3, so the refill clips the linear gains
@@ -377,9 +379,26 @@
 
   // R4: both clk_lb phases after rst_dp_n and every decimation phase
   task automatic run_phases();
-    real w_i[8];
-    real w_q[8];
-    real distance;
+    real         w_i[8];
+    real         w_q[8];
+    real         distance;
+    int          plain_interval;
+    logic [31:0] value;
+
+    // Skipped samples cost no update time unless more of them run in a row than the regressor prepares during one
+    // update (17 at three taps). The traffic of the runs below never gives such a run, so each of them must show the
+    // interval of a cycle in which every sample is valid.
+    fresh_start(-1);
+    board.data_known = 0;
+    set_loop(0.10, 5.0, 0.0, 1.0, 0.0, 0);
+    start_training_traffic(100, 9000);
+    push_training(0, 3, 8, 32'h0, 2048);
+    train_once(3, 0, -1, "phases: every sample valid");
+    read(UPDATE_INTERVAL_MAX);
+    sync();
+    plain_interval = int'(take());
+    $display("phases: update interval %0d with every sample valid", plain_interval);
+
     for (int run = 0; run < 8; run++) begin
       fresh_start(run / 4);
       board.data_known = 0;
@@ -387,6 +406,13 @@
       start_training_traffic(60, 9000);
       push_training(run % 4, 3, 8, 32'h0, 2048);
       train_once(3, run % 4, -1, $sformatf("phases: parity %0d decimation %0d", run / 4, run % 4));
+      read(UPDATE_INTERVAL_MAX);
+      sync();
+      value = take();
+      if (int'(value) != plain_interval) begin
+        fail($sformatf("phases: UPDATE_INTERVAL_MAX %0d with gaps, %0d with every sample valid", value,
+                       plain_interval));
+      end
       read_weights();
       w_i[run] = weight_i[0];
       w_q[run] = weight_q[0];
@@ -458,6 +484,9 @@
     $display("tone: error %0.1f dB on the tone, %0.1f dB on traffic after it", error_tone, error_after);
     if (error_tone > error_before + 6.0) fail("tone: the output lost its gain on the tone");
     if (error_after > error_before + 6.0) fail("tone: the tables collapsed over the tone");
+
+    // the ceiling rule bit for bit: most updates of the case's tone run with lambda = 1
+    run_case("train_tone");
   endtask
 
   initial if (selected("gap")) begin

@@ -176,13 +176,15 @@ def test_tone_keeps_alpha():
 
 
 def test_cases_are_current():
+    cases = ROOT / "tests" / "cases"
     with tempfile.TemporaryDirectory() as folder:
-        gen_cases.main(["--out", folder])
-        fresh = sorted(p.relative_to(folder) for p in Path(folder).rglob("*.hex"))
-        kept = sorted(p.relative_to(ROOT / "tests" / "cases") for p in (ROOT / "tests" / "cases").rglob("*.hex"))
+        for memory_depth in gen_cases.MEMORY_DEPTHS:
+            gen_cases.main(["--memory-depth", str(memory_depth), "--out", f"{folder}/depth{memory_depth}"])
+        fresh = sorted(p.relative_to(folder) for p in Path(folder).rglob("*") if p.is_file())
+        kept = sorted(p.relative_to(cases) for p in cases.rglob("*") if p.is_file() and p.name != "README.rst")
         assert fresh == kept, "tests/cases holds other files than the generator writes"
         for name in fresh:
-            assert filecmp.cmp(Path(folder) / name, ROOT / "tests" / "cases" / name, shallow=False), \
+            assert filecmp.cmp(Path(folder) / name, cases / name, shallow=False), \
                 f"{name} differs from the generator's output"
 
 

@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// top of the level under test
+`ifndef DPD_TOP
+`define DPD_TOP spurwing_dpd
+`endif
+
 module xcheck_tb;
 
   logic        clk_dp = 1'b0;
@@ -22,7 +27,7 @@ module xcheck_tb;
   wire         ring_out_frame;
   wire  [7:0]  scan_out;
 
-  spurwing_dpd dut (
+  `DPD_TOP dut (
     .clk_dp         (clk_dp),
     .clk_lb         (clk_lb),
     .clk_ring       (clk_ring),
