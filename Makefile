@@ -16,7 +16,7 @@ endif
 
 include tools/tools.mk
 
-.PHONY: all synth equivalence equivalence-placed bench early ci ci-level signoff unit-tests FORCE
+.PHONY: all synth equivalence equivalence-placed bench early ci ci-level signoff test-xcheck unit-tests FORCE
 FORCE:
 .DELETE_ON_ERROR:
 all: synth
@@ -107,6 +107,10 @@ ci-level:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
+# the four-state reset check on a copy of the RTL without the NCO phase reset, where it must fail
+test-xcheck:
+	sh tests/xcheck/bad_input.sh $(DESIGN_JSON)
+
 # The sign-off command with its figures recorded, then the project's own checks, the four-state reset check and the
 # hand-off views with their check and the hold report, all run whatever one gives.
 signoff:
@@ -114,7 +118,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
-	sh tests/xcheck/run.sh || status=1; \
+	sh tests/xcheck/run.sh $(DESIGN_JSON) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) hold-report || status=1; \
