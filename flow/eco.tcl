@@ -1,13 +1,14 @@
+set mode_per_corner 1
 source [file join [file dirname [info script]] open_scenes.tcl]
 
-open_stage 10_detail_route 1
+open_layout 10_detail_route
 unset_dont_use $hold_cells
 
 # the timer takes extracted parasitics through a SPEF file
 extract_parasitics -ext_model_file $extraction_rules
 set extracted [file join $layout_dir 11_eco_start.spef]
 write_spef $extracted
-read_spef $extracted
+read_constraints 1 [list read_spef $extracted]
 report_scenes eco_start
 
 proc failing_scenes {} {
@@ -55,7 +56,8 @@ while {[llength $failing] > 0 && $round < $eco_rounds} {
   }
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $extracted
-  read_spef $extracted
+  # the new wires move the clock arrivals a little, and with them the register that a port budget counts from
+  read_constraints 1 [list read_spef $extracted]
   report_scenes eco_round_$round
   set failing [failing_scenes]
 }

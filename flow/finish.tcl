@@ -1,6 +1,7 @@
+set mode_per_corner 1
 source [file join [file dirname [info script]] open_scenes.tcl]
 
-open_stage 11_eco 1
+open_layout 11_eco
 
 filler_placement $fill_cells
 global_connect
@@ -22,7 +23,7 @@ write_verilog -remove_cells [concat $tap_master $fill_cells] [file join $layout_
 extract_parasitics -ext_model_file $extraction_rules
 set extracted [file join $layout_dir 12_finish.spef]
 write_spef $extracted
-read_spef $extracted
+read_constraints 1 [list read_spef $extracted]
 report_scenes finish
 report_cells finish
 report_clock_skew -digits 1

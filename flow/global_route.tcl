@@ -1,3 +1,4 @@
+set mode_per_corner 1
 source [file join [file dirname [info script]] open_scenes.tcl]
 
 open_stage 8_tree_repair 1
@@ -10,7 +11,8 @@ foreach {layer adjustment} $layer_adjustment {
 # an overflow stops the stage; the congestion report is written either way
 set congestion_report [file join $layout_dir 9_global_route.congestion.rpt]
 global_route -congestion_report_file $congestion_report -verbose
-estimate_parasitics -global_routing
+# the router weighs nets by slack on the constraints as first read; the port budgets are taken again on its routes
+read_constraints 1 {estimate_parasitics -global_routing}
 report_scenes global_route_start
 
 # repair on the routes' own parasitics, then route the changed nets again

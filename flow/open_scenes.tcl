@@ -23,16 +23,23 @@ foreach timing_corner [setting TIMING_CORNERS $repair_corners] {
   dict set corner_libraries $timing_corner $files
 }
 
-# one scene for each mode and corner, named func_SS and so on
-foreach mode $timing_modes {
-  set_mode $mode
+# One scene for each mode and corner, named func_SS and so on. A stage that repairs or reports timing sets
+# mode_per_corner before it sources this file, and each scene then has a mode of its own, named as the scene: a mode
+# counts the port budgets of all its scenes from one register, where sign-off takes each corner's own.
+if {![info exists mode_per_corner]} {
+  set mode_per_corner 0
 }
+set constraint_modes [dict create]
 foreach mode $timing_modes {
   dict for {timing_corner files} $corner_libraries {
-    define_scene ${mode}_$timing_corner -mode $mode -liberty $files
+    set scene ${mode}_$timing_corner
+    set scene_mode [expr {$mode_per_corner ? $scene : $mode}]
+    set_mode $scene_mode
+    define_scene $scene -mode $scene_mode -liberty $files
+    dict set constraint_modes $scene_mode $mode
   }
 }
-set_mode [lindex $timing_modes 0]
+set_mode [lindex [dict keys $constraint_modes] 0]
 
 # hold repair to a margin; a tool's hook may replace it
 proc repair_hold {margin} {
@@ -46,19 +53,56 @@ proc mode_sdc {mode} {
   return [expr {$mode eq "func" ? $::sdc_file : $::shift_sdc_file}]
 }
 
-# Behind the tree the SDC is read with ::clock_tree_built set, so that clocks are propagated and the port budgets
-# count from the registers' mean clock arrival.
-proc open_stage {name {tree_built 0}} {
-  set ::clock_tree_built $tree_built
+proc open_layout {name} {
   read_db [file join $::layout_dir $name.odb]
-  foreach mode $::timing_modes {
-    read_sdc -mode $mode [mode_sdc $mode]
-  }
-  set_mode [lindex $::timing_modes 0]
   source $::rc_script
   set_wire_rc -clock -layer $::clock_wire_layer
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_dont_use $::dont_use
+}
+
+proc set_clocks_ideal {mode} {
+  set_mode $mode
+  set clocks [all_clocks]
+  if {[llength $clocks] > 0} {
+    unset_propagated_clock $clocks
+  }
+}
+
+# Behind the tree the SDC is read with ::clock_tree_built set, so that clocks are propagated and each port budget
+# counts from the register whose clock arrival lies nearest the mean. The SDC picks that register from the timing at
+# the moment it is read, over every scene whose mode has the clock. It is therefore read on the parasitics that the
+# stage times with, and the other modes keep their clocks ideal meanwhile: an ideal clock reaches every register at
+# once, so their scenes take no part in the choice. The parasitics are loaded again after the SDC, because a port
+# load that it sets on nets already timed counts only from the next load.
+proc read_constraints {tree_built {parasitics {}}} {
+  set ::clock_tree_built $tree_built
+  uplevel #0 $parasitics
+  set modes [dict keys $::constraint_modes]
+  if {$tree_built} {
+    foreach mode $modes {
+      set_clocks_ideal $mode
+    }
+  }
+  foreach mode $modes {
+    read_sdc -mode $mode [mode_sdc [dict get $::constraint_modes $mode]]
+    if {$tree_built} {
+      set_clocks_ideal $mode
+    }
+  }
+  if {$tree_built} {
+    foreach mode $modes {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode [lindex $modes 0]
+  uplevel #0 $parasitics
+}
+
+proc open_stage {name {tree_built 0}} {
+  open_layout $name
+  read_constraints $tree_built
 }
 
 proc save_stage {name} {

@@ -1,10 +1,11 @@
+set mode_per_corner 1
 source [file join [file dirname [info script]] open_scenes.tcl]
 
-open_stage 7_clock_tree 1
+open_layout 7_clock_tree
 # the delay cells are barred for placement with the other fractional drives, and serve hold here
 unset_dont_use $hold_cells
 
-estimate_parasitics -placement
+read_constraints 1 {estimate_parasitics -placement}
 report_scenes tree_repair_start
 
 repair_design
