@@ -136,12 +136,12 @@ set hold_margin 15
 # Behind the global routes only a small margin is kept: the routes take little more hold, and the ECO stage
 # repairs what extraction shows, where a full margin here cost about four buffers a pin.
 set hold_margin_routed 5
-# The ECO repairs hold to 4 ps on the flow's extraction, and starts another round while an end is under 3 ps. On the
-# same layout sign-off's parasitics read hold up to 2.8 ps lower than the flow's at FF, and the route of a round
-# took up to 0.5 ps more than the repair counted (run record "Hold repair at its cause", section "Flow against
-# sign-off").
-set eco_hold_margin 4
-set eco_hold_floor 3
+# The ECO repairs hold to 6 ps on the flow's extraction, and starts another round while an end is under 5 ps. On the
+# same layout sign-off's parasitics read hold up to 4.2 ps lower than the flow's at FF, on an SRAM write-data pin, and
+# the route of a round took up to 0.5 ps more than the repair counted (run records "Hold repair at its cause" and
+# "Port hold in the flow").
+set eco_hold_margin 6
+set eco_hold_floor 5
 set eco_rounds 3
 set setup_margin 10
 
