@@ -7,7 +7,9 @@ HANDOFF_ENV = $(ROUTE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WOR
 HANDOFF_SESSION = $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v $(HANDOFF_DIR)/$(DESIGN).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
   $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
-HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_MODES = func shift
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_SESSION) $(HANDOFF_MODELS)
 
 .PHONY: handoff check-views test-views
@@ -25,22 +27,36 @@ $(HANDOFF_SESSION) &: $(FINAL_ODB) flow/handoff.tcl $(ROUTE_COMMON)
 	@$(HANDOFF_ENV) TIMING_CORNERS="$(HANDOFF_CORNERS)" $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/handoff.log 2>&1 \
 	  || (tail -40 $(HANDOFF_WORK)/handoff.log; exit 1)
 
-# one session a corner, with only that corner's libraries loaded
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(FINAL_ODB) flow/handoff_model.tcl $(LAYOUT_COMMON) \
-  $(LAYOUT_SDC)
-	@echo "handoff: timing model at $*"
-	@$(HANDOFF_ENV) MODEL_CORNER=$* $(PNR) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
-	  || (tail -40 $(HANDOFF_WORK)/model_$*.log; exit 1)
+# one session a mode and corner, with only that corner's libraries loaded
+define handoff_model
+$(HANDOFF_DIR)/$(DESIGN)_$(1)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(FINAL_ODB) flow/handoff_model.tcl \
+  $(LAYOUT_COMMON) $(2)
+	@echo "handoff: $(1) timing model at $$*"
+	@$(HANDOFF_ENV) MODEL_MODE=$(1) MODEL_CORNER=$$* $(PNR) flow/handoff_model.tcl \
+	  > $(HANDOFF_WORK)/model_$(1)_$$*.log 2>&1 || (tail -40 $(HANDOFF_WORK)/model_$(1)_$$*.log; exit 1)
+endef
 
-# views against the layout: the abstract against the final DEF, each model against flat timing at its corner
-VIEWS_FLAT = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat_$(corner).txt)
-VIEWS_CHECK_INPUTS = --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(FINAL_DEF) $(foreach corner,$(HANDOFF_CORNERS), \
-  --timing $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_WORK)/flat_$(corner).txt)
+$(eval $(call handoff_model,func,$(LAYOUT_SDC)))
+$(eval $(call handoff_model,shift,$(LAYOUT_SHIFT_SDC)))
 
-$(HANDOFF_WORK)/flat_%.txt: $(FINAL_ODB) scripts/view_timing.tcl scripts/check_open.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC)
-	@mkdir -p $(@D)
-	@$(LAYOUT_ENV) CHECK_LAYOUT=$(FINAL_ODB) CHECK_CORNER=$* VIEW_TABLE=$@ $(PNR) scripts/view_timing.tcl \
-	  > $(HANDOFF_WORK)/flat_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/flat_$*.log; exit 1)
+# views against the layout: the abstract against the final DEF, each model against flat timing of its mode at its
+# corner
+VIEWS_FLAT = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_WORK)/flat_$(mode)_$(corner).txt))
+VIEWS_CHECK_INPUTS = --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(FINAL_DEF) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  --timing $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib $(HANDOFF_WORK)/flat_$(mode)_$(corner).txt))
+
+define views_flat
+$(HANDOFF_WORK)/flat_$(1)_%.txt: $(FINAL_ODB) scripts/view_timing.tcl scripts/check_open.tcl $(LAYOUT_COMMON) $(2)
+	@mkdir -p $$(@D)
+	@$(ROUTE_ENV) CHECK_LAYOUT=$(FINAL_ODB) CHECK_CORNER=$$* VIEW_MODE=$(1) VIEW_TABLE=$$@ $(PNR) \
+	  scripts/view_timing.tcl > $(HANDOFF_WORK)/flat_$(1)_$$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/flat_$(1)_$$*.log; exit 1)
+endef
+
+$(eval $(call views_flat,func,$(LAYOUT_SDC)))
+$(eval $(call views_flat,shift,$(LAYOUT_SHIFT_SDC)))
 
 check-views: $(HANDOFF_FILES) $(FINAL_DEF) $(VIEWS_FLAT)
 	@python3 scripts/check_views.py $(VIEWS_CHECK_INPUTS) > $(HANDOFF_WORK)/check_views.log 2>&1; status=$$?; \

@@ -5,6 +5,10 @@ set_thread_count $thread_count
 set handoff_dir [setting HANDOFF_DIR build/$design/handoff]
 set work_dir [setting HANDOFF_WORK $handoff_dir/work]
 set model_corner [setting MODEL_CORNER SS]
+set model_mode [setting MODEL_MODE func]
+if {$model_mode ni $timing_modes} {
+  error "handoff: no mode $model_mode, only $timing_modes"
+}
 file mkdir $work_dir
 
 read_lef $tech_lef
@@ -20,8 +24,9 @@ read_db [file join $layout_dir 12_finish.odb]
 
 # The model stands behind the top's own drivers, so the SDC's driving cell at the inputs stays out. A timer that
 # counts it would add its delay to every arc, the clock's included.
-set model_sdc [file join $work_dir model_$model_corner.sdc]
-set source [open $sdc_file]
+set mode_sdc [expr {$model_mode eq "func" ? $sdc_file : $shift_sdc_file}]
+set model_sdc [file join $work_dir model_${model_mode}_$model_corner.sdc]
+set source [open $mode_sdc]
 set target [open $model_sdc w]
 set removed 0
 foreach line [split [read $source] \n] {
@@ -34,10 +39,10 @@ foreach line [split [read $source] \n] {
 close $source
 close $target
 if {$removed == 0} {
-  error "handoff: $sdc_file sets no driving cell to leave out"
+  error "handoff: $mode_sdc sets no driving cell to leave out"
 }
 read_sdc $model_sdc
 read_spef [file join $handoff_dir ${design}_$model_corner.spef]
 
-write_timing_model -library_name ${design}_$model_corner -cell_name $design \
-  [file join $handoff_dir ${design}_$model_corner.lib]
+set model_name ${design}_${model_mode}_$model_corner
+write_timing_model -library_name $model_name -cell_name $design [file join $handoff_dir $model_name.lib]

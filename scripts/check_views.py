@@ -465,11 +465,11 @@ def model_arcs(path, loads):
 
 def read_flat(path):
     figures = {}
-    corner = None
+    scene = None
     for number, line in enumerate(read_text(path).splitlines(), 1):
-        header = re.match(r"# flat timing of \S+ at (\w+),", line)
+        header = re.match(r"# flat timing of \S+ in (\w+) mode at (\w+),", line)
         if header:
-            corner = header.group(1)
+            scene = header.groups()
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split()
@@ -484,13 +484,13 @@ def read_flat(path):
                 raise ValueError
         except ValueError:
             raise ViewError(f"{path}:{number}: unparsed line '{line}'")
-    if not figures or corner is None:
-        raise ViewError(f"{path}: no flat timing figures, or no corner in its header")
-    return corner, figures
+    if not figures or scene is None:
+        raise ViewError(f"{path}: no flat timing figures, or no mode and corner in its header")
+    return scene, figures
 
 
 def check_model(liberty_path, flat_path):
-    corner, flat = read_flat(flat_path)
+    (mode, corner), flat = read_flat(flat_path)
     loads = {}
     for key in flat:
         if key[0] == "delay":
@@ -512,8 +512,8 @@ def check_model(liberty_path, flat_path):
                                              f"flat {flat[key]:.2f} ps, off by {difference:+.2f} ps"))
     misses += [text for _, text in sorted(outside, reverse=True)]
     compared = len(set(arcs) & set(flat))
-    print(f"check views: model {liberty_path} against flat timing at {corner}: {compared} arcs compared, "
-          f"{len(outside)} outside the tolerance")
+    print(f"check views: model {liberty_path} against flat timing in {mode} mode at {corner}: {compared} arcs "
+          f"compared, {len(outside)} outside the tolerance")
     for kind in ("check", "delay", "tree"):
         if kind in worst:
             difference, key = worst[kind]
@@ -526,7 +526,7 @@ def check_model(liberty_path, flat_path):
         else:
             misses.append(f"the model has {count} {kind} arcs, which this check does not read")
     if worst:
-        print(f"FIGURE view_difference_{corner}_ps {max(abs(value[0]) for value in worst.values()):.3f}")
+        print(f"FIGURE view_difference_{mode}_{corner}_ps {max(abs(value[0]) for value in worst.values()):.3f}")
     return misses
 
 

@@ -3,11 +3,15 @@ source [file join [file dirname [info script]] check_open.tcl]
 set table_file $::env(VIEW_TABLE)
 set work_dir [file dirname $table_file]
 file mkdir $work_dir
+set view_mode [setting VIEW_MODE func]
+if {$view_mode ni $timing_modes} {
+  error "view timing: no mode $view_mode, only $timing_modes"
+}
 
-# The functional constraints as a model holds them: no driving cell, no port budget and no clock uncertainty.
-# A model keeps the reset pins as plain setup checks on their clocks, so their max-delay bound stays out too.
-set flat_sdc [file join $work_dir flat_$check_corner.sdc]
-set source [open $sdc_file]
+# The mode's constraints as a model holds them: no driving cell, no port budget and no clock uncertainty. A model
+# keeps the reset pins as plain setup checks on their clocks, so their max-delay bound stays out too.
+set flat_sdc [file join $work_dir flat_${view_mode}_$check_corner.sdc]
+set source [open [expr {$view_mode eq "func" ? $sdc_file : $shift_sdc_file}]]
 set target [open $flat_sdc w]
 foreach line [split [read $source] \n] {
   if {[regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_clock_uncertainty)\s} $line]} {
@@ -25,7 +29,7 @@ read_sdc $flat_sdc
 
 # the flow's extraction of the routed block
 extract_parasitics -ext_model_file $extraction_rules
-set spef [file join $work_dir flat_$check_corner.spef]
+set spef [file join $work_dir flat_${view_mode}_$check_corner.spef]
 write_spef $spef
 read_spef $spef
 
@@ -55,7 +59,7 @@ foreach port [all_inputs] {
 set outputs [all_outputs]
 
 set table [open $table_file w]
-puts $table "# flat timing of $check_layout at $check_corner, in ps and fF"
+puts $table "# flat timing of $check_layout in $view_mode mode at $check_corner, in ps and fF"
 puts $table "# parasitics extracted with [file tail $extraction_rules]"
 
 # Checks keep the block's on-chip variation, because the top cannot derate a check inside an instance. Data arrive
