@@ -5,10 +5,11 @@ set hold_name [setting HOLD_BUFFER_NAME {^hold[0-9]+$}]
 set limit_pct 8.0
 set causes {cross_domain macro_pins scan other}
 
+# A routed layout is timed on its extracted wires, so that its DEF and its database give the same causes. With
+# placement estimates the two differed by 33 ps of hold slack at one pin, and one buffer changed its cause.
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $rc_script
-estimate_parasitics -placement
+source [file join [file dirname [info script]] parasitics.tcl]
 
 set cell_area 0.0
 set hold_buffers {}
@@ -135,9 +136,11 @@ foreach cause $causes {
 }
 puts [format "standard cells %.2f um2, hold buffers named as %s in %s" $cell_area $hold_name $check_layout]
 set share [expr {100.0 * $hold_area / $cell_area}]
-puts [format "FIGURE hold_buffer_area_pct %.3f" $share]
+# the hold report prints these figures as they stand
+puts "parasitics: $parasitics_source"
+puts [format "FIGURE hold_buffer_area_pct %.2f" $share]
 foreach cause $causes {
-  puts [format "FIGURE hold_buffer_area_pct_%s %.3f" $cause [expr {100.0 * [dict get $area_of $cause] / $cell_area}]]
+  puts [format "FIGURE hold_buffer_area_pct_%s %.2f" $cause [expr {100.0 * [dict get $area_of $cause] / $cell_area}]]
 }
 puts "FIGURE hold_buffer_count [llength $hold_buffers]"
 if {$share > $limit_pct} {

@@ -74,6 +74,7 @@ def read_hold_buffers(log_path, status_path):
     figures = {}
     cell_area = None
     layout = None
+    parasitics = None
     verdict = None
     for number, line in enumerate(lines, 1):
         words = line.split()
@@ -90,6 +91,8 @@ def read_hold_buffers(log_path, status_path):
                 raise ReportError(f"{log_path}:{number}: unparsed line: {line}")
             cell_area = float(match.group(1))
             layout = match.group(3)
+        elif line.startswith("parasitics: "):
+            parasitics = line.split(": ", 1)[1].strip()
         elif line.startswith("FIGURE hold_buffer"):
             if len(words) != 3 or not re.fullmatch(NUMBER, words[2]):
                 raise ReportError(f"{log_path}:{number}: unparsed line: {line}")
@@ -99,16 +102,24 @@ def read_hold_buffers(log_path, status_path):
     missing = [cause for cause in CAUSES if cause not in causes]
     if cell_area is None:
         missing.append("standard-cell area")
-    if "hold_buffer_area_pct" not in figures or "hold_buffer_count" not in figures:
+    if parasitics is None:
+        missing.append("parasitics")
+    shares = ["hold_buffer_area_pct"] + [f"hold_buffer_area_pct_{cause}" for cause in CAUSES]
+    if any(name not in figures for name in shares + ["hold_buffer_count"]):
         missing.append("figures")
     if missing or verdict not in ("PASS", "FAIL") or (status == 0) != (verdict == "PASS"):
         tail = " | ".join(lines[-3:])
         raise ReportError(f"hold buffer check did not finish (exit {status}, without {', '.join(missing) or 'verdict'}): {tail}")
+    # The shares are the check's own figures, so that the own checks and this report print the same numbers. They
+    # must agree with the classes to their rounding.
     count = sum(count for count, _ in causes.values())
     area = sum(area for _, area in causes.values())
     if count != int(figures["hold_buffer_count"]) or abs(100 * area / cell_area - figures["hold_buffer_area_pct"]) > 0.01:
         raise ReportError(f"{log_path}: the classes do not add up to the hold buffer totals")
-    return causes, cell_area, layout
+    for cause in CAUSES:
+        if abs(100 * causes[cause][1] / cell_area - figures[f"hold_buffer_area_pct_{cause}"]) > 0.01:
+            raise ReportError(f"{log_path}: the {cause} share does not match its class")
+    return causes, cell_area, layout, figures, parasitics
 
 
 def ps(value):
@@ -135,7 +146,8 @@ def main():
 
     try:
         sessions = [read_session(path) for path in arguments.sessions]
-        causes, cell_area, buffer_layout = read_hold_buffers(arguments.hold_buffers, arguments.hold_buffers_status)
+        causes, cell_area, buffer_layout, shares, buffer_parasitics = read_hold_buffers(
+            arguments.hold_buffers, arguments.hold_buffers_status)
     except ReportError as error:
         print(f"hold report: {error}")
         return 1
@@ -196,12 +208,13 @@ def main():
         count, area = causes[cause]
         total_count += count
         total_area += area
-        rows.append([cause.replace("_", " "), count, f"{area:.2f}", f"{100 * area / cell_area:.2f}"])
-    share = 100 * total_area / cell_area
+        rows.append([cause.replace("_", " "), count, f"{area:.2f}", f"{shares[f'hold_buffer_area_pct_{cause}']:.2f}"])
+    share = shares["hold_buffer_area_pct"]
     rows.append(["all", total_count, f"{total_area:.2f}", f"{share:.2f}"])
     out += table(["cause", "buffers", "area (um2)", "share (%)"], rows)
     out.append("")
     out.append(f"standard-cell area: {cell_area:.2f} um2")
+    out.append(f"causes from the worst hold path at each served pin (parasitics: {buffer_parasitics})")
     out.append(f"share {share:.2f}% against {HOLD_BUFFER_LIMIT_PCT:.0f}%: "
                f"{'met' if share <= HOLD_BUFFER_LIMIT_PCT else 'MISSED'}")
     if share > HOLD_BUFFER_LIMIT_PCT:

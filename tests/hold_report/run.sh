@@ -1,6 +1,7 @@
 #!/bin/sh
 # The hold report is written from the final layout, and refuses a missing, stale or incomplete parasitics file, a
-# hold buffer class that it cannot read, a hold buffer check that stopped early and a missing session.
+# hold buffer class that it cannot read, a share figure that does not match its class, a hold buffer check that
+# stopped early and a missing session.
 # usage: run.sh WORK_DIR, with PNR, HOLD_LAYOUT and HOLD_PARASITICS set
 set -u
 work=$1
@@ -60,10 +61,15 @@ awk '/^\*D_NET \*3 / { skip = 1 } !skip { print } /^\*END/ { skip = 0 }' "$HOLD_
 expect fail one_net_less '1 loaded nets without parasitics, such as \{?band_a_data\[0\]' \
   session func TT "$work/input_one_net_less.spef" "$work/one_net_less.txt"
 
-# hold buffers: a class line that does not read as count and area, and a check cut off before its figures
+# hold buffers: a class line that does not read as count and area, a share figure that its class does not give,
+# and a check cut off before its figures
 sed 's/^\(scan  *[0-9]*\) buffers/\1 cells/' "$work/input_hold_buffers.log" > "$work/input_class_unparsed.log"
 expect fail class_unparsed 'unparsed hold buffer class: scan' \
   report "$tables" "$work/input_class_unparsed.log" "$work/input_hold_buffers.status"
+sed 's/^\(FIGURE hold_buffer_area_pct_cross_domain\) .*/\1 0.05/' "$work/input_hold_buffers.log" \
+  > "$work/input_share_changed.log"
+expect fail share_changed 'the cross_domain share does not match its class' \
+  report "$tables" "$work/input_share_changed.log" "$work/input_hold_buffers.status"
 sed '/^FIGURE hold_buffer_area_pct_cross/,$d' "$work/input_hold_buffers.log" > "$work/input_hold_buffers_cut.log"
 echo 1 > "$work/input_hold_buffers_cut.status"
 expect fail hold_buffers_cut 'hold buffer check did not finish' \
