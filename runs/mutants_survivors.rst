@@ -437,3 +437,68 @@ design,bench,coverage,mutants``. It passed with its own draw as before: 30 of 30
 alone, and 17 of 20, with the same survivors 94, 96 and 97 of the table at the top. Coverage is 98.9% of lines and
 97.4% of branches, and the eight runs take 1,344 us of simulated time against 1,255 us with the bench before these
 changes.
+
+Equivalence attempt on mutant 97
+--------------------------------
+
+Mutant 97 of the released level's control draw (``mutants.csv`` of the release run) holds the condition
+``reference_wait == 2'd1`` at 1 in the logic of ``u_trainer.u_regressor.reference_im`` only. The flattened RTL gives
+``reference_re`` and ``reference_im`` a multiplexer each on the same condition, so ``reference_re`` keeps its load
+enable. The change was made in a scratch copy of the regressor, never in ``rtl/``::
+
+    -      {reference_re, reference_im} <= head_index[0] ? ref_rd_data[63:32] : ref_rd_data[31:0];
+    +      reference_re <= head_index[0] ? ref_rd_data[63:48] : ref_rd_data[31:16];
+         end
+    +    reference_im <= head_index[0] ? ref_rd_data[47:32] : ref_rd_data[15:0];
+
+A script in ``tools/`` (``mutant.sh`` beside the equivalence scripts) synthesizes the design with the copy as the
+flow synthesizes it, and proves that netlist against the reference of the unmutated RTL with the flow's equivalence
+job (every clock listed, ``scan_en`` at 0, the glitch rule off) and a wall-clock budget. It was run twice on mutant
+97, and twice on mutant 91 of the same draw, which the bench catches, as a bad input that must be found unequal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - SRAMs
+     - resets
+     - budget
+     - time
+     - verdict
+   * - 97
+     - every macro a black box
+     - none named
+     - 3,600 s
+     - 983 s (17 min with synthesis)
+     - no answer: no relation between the registers found, 36,386 compare points undecided
+   * - 97
+     - reference capture as a behavioural memory in both designs, the other macros black boxes
+     - ``rst_dp_n``, ``rst_lb_n`` and ``rst_ring_n`` held for 64 ticks
+     - 3,600 s
+     - 1,209 s (21 min)
+     - no answer: no relation between the registers found, 69,336 compare points undecided
+   * - 91
+     - every macro a black box
+     - none named
+     - 1,800 s
+     - 178 s
+     - not equal, ``ring_out_data[0]`` differs in frame 24
+   * - 91
+     - as the second run of 97
+     - as the second run of 97
+     - 1,800 s
+     - 308 s
+     - not equal, ``ring_out_data[0]`` differs in frame 150
+
+The behavioural memory is a copy of ``dpd_sram_128x64`` with the macro replaced by the behaviour of its model in
+``tb/models``: a read returns the old word when the same edge writes it, and the read port keeps its word until the
+next enabled edge. The second run needed it, because the argument in the table above rests on the read port keeping
+its word between the read and the update, and a black box gives a new word in every cycle. Both runs of mutant 97
+ended before their budget without a proof and without a difference. The mutated ``reference_im`` differs from the
+unmutated one in the cycles between loads, so no register of one design is equal to it in the other, and the
+equality at the update holds only through the regressor's pending state, its held head index and the held read
+word together. A plain equivalence run finds no such relation. A run that lets registers without a reset take any
+value after it was suggested by the checker and not tried, since it would claim less.
+
+The proof is undecided, so mutant 97 stays a listed survivor. The design was not changed, and the mutant check was
+not run again.

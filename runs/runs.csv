@@ -17,3 +17,6 @@ layout_d,GDS,2,1bb1cc4,61290,,8819,,29.9,0,3.2,0,0,16.4,hold repair pads only en
 layout_e,GDS,2,1bb1cc4,61290,,8819,,23.5,0,2.5,0,0,13.6,and BUFx12 on SRAM clock pins; one ECO round; sign-off slack check setup +31.3 hold +0.4; hold buffers 2.25%; insertion 338.9 ps
 signoff_verdict,sign-off,2,1bb1cc4,61281,,8819,9689.3,31.3,0,1.9,0,0,13.6,whole run --record from a clean clone at 35b93c6: SIGNOFF PASS; own checks 7 of 7; four-state reset check and view check pass; hold buffers 2.25%
 signoff_release,sign-off,2,1bb1cc4,61281,,8819,9689.3,31.3,0,1.9,0,0,13.6,signoff run --release on the verdict layout at 513a8c3: SIGNOFF PASS, 29 passed, record within 2%; mutants 29 of 30 and 17 of 20 by the main bench
+synth_m3_a,synthesis,3,1bb1cc4,65691,65483,9854,11060.3,,,,,,,spurwing_dpd_m3 first synthesis; logic cells by scripts/cells_by_unit.py; equivalent to its RTL
+layout_m3_a,GDS,3,1bb1cc4,73564,,9854,,31.4,0,3.5,0,0,18.4,spurwing_dpd_m3 first layout; 0 overflow at global route; flow report at finish
+signoff_m3_trial_a,sign-off,3,1bb1cc4,65680,,9854,10643,35.1,0,3.5,0,0,,whole run on layout_m3_a (flow scripts in progress): 28 passed, only record failed (no row yet); own checks 7 of 7; hold buffers 2.39%; insertion 331.9 ps; skew 25.1 ps
