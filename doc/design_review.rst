@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed twice before design work, by readers who had only the requirements and the plan. Each finding
 below is a case that failed on the plan as it stood, with the fix that the specification now carries and the test or
-run that covers it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second. Every row has a test
+run that covers it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, and rows T1 to T5 from a review of release 1.0. Every row has a test
 or run. The bench runs and sign-off's checks are those of every whole sign-off run, and the unit tests run in CI.
 
 .. list-table::
@@ -138,3 +138,33 @@ or run. The bench runs and sign-off's checks are those of every whole sign-off r
      - Every word is stored at its fixed place with its valid bit, and an update needs all its regressor samples
        inside the capture and valid.
      - bench run ``resets`` (lb_valid dropped for a word); the model's self-test
+   * - T1
+     - The flow read the shift-mode port paths up to 6.8 ps better than a timing session of one corner, so its repair
+       did not hold them to its margin. Release 1.0 closed at +1.9 ps (sign-off) on ``scan_in[7]`` at FF.
+     - medium
+     - Each repair stage reads the constraints on the parasitics it times with, one mode a corner, so every port
+       budget counts from the register that a session of one corner picks.
+     - the port-path comparison of the flow with sessions of one corner (run record "Port hold in the flow"); hold
+       report and sign-off of both levels
+   * - T2
+     - The timing models covered function mode only, so the chip had to time shift mode flat.
+     - medium
+     - Models of shift mode at SS, TT and FF, each written in a session of its own corner.
+     - ``make check-views`` on both modes; ``make test-views`` (a model of the wrong mode or corner, a missing arc)
+   * - T3
+     - Mutant 97 of the released level's draw had no test and no proof.
+     - low
+     - An equivalence attempt on the mutated copy. It gave no answer within its budget, so the mutant stays a listed
+       survivor.
+     - run record "Surviving mutants and a loop delay of zero"
+   * - T4
+     - The own check and the hold report gave the cross-domain share of hold buffers as 0.025% and 0.02%. The DEF was
+       timed on placement estimates and the database on extraction, which moved one buffer between causes.
+     - low
+     - A routed layout is timed on extracted wires in both, and the hold report prints the check's own figures.
+     - ``make test-hold-report``; the own checks and hold report of both levels
+   * - T5
+     - The ECO's hold margin rested on a comparison of the flow's slack with sign-off's on two layouts.
+     - low
+     - The comparison was repeated on the verdict layouts of both levels, and the margin restated from all of them.
+     - run record "Hold repair at its cause"
