@@ -343,14 +343,16 @@ ECO and finishing
 
 The ECO stage extracts the routed design and times all four scenes. The timer takes the extracted parasitics through
 a SPEF file (``11_eco_start.spef``), which the stage reads again once an incremental route has begun, because that
-drops them and repair would otherwise fall back on placement estimates. A round starts while an end is under 3 ps of
-hold, or under 0 ps of setup, or a pin is over its slew limit, for at most three rounds. Each round repairs hold to
-4 ps, pads only the ends under that margin, repairs setup with no margin and then the design (slew, capacitance and
-fanout), legalizes the new and resized cells, routes the changed nets again globally, and ends with a detailed route
-that must be clean. The margins come from a comparison of the flow's slack with sign-off's on one layout, where
-sign-off's extraction read hold up to 2.8 ps lower (run record "Hold repair at its cause", section "Flow against
-sign-off"). The design repair is there for the hold cells, which drive weakly: behind the global
-routes four of them drove routes long enough to reach 348 ps of slew at SS, against the limit of 320 ps.
+drops them and repair would otherwise fall back on placement estimates. The constraints are read again on those
+parasitics, one mode a corner, so that every port budget counts from the register that a session of one corner picks
+(run record "Port hold in the flow"). A round starts while an end is under 5 ps of hold, or under 0 ps of setup, or a
+pin is over its slew limit, for at most three rounds. Each round repairs hold to 6 ps, pads only the ends under that
+margin, repairs setup with no margin and then the design (slew, capacitance and fanout), legalizes the new and resized
+cells, routes the changed nets again globally, and ends with a detailed route that must be clean. The margins come
+from a comparison of the flow's slack with sign-off's on five layouts of both levels, where sign-off read hold up to
+5.0 ps lower, at SRAM write-data pins (run record "Hold repair at its cause"), so the floor has no allowance left.
+The design repair is there for the hold cells, which drive weakly: behind the global routes four of them drove routes
+long enough to reach 348 ps of slew at SS, against the limit of 320 ps.
 
 The finishing stage fills the rows with FILLER and FILLERxp5 cells of both flavours, because each flavour has its own
 implant and a row gap takes the filler of its neighbours. It runs the router's own check, and writes

@@ -136,10 +136,10 @@ set hold_margin 15
 # Behind the global routes only a small margin is kept: the routes take little more hold, and the ECO stage
 # repairs what extraction shows, where a full margin here cost about four buffers a pin.
 set hold_margin_routed 5
-# The ECO repairs hold to 6 ps on the flow's extraction, and starts another round while an end is under 5 ps. On the
-# same layout sign-off's parasitics read hold up to 4.2 ps lower than the flow's at FF, on an SRAM write-data pin, and
-# the route of a round took up to 0.5 ps more than the repair counted (run records "Hold repair at its cause" and
-# "Port hold in the flow").
+# The ECO repairs hold to 6 ps on the flow's extraction, and starts another round while an end is under 5 ps. On five
+# layouts sign-off read hold at FF up to 5.0 ps lower than the flow, at SRAM write-data pins, so the floor has no
+# allowance left, and a round's route took under 0.1 ps more than the repair counted (run record "Hold repair at its
+# cause").
 set eco_hold_margin 6
 set eco_hold_floor 5
 set eco_rounds 3

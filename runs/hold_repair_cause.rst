@@ -179,3 +179,190 @@ Not checked
 
 The correlation was measured on the third run's layout, and checked once more by the verdict run. Shift-mode port
 paths read up to 7.2 ps better in the flow than alone, and the flow does not repair them to that figure. The trial layouts were judged on slack and electrical checks only.
+
+Flow against sign-off on the verdict layouts of both levels
+-----------------------------------------------------------
+
+The comparison above was repeated on the layouts of the verdict run of both levels, ``make signoff
+LEVEL=spurwing_dpd_m3`` and then ``make signoff`` from a clean checkout at commit 763584f, both ending in ``SIGNOFF
+PASS``. Both layouts were built with the changed flow: each port budget counts from the register that a session of one
+corner picks (run record "Port hold in the flow"), and the ECO repairs hold to 6 ps while an end is under 5 ps. The
+derivative's ECO took one round, the released level's two.
+
+``scripts/endpoint_slack.tcl`` wrote the slack of every end under 100 ps on each layout's ``12_finish.odb``, once in the
+flow's session of SS and FF on the flow's extraction (``12_finish.spef``), and once a corner in sessions of one corner
+on sign-off's parasitics. Sessions of one corner on the flow's extraction read every end under 20 ps at FF and under
+60 ps at SS exactly as the session of both did, so the differences below lie in the extraction alone. The last rows take
+sign-off's own slack of each endpoint, from the paths that its timing check writes for each mode and corner. Hold at FF
+is taken over the ends under 20 ps in either session, both modes pooled, hold and setup at SS over the ends under 60 ps
+(sign-off side minus flow side, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - ``spurwing_dpd_m3``: worst / 1st percentile / mean
+     - worst end
+     - ``spurwing_dpd``: worst / 1st percentile / mean
+     - worst end
+   * - hold at FF, sign-off's parasitics (8,697 and 8,217 ends)
+     - -5.9 / -2.1 / -0.39
+     - ``dac_data[15]``, a port path (22.1 to 16.2)
+     - -7.0 / -2.5 / -0.36
+     - ``dac_data[7]``, a port path (18.7 to 11.7)
+   * - the same, SRAM pins and register paths only
+     - -4.2
+     - ``u_engine.u_capture.u_ref_ram.u_macro/wd_in[57]``, an SRAM pin
+     - -4.8
+     - ``u_capture.u_lb_ram_0.u_macro/wdata_in[22]``, an SRAM pin
+   * - hold at SS, sign-off's parasitics (15,732 and 14,028 ends)
+     - -6.2 / -2.8 / -0.90
+     - ``u_engine.u_dp_reset_sync.sync_stage_1`` (SI), other
+     - -6.2 / -2.5 / -0.81
+     - ``u_capture.sample_even[2]`` (SI), other
+   * - setup at SS, sign-off's parasitics (266 and 416 ends)
+     - +3.9 / +4.2 / +6.6
+     - ``u_engine.u_trainer.u_lane0.u_multiplier.k3[33]``, other
+     - +3.3 / +3.8 / +6.8
+     - ``u_mixer_a.product_q_cos[27]``, other
+   * - hold at FF, sign-off itself
+     - -4.8 / -2.1 / -0.24
+     - ``u_engine.u_capture.u_ref_ram.u_macro/wd_in[57]``, an SRAM pin (21.7 to 16.9)
+     - -4.9 / -2.5 / -0.24
+     - ``u_capture.u_lb_ram_0.u_macro/wdata_in[22]``, an SRAM pin (22.7 to 17.9)
+   * - hold at FF, sign-off itself, ends under 10 ps (56 and 92)
+     - -3.0
+     - ``u_engine.u_capture.u_lb_ram_0.u_macro/wdata_in[29]``, an SRAM pin (7.6 to 4.6)
+     - -4.3
+     - ``u_capture.u_lb_ram_0.u_macro/wdata_in[40]``, an SRAM pin (13.7 to 9.4)
+
+The largest losses in the flow's timer are at the DAC outputs. Sign-off itself reads every port path under 20 ps at FF
+higher than the flow does (by at least 1.4 ps, 13 ps on average), so these ports carry no risk at sign-off. The cause of
+the difference between the two timers at the outputs was not investigated. At register paths and SRAM pins sign-off
+itself reads no end more than 0.9 ps below the flow's timer on sign-off's parasitics, and the largest losses are at the
+write-data pins of the capture macros (an estimate, since the SRAM models are typical only).
+
+The worst figures of each layout by the flow's finishing report and by sign-off (setup / hold, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - ``spurwing_dpd_m3``, flow
+     - ``spurwing_dpd_m3``, sign-off
+     - ``spurwing_dpd``, flow
+     - ``spurwing_dpd``, sign-off
+   * - func SS
+     - +28.3 / +16.5
+     - +35.1 / +20.4
+     - +24.3 / +24.0
+     - +30.8 / +24.9
+   * - func TT
+     - +238.7 / +12.7
+     - +238.2 / +15.1
+     - +246.0 / +14.8
+     - +245.3 / +15.3
+   * - func FF
+     - +267.5 / +6.5
+     - +266.9 / +4.6
+     - +274.3 / +6.5
+     - +273.5 / +4.8
+   * - shift SS
+     - +892.8 / +17.5
+     - +893.0 / +20.9
+     - +900.4 / +21.0
+     - +900.5 / +22.6
+   * - shift TT
+     - +906.8 / +12.7
+     - +907.0 / +15.1
+     - +911.5 / +12.7
+     - +911.6 / +15.3
+   * - shift FF
+     - +915.0 / +6.5
+     - +915.0 / +4.6
+     - +917.8 / +6.5
+     - +917.8 / +4.8
+
+The flow's worst hold at FF is an SRAM write-data pin on both levels
+(``u_engine.u_capture.u_lb_ram_1.u_macro/wdata_in[0]`` and ``u_capture.u_lb_ram_1.u_macro/wdata_in[2]``), which sign-off
+reads at +6.3 and +5.6 ps. Sign-off's worst is another pin of the same kind,
+``u_engine.u_capture.u_lb_ram_0.u_macro/wdata_in[29]`` (flow +7.6 ps) and ``u_capture.u_lb_ram_1.u_macro/wdata_in[15]``
+(flow +6.7 ps). The worst figures of hold at SS and TT and of setup at SS read better in sign-off than in the flow.
+
+The ECO rounds show what a round costs after its own repair. On the derivative's round and the released level's second
+round, the worst end after the route read within 0.1 ps of the repair's own figure (6.53 ps). On the released level's
+first round the repair left every end at 6.52 ps or more, and the extraction after the route read 4.0 ps at
+``u_predistorter.g_tap[0].u_table.g_set[0].u_sram.u_macro/wd_in[20]``, which had 40.9 ps at the start of the round. The
+design repair, which runs after the hold repair in each round, had resized the hold buffer ``hold8376`` (337.9 ps of
+slew at SS against the limit of 320 ps) to a BUFx2, and the pin lost 36.9 ps that the hold repair had not counted. The
+second round, started by the floor, resized the buffer ahead of it and brought the pin to 13.6 ps. The route replay of
+the run record "Port hold in the flow", from the same routed database, lost the same 36.9 ps at that pin in its only
+round and, with a floor of 3 ps, kept it at 4.0 ps.
+
+On all five layouts compared (ps at FF, both modes, ends under 20 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - ECO margin / floor
+     - worst loss, sign-off's parasitics
+     - the same, SRAM pins and register paths
+     - worst loss, sign-off itself
+     - worst hold, flow / sign-off
+   * - third whole run
+     - before the changes of this record
+     - -2.9 (a port input, shift)
+     - -2.8 (SRAM pin)
+     - -2.8 (SRAM pin)
+     - +6.3 / +4.4
+   * - verdict run of release 1.0
+     - 4 / 3
+     - -4.3 (SRAM pin)
+     - -4.3 (``u_capture.u_ref_ram.u_macro/wd_in[47]``)
+     - -5.0 (the same pin, 8.5 to 3.5)
+     - +4.1 / +1.9
+   * - route replay
+     - 4 / 3
+     - -7.0 (``dac_data[7]``)
+     - -4.8 (SRAM pin)
+     - -4.9 (SRAM pin)
+     - +4.0 / +0.6
+   * - verdict run, ``spurwing_dpd_m3``
+     - 6 / 5
+     - -5.9 (``dac_data[15]``)
+     - -4.2 (SRAM pin)
+     - -4.8 (SRAM pin)
+     - +6.5 / +4.6
+   * - verdict run, ``spurwing_dpd``
+     - 6 / 5
+     - -7.0 (``dac_data[7]``)
+     - -4.8 (SRAM pin)
+     - -4.9 (SRAM pin)
+     - +6.5 / +4.8
+
+On the third run's layout the flow side is a session of one corner on the flow's extraction, because the flow's session
+of that time read shift-mode port paths up to 7.2 ps away from one (figures recomputed from the same tables). The
+verdict and replay layouts were read with the changed session.
+
+The margin restated
+~~~~~~~~~~~~~~~~~~~
+
+The floor is what the ECO holds every end to, so it must cover the largest loss from the flow to sign-off. At SRAM pins
+and register paths that loss was 4.8 ps in the flow's timer on sign-off's parasitics and 5.0 ps by sign-off itself, on
+the write-data pins of the capture macros. Port paths lose more only in the flow's timer. Sign-off itself read no port
+path under 20 ps more than 2.0 ps below the flow (``ring_in_frame`` on the verdict layout of release 1.0), and every one
+higher on the layouts of the changed flow. The route of a round cost under 0.1 ps against the repair's figure, so the
+1 ps between margin and floor keeps an end repaired to the margin from starting another round. A round's design repair
+can take far more hold than that (36.9 ps at one pin), and the next round, started by the floor, mends it.
+
+The floor of 5 ps equals the largest loss seen, so an end left at the floor could read 0.0 ps at sign-off. Both verdict
+layouts passed with 4.6 and 4.8 ps because their rounds ended at 6.5 ps. A floor of 6 ps and a margin of 7 ps would
+leave 1 ps in hand over the largest loss. At the start of the ECO 20 ends of the released level and 18 of the derivative
+were under 7 ps, against 16 and 10 under 6 ps, so the cost would be a few buffers a layout. The settings were not
+changed, and no layout was built with them.
+
+Not checked: a layout built with a margin of 7 ps and a floor of 6 ps, and the cause of the difference at the output
+ports between the flow's timer on sign-off's parasitics and sign-off itself. The ECO reports an end still under the
+floor after its three rounds but does not stop, so the floor holds only while three rounds suffice. TT was compared only
+by the worst figures.

@@ -24,7 +24,12 @@ proc unit_of {pin} {
   if {[string first / $name] < 0 && [string first . $name] < 0} {
     return port
   }
-  return [lindex [split $name ./] 0]
+  # the derivative's engine stands one level down, under its wrapper
+  set parts [split $name ./]
+  if {[lindex $parts 0] eq "u_engine" && [llength $parts] > 2} {
+    return [lindex $parts 1]
+  }
+  return [lindex $parts 0]
 }
 
 foreach side {max min} {
