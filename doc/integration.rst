@@ -376,9 +376,9 @@ there.
      - chip placement and routing; pins as routed, every layer up to M7 closed over the whole outline
      -
    * - timing models
-     - ``spurwing_dpd_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - chip timing with the block as one cell, function mode; each written in a session with only its corner
-       loaded, from the functional SDC without its driving cell
+     - ``spurwing_dpd_func_SS.lib`` to ``spurwing_dpd_shift_FF.lib``
+     - chip timing with the block as one cell, in function and shift mode; each written in a session with only its
+       corner loaded, from its mode's SDC without its driving cell
      - SS for setup, all three for hold
    * - parasitics
      - ``spurwing_dpd_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -403,8 +403,8 @@ via resistances. On the layout of the third whole sign-off run the hold report r
 the kit's rules, against +4.4 ps with the sign-off extraction, so the chip's flat timing with the hand-off SPEF reads
 the block's worst hold about 2 ps better than sign-off. This comparison was not repeated on the verdict run's layout.
 
-The block's timing models carry function mode only. The chip times shift mode flat, with the netlist, the SPEF and
-the shift SDC.
+The timing models cover both modes: ``LEVEL_func_CORNER.lib`` and ``LEVEL_shift_CORNER.lib`` at SS, TT and FF, each
+written in a session of its own corner from its mode's SDC without the driving cell.
 
 View check
 ~~~~~~~~~~
@@ -478,8 +478,48 @@ verdict"). The following remain:
   margins.
 * The block takes 2.61 points of the 3% IR drop budget, which leaves 0.39 points a rail to the chip.
 * Scan capture (``test_mode`` 1, ``scan_en`` 0) has no timing mode of its own. Only function and shift are timed.
-* The block is built at a memory depth of two taps with nine SRAMs, not the planned three. The update interval at three
-  taps is measured only by the trainer's unit test.
 * The block has 61,281 synthesized cells (68,402 placed), about 20% over the planned 50,000.
 * The SRAM macros have no layout in the kit, so the merged GDS leaves them as empty cells and sign-off treats them as
   black boxes.
+
+Derivative at three taps
+------------------------
+
+``spurwing_dpd_m3`` is the same engine at the planned memory depth of three taps, with eleven SRAM macros, under a top
+of its own name. It keeps every port, pin order, clock, mode, reset, port budget and scan port of ``spurwing_dpd``, so
+the chip instances it in the same way, in R0 against the converter neighbour. ``make check-pin-order
+LEVEL=spurwing_dpd_m3`` passes on its routed DEF with the same pin order file: south pins on M5 at 0.960 to 1.008 um
+from x = 1.548 to 191.100 um, ring and test pins on M4 and M5 at 2.16 um. Its views are written by ``make handoff
+LEVEL=spurwing_dpd_m3`` under ``build/spurwing_dpd_m3/handoff/`` with the same names and uses. Figures below come from
+its verdict run (run record "Release 1.1").
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``spurwing_dpd``
+     - ``spurwing_dpd_m3``
+   * - die
+     - 184.248 x 115.830 um
+     - 192.672 x 121.230 um
+   * - mean clk_dp insertion at SS / TT / FF (hold report)
+     - see the hold report
+     - 304.5 / 224.4 / 179.2 ps
+   * - mean clk_lb insertion at SS / TT / FF
+     - see the hold report
+     - 304.0 / 227.3 / 183.7 ps
+   * - static IR drop, share of the 3% budget
+     - 2.61% (82.2 mW)
+     - 2.75% (96.0 mW), leaving 0.25 points a rail to the chip
+   * - worst hold at FF, func and shift (sign-off)
+     - +4.8 ps, SRAM write-data pin (estimate)
+     - +4.6 ps, SRAM write-data pin (estimate)
+   * - worst port hold at FF (hold report)
+     - DAC output +7.3 ps func, +11.9 ps shift
+     - DAC output +6.6 ps func, +6.1 ps shift
+   * - view check, worst arc difference func / shift
+     - 0.88 / 1.24 ps
+     - 0.91 / 1.09 ps
+
+The figures of the released level in the sections above come from release 1.0 where they name its verdict run.
+Its rebuilt layout at release 1.1 has the hold report ``runs/hold_report.txt``, which supersedes them.

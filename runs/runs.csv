@@ -20,3 +20,7 @@ signoff_release,sign-off,2,1bb1cc4,61281,,8819,9689.3,31.3,0,1.9,0,0,13.6,signof
 synth_m3_a,synthesis,3,1bb1cc4,65691,65483,9854,11060.3,,,,,,,spurwing_dpd_m3 first synthesis; logic cells by scripts/cells_by_unit.py; equivalent to its RTL
 layout_m3_a,GDS,3,1bb1cc4,73564,,9854,,31.4,0,3.5,0,0,18.4,spurwing_dpd_m3 first layout; 0 overflow at global route; flow report at finish
 signoff_m3_trial_a,sign-off,3,1bb1cc4,65680,,9854,10643,35.1,0,3.5,0,0,,whole run on layout_m3_a (flow scripts in progress): 28 passed, only record failed (no row yet); own checks 7 of 7; hold buffers 2.39%; insertion 331.9 ps; skew 25.1 ps
+signoff_m3_verdict,sign-off,3,1bb1cc4,65680,,9854,10643.3,35.1,0,4.6,0,0,20.4,make signoff LEVEL=spurwing_dpd_m3 from a clean clone at 763584f: SIGNOFF PASS 28 passed; own checks 7 of 7; xcheck and view check pass; hold buffers 2.39%; IR 2.75%
+signoff_verdict_b,sign-off,2,1bb1cc4,61281,,8819,9685.9,30.8,0,4.8,0,0,13.6,make signoff from a clean clone at 763584f with the per-corner port reference and ECO margin 6/5: SIGNOFF PASS 28 passed; own checks 7 of 7; hold buffers 2.21%; IR 2.61%
+signoff_m3_release,sign-off,3,1bb1cc4,65680,,9854,10643.3,35.1,0,4.6,0,0,20.4,signoff run --release on the m3 verdict layout: SIGNOFF PASS 29 passed
+signoff_release_b,sign-off,2,1bb1cc4,61281,,8819,9685.9,30.8,0,4.8,0,0,13.6,signoff run --release on the verdict layout: SIGNOFF PASS 29 passed
