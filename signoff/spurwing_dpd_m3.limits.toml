@@ -86,3 +86,9 @@ max = 128
 [[goal]]
 figure = "bench_output_samples_per_cycle"
 min = 1.0
+
+# outline fixed from the first synthesis at memory depth three: 192.672 x 121.230 um, 53% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 23357
+max = 23359

@@ -137,8 +137,3 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches that the scan stitch puts at each change of clock domain in a chain"
 
-# outline fixed from the first synthesis at memory depth three: 192.672 x 121.230 um, 53% starting utilization at 1.6:1
-[[goal]]
-figure = "die_area_um2"
-min = 23357
-max = 23359
