@@ -233,13 +233,43 @@ handshakes that the reset must clear:
   the ring side to see that the clk_dp side is in reset and for the register bridge to return to idle, and two
   ``clk_lb`` cycles for the loopback side to see the capture request fall. 64 cycles (60.2 ns) covers these with
   margin.
-* ``rst_lb_n``: two ``clk_lb`` cycles of synchronizer and four ``clk_dp`` cycles (two ``clk_lb`` cycles) in which the
-  clk_dp side must see the loopback toggle stand still. 16 cycles (30.1 ns) covers these with margin.
+* ``rst_lb_n``: two ``clk_lb`` cycles of synchronizer, after which the loopback toggle stands still, and six ``clk_dp``
+  cycles (three ``clk_lb`` cycles) until the clk_dp side sees ``clk_lb`` in reset. 16 cycles (30.1 ns) covers these
+  with margin.
 * ``rst_ring_n``: two cycles of synchronizer, and one cycle to drop the bridge request. The clk_dp side then finishes
   its half of the handshake in three ``clk_dp`` cycles.
 
 The resets may be asserted in any order and together. Of the datapath pipeline registers, only the valid bits carry
 a reset.
+
+clk_lb as seen from clk_dp
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clk_dp side does not see the ``clk_lb`` edges. It follows a toggle register on ``clk_lb``, which is 0 while
+``clk_lb`` is in reset, 1 in the first cycle out of reset, and changes at every ``clk_lb`` edge after that. If
+``rst_lb_n`` is high at ``clk_lb`` edge ``a - 1`` and low at edge ``a``, the toggle changes for the last time at edge
+``a + 1`` if that edge leaves it at 0, and otherwise at edge ``a + 2``, which clears it. The toggle also stands still
+while ``clk_lb`` stops.
+
+A change of the toggle at the ``clk_lb`` edge that coincides with ``clk_dp`` edge ``E`` is seen in these ``clk_dp``
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - the clk_dp side sees
+     - in cycles
+   * - a coincident cycle
+     - ``E + 2``
+   * - ``clk_lb`` running
+     - ``E + 2`` to ``E + 5``
+
+In every cycle outside these running spans ``clk_lb`` is seen in reset, and ``STATUS.LB_IN_RESET`` is 1. While the
+toggle changes at every ``clk_lb`` edge, ``clk_lb`` is seen running in every cycle, and a cycle is seen coincident
+exactly when it is coincident. The two views part only while the toggle stands still. After its last change at ``E``,
+cycle ``E + 4`` is coincident but is not seen so, and ``clk_lb`` is seen running up to cycle ``E + 5`` and in reset from
+cycle ``E + 6``. When the toggle starts again with a change at ``S``, cycles ``S`` and ``S + 1`` are still seen in
+reset, and from cycle ``S + 2`` on the views agree.
 
 Data path
 ---------
@@ -258,20 +288,77 @@ taps.
 Frames
 ~~~~~~
 
-A frame timer in the clk_dp domain marks frame starts. Frame starts fall only in coincident cycles, so the frame length
-is even. Each frame start ``F`` is decided in cycle ``F - 8``, which is coincident exactly when ``F`` is while
-``clk_lb`` runs. The decision cycle follows these rules, in which ``clk_lb`` runs when the clk_dp side does not see it
-in reset (``LB_IN_RESET`` = 0):
+A frame timer in the clk_dp domain marks frame starts. It decides each frame start ``F`` in cycle ``F - 8``, the
+decision cycle. An ``APPLY`` or a swap request is taken at a frame start only if it is pending in the clk_dp domain in
+the decision cycle, so one that takes effect in the last 8 cycles before a frame start waits for the next one. A
+capture can start at the frame start itself (see "Training").
 
-* After a ``rst_dp_n`` reset, the first decision falls in the first cycle out of reset, so the first frame start is 8
-  cycles after it. If ``clk_lb`` runs and that cycle is not coincident, the decision and the frame start come one
-  cycle later.
-* Each later decision comes ``FRAME_LENGTH`` cycles after the one before, with the value that ``FRAME_LENGTH`` had in
-  that earlier decision cycle. If ``clk_lb`` runs and that cycle is not coincident (``clk_lb`` has been restarted
-  since), the decision and the frame start come one cycle later.
+The timer counts down to a due cycle:
 
-An ``APPLY`` or a swap request is taken at a frame start only if it is pending in the clk_dp domain in the decision
-cycle, so one that takes effect in the last 8 cycles before a frame start waits for the next one.
+* After a ``rst_dp_n`` reset, the first due cycle is the first cycle out of reset.
+* Each later due cycle comes ``FRAME_LENGTH`` cycles after the decision cycle before it, with the value that
+  ``FRAME_LENGTH`` had in that decision cycle.
+
+The decision follows from the way the clk_dp side sees ``clk_lb`` in the due cycle (section "clk_lb as seen from
+clk_dp"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - due cycle
+     - decision cycle
+   * - seen coincident, or ``clk_lb`` seen in reset
+     - the due cycle
+   * - ``clk_lb`` seen running, and not seen coincident
+     - the next cycle
+
+A decision that leaves its due cycle is marked late, and a late decision is taken in the next cycle whatever that cycle
+is seen as. The frame length is even, and while ``clk_lb`` runs the next cycle is coincident, so decisions and frame
+starts fall only in coincident cycles. A running ``clk_lb`` moves a decision only at the first due cycle after a
+``rst_dp_n`` reset whose first cycle out of reset is not coincident, and at the first due cycle after ``clk_lb`` is
+seen running again, if the frames left the coincident cycles while it was in reset.
+
+When the toggle stops after changes at ``E - 2`` and ``E``, as after ``rst_lb_n``, and next changes at ``S``, the
+decisions due in the cycles after ``E`` fall as follows. The last column counts coincidence by the ``clk_dp`` and
+``clk_lb`` edges, which go on during ``rst_lb_n``, and takes ``clk_lb`` as running while ``LB_IN_RESET`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - due cycle
+     - seen as
+     - decision cycle
+     - by the clock edges
+   * - ``E + 1``
+     - running, not coincident
+     - ``E + 2``, late
+     - ``E + 2``
+   * - ``E + 2``
+     - running, coincident
+     - ``E + 2``
+     - ``E + 2``
+   * - ``E + 3``
+     - running, not coincident
+     - ``E + 4``, late
+     - ``E + 4``
+   * - ``E + 4``
+     - running, not coincident
+     - ``E + 5``, late
+     - ``E + 4``
+   * - ``E + 5``
+     - running, not coincident
+     - ``E + 6``, late
+     - ``E + 6``
+   * - ``E + 6`` to ``S + 1``
+     - in reset
+     - the due cycle
+     - the due cycle
+
+The timer and the count by the clock edges differ only for a decision due in cycle ``E + 4``. The timer takes it in
+cycle ``E + 5``, so its frame start, with the ``APPLY`` and the swap that it takes, falls in cycle ``E + 13``, which is
+not coincident. With ``rst_lb_n`` at least its minimum length, ``clk_lb`` is still seen in reset there, and no capture
+starts. The later frames stay one cycle off the coincident cycles until the first due cycle after ``S + 1``, which is
+moved back onto them.
 
 At a frame start, in this order of priority:
 
@@ -574,8 +661,9 @@ that it completed and a complete mark.
 * The clk_lb side clears the complete mark while the request is low, and abandons a capture in progress when the
   request falls.
 * Every level that passes from clk_dp to clk_lb is held for at least two ``clk_dp`` cycles.
-* The clk_dp side sees ``clk_lb`` in reset when the clk_lb toggle register has stood still for four ``clk_dp`` cycles.
-  It then drops the request and ends the training cycle without refill or swap.
+* The clk_dp side sees ``clk_lb`` in reset from the sixth ``clk_dp`` cycle after the last change of the toggle
+  (section "clk_lb as seen from clk_dp"). It then drops the request and ends the training cycle without refill or
+  swap.
 
 So a complete mark left from an earlier capture, after ``rst_dp_n`` alone, is cleared before any new request, and a
 capture cut by ``rst_lb_n`` is never used.

@@ -375,11 +375,11 @@ Survivors
      - ``late`` moves a decision from a cycle that is not coincident to the next. While ``clk_lb`` runs, that next
        cycle is coincident and decides by itself, so ``late`` matters only when the loopback toggle stops at a
        decision, in the four cycles after ``rst_lb_n`` in which the clk_dp side has not yet seen the standstill. The
-       mutant then decides one or two cycles later. In that window the interface document counts coincidence by
+       mutant then decides one or two cycles later. In that window the interface document counted coincidence by
        the clock edges, while the frame timer sees it through the toggle, which has stopped, so the two can differ
-       by a cycle and the bench follows such frames as unknown. A unit test of the frame timer that drives
-       ``lb_running`` and ``lb_coincident`` could pin it, but the mutant check runs no unit test and none was
-       written.
+       by a cycle and the bench follows such frames as unknown. The document now gives the timer's own rule there
+       (section "Frames"), and the unit test ``frame`` catches the mutant (below). The mutant check runs no unit
+       test, so the mutant stays a survivor of this draw.
    * - 94 (control)
      - the enable of the reference capture macro stuck at 1
      - The macro then reads the address of the regressor's read port in every idle cycle. The regressor takes the
@@ -399,6 +399,43 @@ Survivors
      - The combine step issues ``OP_ALPHA`` without valid before its first element and after its last, with an
        operand index outside the N elements, where both operands are 0. The first valid ``OP_ALPHA`` loads the sum
        afresh, and the later ones add 0. No reachable state differs at three taps.
+
+Unit test for mutant 21
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame timer's unit test (``tests/frame``) drives ``lb_running`` and ``lb_coincident`` from a model of the
+loopback toggle as the interface document gives it (section "clk_lb as seen from clk_dp"), and checks
+``frame_ahead``, ``apply_take`` and ``frame_start`` in every cycle against the rule of section "Frames". Its window
+cases put the first due cycle after a clk_dp reset at each cycle from ``E - 3`` to ``E + 9`` around the toggle's last
+change after ``rst_lb_n``, with the pin falling one and two ``clk_lb`` edges ahead of ``E``. Each case checks that
+decision against the table of that section, then the next one with ``clk_lb`` seen in reset and the first one after
+the toggle starts again. A random run of 400,000 cycles follows, with resets, standstills of 4 to 80 cycles and frame
+lengths of 0 to 260. The unit test does not contain the capture unit. The cycles of the toggle table (the last change
+at edge ``a + 1`` or ``a + 2``, seen coincident at ``E + 2``, in reset from ``E + 6``, running again from ``S + 2``)
+were read off a scratch simulation of the capture unit with the ``clk_lb`` reset synchronizer.
+
+The mutant was made in a scratch copy of the frame timer, with ``late`` replaced by 0 where it enters
+``frame_ahead``, and the test was run on it with::
+
+    make unit-test-frame UNIT_DIR=<scratch folder> FRAME_RTL=<scratch folder>/dpd_frame.sv
+
+It failed in the four window cases due at ``E + 3`` and ``E + 4``, and in the random run::
+
+    ERROR cycle 2920: frame_ahead is 0, expected 1
+    ERROR cycle 2922: frame_ahead is 1, expected 0
+    ...
+    ERROR due at E + 3, rst_lb_n low 1 clk_lb edge ahead of E: decision taken at E + 6, expected E + 4 (E = 2916)
+    ...
+    ERROR due at E + 4, rst_lb_n low 1 clk_lb edge ahead of E: decision taken at E + 6, expected E + 5 (E = 3392)
+    ...
+    399672 passed, 498 failed
+    BENCH FAIL
+
+Two other scratch copies failed as well. With the term ``!lb_running`` taken out of the decision, a decision with
+``clk_lb`` seen in reset came one cycle late (``next decision, clk_lb in reset, taken at 171, expected 170``). With
+the count reset to 0 instead of 1, the first decision after a reset came one cycle early (``due at E - 3, rst_lb_n
+low 1 clk_lb edge ahead of E: decision taken at E - 4, expected E - 2``). With the RTL as it stands the test passes
+in about a second (``400170 passed, 0 failed``), and ``make unit-tests`` runs it with the others.
 
 Check runs
 ~~~~~~~~~~

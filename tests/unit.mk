@@ -1,7 +1,7 @@
 include tools/unit.mk
 
 UNIT_DIR ?= build/unit
-UNIT_TESTS = model datapath trainer ring ring_four_state capture regfile
+UNIT_TESTS = model datapath trainer ring ring_four_state capture regfile frame
 
 # the specification's limit on the update interval, as the locked limits give it
 RLS_UPDATE_LIMIT ?= $(shell python3 -c 'import tomllib; \
@@ -51,3 +51,9 @@ unit-test-capture:
 
 unit-test-regfile:
 	@$(call unit_test,regfile,OUT=$(UNIT_DIR)/regfile sh tests/regfile/run.sh,^BENCH PASS$$)
+
+# FRAME_RTL can name a scratch copy of the frame timer, to show the test failing on a mutant
+FRAME_RTL ?= rtl/dpd_frame.sv
+
+unit-test-frame:
+	@$(call unit_test,frame,OUT=$(UNIT_DIR)/frame FRAME_RTL=$(FRAME_RTL) $(FRAME_UNIT_TEST),^BENCH PASS$$)
