@@ -187,8 +187,18 @@ module dpd_capture (
     end
   end
 
+  // the reference macro is clocked only in its write and read cycles, and throughout reset
+  logic ref_clk;
+
+  dpd_clock_gate u_ref_gate (
+    .clk         (clk),
+    .enable      (ref_write || ref_rd_en || rst),
+    .test_enable (scan_en),
+    .gated_clk   (ref_clk)
+  );
+
   dpd_sram_128x64 u_ref_ram (
-    .clk   (clk),
+    .clk   (ref_clk),
     .ce    (ref_write || ref_rd_en),
     .we    (ref_write),
     .addr  (ref_write ? take_index[7:1] : ref_rd_addr),
@@ -310,13 +320,25 @@ module dpd_capture (
     .gated_clk   (lb_write_clk)
   );
 
+  // each read clock runs only in the trainer's read cycles, and throughout reset
+  logic [1:0] lb_read_clk;
+
+  for (genvar r = 0; r < 2; r++) begin : g_lb_read
+    dpd_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (lb_rd_en || rst),
+      .test_enable (scan_en),
+      .gated_clk   (lb_read_clk[r])
+    );
+  end
+
   dpd_rf_128x64 u_lb_ram_0 (
     .wclk  (lb_write_clk),
     .wen   (lb_take),
     .waddr (lb_take_word),
     .wmask ({15'd0, {49{1'b1}}}),
     .wdata ({15'd0, lb_port_valid, lb_port_data[47:0]}),
-    .rclk  (clk),
+    .rclk  (lb_read_clk[0]),
     .ren   (lb_rd_en),
     .raddr (lb_rd_addr),
     .rdata (lb_rd_data_0)
@@ -328,7 +350,7 @@ module dpd_capture (
     .waddr (lb_take_word),
     .wmask ({15'd0, {49{1'b1}}}),
     .wdata ({15'd0, lb_port_valid, lb_port_data[95:48]}),
-    .rclk  (clk),
+    .rclk  (lb_read_clk[1]),
     .ren   (lb_rd_en),
     .raddr (lb_rd_addr),
     .rdata (lb_rd_data_1)

@@ -4,6 +4,7 @@ module dpd_mac_lane #(
 ) (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 scan_en,
   input  logic                                 init_start,
   input  logic                                 pass1_start,
   input  logic                                 pass3_start,
@@ -327,13 +328,31 @@ module dpd_mac_lane #(
               || (|accumulate_line) || (|write_line)
               || write_enable;
 
+  // each port of the covariance file is clocked only in its own access cycles, and throughout reset
+  logic write_clk;
+  logic read_clk;
+
+  dpd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable || rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  dpd_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable || rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   dpd_rf_64x64 u_covariance (
-    .wclk  (clk),
+    .wclk  (write_clk),
     .wen   (write_enable),
     .waddr (write_address),
     .wmask ({64{1'b1}}),
     .wdata (write_data),
-    .rclk  (clk),
+    .rclk  (read_clk),
     .ren   (read_enable),
     .raddr (read_address),
     .rdata (read_data)

@@ -3,6 +3,7 @@ module dpd_predistorter #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [31:0] sample_data,
   input  logic        sample_valid,
   input  logic        pd_enable,
@@ -104,6 +105,8 @@ module dpd_predistorter #(
       .BYPASS_GAIN (m == 0 ? UNIT_GAIN : 28'd0)
     ) u_table (
       .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
       .active_set   (active_set),
       .pd_enable    (pd_enable),
       .read_address (tap_address[m]),

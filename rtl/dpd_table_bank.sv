@@ -2,6 +2,8 @@ module dpd_table_bank #(
   parameter logic [27:0] BYPASS_GAIN = 28'd0
 ) (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
   input  logic        active_set,
   input  logic        pd_enable,
   input  logic [5:0]  read_address,
@@ -18,6 +20,7 @@ module dpd_table_bank #(
   logic [1:0]  bank_active;
   logic [1:0]  bank_enable;
   logic [1:0]  bank_write;
+  logic [1:0]  bank_clk;
   logic [5:0]  bank_address [2];
   logic [27:0] bank_rdata [2];
   logic [1:0]  port_pick;
@@ -30,8 +33,16 @@ module dpd_table_bank #(
     assign bank_write[b] = ~bank_active[b] & port_write;
     assign bank_address[b] = bank_active[b] ? read_address : port_address;
 
+    // a bank is clocked only in the cycles that read or write it, and throughout reset
+    dpd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (bank_enable[b] || rst),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk[b])
+    );
+
     dpd_sram_64x28 u_sram (
-      .clk   (clk),
+      .clk   (bank_clk[b]),
       .ce    (bank_enable[b]),
       .we    (bank_write[b]),
       .addr  (bank_address[b]),

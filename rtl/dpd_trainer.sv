@@ -558,6 +558,7 @@ module dpd_trainer #(
   ) u_lane0 (
     .clk            (gated_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .init_start     (init_start),
     .pass1_start    (pass1_start),
     .pass3_start    (pass3_start),
@@ -587,6 +588,7 @@ module dpd_trainer #(
   ) u_lane1 (
     .clk            (gated_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .init_start     (init_start),
     .pass1_start    (pass1_start),
     .pass3_start    (pass3_start),

@@ -239,6 +239,7 @@ module spurwing_dpd #(
   ) u_predistorter (
     .clk          (dp_clk),
     .rst          (dp_rst),
+    .scan_en      (scan_en),
     .sample_data  (sum_data),
     .sample_valid (sum_valid),
     .pd_enable    (pd_enable),

@@ -165,6 +165,7 @@ module dpd_datapath_tb;
   ) u_predistorter (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (1'b0),
     .sample_data  (composite_data),
     .sample_valid (composite_valid),
     .pd_enable    (pd_enable),

@@ -4,9 +4,11 @@ rtl/dpd_nco.sv
 rtl/dpd_sine_rom.sv
 rtl/dpd_mixer.sv
 rtl/dpd_combine.sv
+rtl/dpd_clock_gate.sv
 rtl/dpd_table_bank.sv
 rtl/dpd_predistorter.sv
 rtl/dpd_dac_out.sv
 rtl/dpd_sram_64x28.sv
 tb/models/fakeram7_64x28.sv
+tests/trainer/icg_model.sv
 tests/datapath/dpd_datapath_tb.sv
