@@ -10,10 +10,10 @@ out=$(cd "$out" && pwd)
 
 rtl=$(grep '^rtl/' tests/datapath/files.f)
 for depth in 2 3 4; do
-  verilator --lint-only -Wall --top-module dpd_predistorter -GMEMORY_DEPTH=$depth $rtl tb/models/fakeram7_64x28.sv > /dev/null
+  verilator --lint-only -Wall --top-module dpd_predistorter -GMEMORY_DEPTH=$depth tests/datapath/cell_models.vlt $rtl tb/models/fakeram7_64x28.sv tests/trainer/icg_model.sv > /dev/null
 done
 for top in dpd_frame dpd_band_in dpd_nco dpd_mixer dpd_combine dpd_dac_out; do
-  verilator --lint-only -Wall --top-module $top $rtl tb/models/fakeram7_64x28.sv > /dev/null
+  verilator --lint-only -Wall --top-module $top tests/datapath/cell_models.vlt $rtl tb/models/fakeram7_64x28.sv tests/trainer/icg_model.sv > /dev/null
 done
 
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

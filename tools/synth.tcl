@@ -72,7 +72,19 @@ if {[llength $clock_gates]} {
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages [file join $out_dir stages]
+# After the freeze a level is built like its release 1.1 netlist, so that an edit leaves the cells of the unchanged
+# logic as they were and the area moves by what the edit adds or removes.
+set like_options {}
+set like_file [file join [file dirname [info script]] choices $top.txt]
+if {[file exists $like_file]} {
+  set like_options [list -like $like_file]
+}
+set seed 0
+if {[info exists ::env(SYNTH_SEED)] && $::env(SYNTH_SEED) ne ""} {
+  set seed $::env(SYNTH_SEED)
+}
+synthesize -stages [file join $out_dir stages] {*}$like_options -seed $seed
+report_choices > [file join $out_dir choices.txt]
 
 report_results
 report_estimate -path_count 4 > [file join $out_dir estimate.rpt]

@@ -7,7 +7,7 @@ EQCHECK = sh tools/eqcheck/run.sh
 
 # $(call synthesize,TOP,OUT_DIR,FILE_LIST,SDC,PARAMETERS), one run at a time in a folder
 define synthesize
-	flock $(2).lock sh -c '$(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(2)/synth.log 2>&1' \
+	flock $(2).lock sh -c 'SYNTH_SEED=$(SYNTH_SEED) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(2)/synth.log 2>&1' \
 	  || (tail -30 $(2)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(2)/synth.log
 endef
