@@ -7,9 +7,12 @@ SIGNOFF = signoff
 ifeq ($(LEVEL),spurwing_dpd)
 DESIGN_JSON = design.json
 SYNTH_PARAMETERS = MEMORY_DEPTH=2
+# the first draw of synthesis whose area keeps starting utilization within half a point of 53% (doc/plan.rst)
+SYNTH_SEED = 2
 else ifeq ($(LEVEL),spurwing_dpd_m3)
 DESIGN_JSON = designs/spurwing_dpd_m3.json
 SYNTH_PARAMETERS =
+SYNTH_SEED = 0
 else
 $(error LEVEL is spurwing_dpd or spurwing_dpd_m3)
 endif
@@ -35,10 +38,10 @@ endef
 SYNTH_DIR = build/$(DESIGN)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_SDC = constraints/func.sdc
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk $(wildcard tools/choices/$(DESIGN).txt)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),$(DESIGN) $(SYNTH_PARAMETERS))
+	$(call content_stamp,$(SYNTH_INPUTS),$(DESIGN) $(SYNTH_PARAMETERS) seed $(SYNTH_SEED))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/files.txt
