@@ -15,8 +15,9 @@ proc centre {object} {
 }
 
 # SRAM clock pins leave their nets while the tree is built, or the tree builder clocks them early on a macro tree
-# of their own. A net that would keep no other load stays as it is.
+# of their own. A pin behind a clock gate of its own is held by the gate's clock pin instead.
 set held_pins {}
+set gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -27,6 +28,11 @@ foreach inst [$block getInsts] {
     }
     set net [$iterm getNet]
     if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    set driver [$net getFirstDriverInst]
+    if {$driver ne "NULL" && $driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      dict lappend gates [$driver getName] $iterm
       continue
     }
     set others 0
@@ -44,7 +50,13 @@ foreach inst [$block getInsts] {
 foreach held $held_pins {
   [lindex $held 0] disconnect
 }
-puts "clock tree: [llength $held_pins] SRAM clock pins taken off the tree"
+set held_gates {}
+dict for {name pins} $gates {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  lappend held_gates [list $clock_pin [[$clock_pin getNet] getName] $pins]
+  $clock_pin disconnect
+}
+puts "clock tree: [llength $held_pins] SRAM clock pins and [llength $held_gates] SRAM clock gates taken off the tree"
 
 # The placer pulls each clock mux towards the scan clock and test_mode pins in the north, so that the tree's root
 # stands far from its port and the tree builder buffers the way there. Each mux is set beside its clock pin instead.
@@ -182,6 +194,62 @@ foreach held $held_pins {
   puts [format "clock tree: %s/%s has its own buffer beside it, fed from %s at depth %d (%.1f um away); no register within %.1f um" \
     [$macro getName] [[$iterm getMTerm] getName] [[[$nearest findITerm A] getNet] getName] $usual_depth \
     [expr {$nearest_distance / double($dbu)}] [expr {$best_distance / double($dbu)}]]
+}
+
+# Each SRAM clock gate takes the place of the pin's own buffer, which it then drives. Its clock pin goes one level up
+# the tree from where that buffer would hang, so the gate's delay takes the place of a tree buffer's and the macro
+# is clocked about as the registers of its leaf level are.
+foreach held $held_gates {
+  lassign $held clock_pin net_name pins
+  set root [$block findNet $net_name]
+  set gate [$clock_pin getInst]
+  set first [lindex $pins 0]
+  lassign [centre $first] pin_x pin_y
+  set depths [leaf_depths $root 1]
+  set depth_count [dict create]
+  foreach {driver depth} $depths {
+    dict incr depth_count $depth
+  }
+  set usual_depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depth_count] 0]
+  set nearest ""
+  set nearest_distance 0
+  foreach {driver depth} $depths {
+    if {$depth != $usual_depth} {
+      continue
+    }
+    lassign [centre $driver] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set upper [$feed getFirstDriverInst]
+  if {$upper ne "NULL" && $upper ne "" && [is_clock_buffer $upper]} {
+    set feed [[$upper findITerm A] getNet]
+  }
+  $clock_pin connect $feed
+
+  set macro [$first getInst]
+  set box [$macro getBBox]
+  set outward [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -1 : 1}]
+  set gate_x [expr {$pin_x + $outward * round(($macro_halo + 1.0) * $dbu)}]
+  set gate_y [expr {[$core yMin] + $row_step * (($pin_y - [$core yMin]) / $row_step + 1)}]
+  $gate setLocation [expr {[$core xMin] + $site_step * (($gate_x - [$core xMin]) / $site_step)}] $gate_y
+  foreach iterm $pins {
+    set macro [$iterm getInst]
+    lassign [centre $iterm] x y
+    set box [$macro getBBox]
+    set outward [expr {$x - [$box xMin] < [$box xMax] - $x ? -1 : 1}]
+    set location [list [expr {double($x) / $dbu + $outward * ($macro_halo + 1.0)}] [expr {double($y) / $dbu}]]
+    set pin [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]
+    insert_buffer -load_pins $pin -buffer_cell $macro_clock_buffer -location $location \
+      -buffer_name macro_clock_$macro_buffers -net_name macro_clock_${macro_buffers}_net
+    incr macro_buffers
+  }
+  puts [format "clock tree: gate %s for %d SRAM clock pins hangs on %s, above the depth-%d buffer %.1f um away" \
+    [$gate getName] [llength $pins] [$feed getName] $usual_depth [expr {$nearest_distance / double($dbu)}]]
 }
 
 # a clock net whose sinks hang straight on a gate or a mux (a small clock that got no tree) gets one buffer
