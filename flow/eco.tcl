@@ -39,9 +39,11 @@ while {[llength $failing] > 0 && $round < $eco_rounds} {
   global_route -start_incremental
   # the incremental session drops the extracted parasitics, and repair would fall back on placement estimates
   read_spef $extracted
-  repair_hold $eco_hold_margin
-  repair_timing -setup -setup_margin 0
+  # Design repair goes first, since a cell it resizes after the hold repair loses hold that the repair counted. The
+  # hold repair is the last edit of a round, and a slew that its buffers break starts the next round.
   repair_design
+  repair_timing -setup -setup_margin 0
+  repair_hold $eco_hold_margin
   detailed_placement
   global_route -end_incremental
   check_placement

@@ -136,12 +136,12 @@ set hold_margin 15
 # Behind the global routes only a small margin is kept: the routes take little more hold, and the ECO stage
 # repairs what extraction shows, where a full margin here cost about four buffers a pin.
 set hold_margin_routed 5
-# The ECO repairs hold to 6 ps on the flow's extraction, and starts another round while an end is under 5 ps. On five
-# layouts sign-off read hold at FF up to 5.0 ps lower than the flow, at SRAM write-data pins, so the floor has no
-# allowance left, and a round's route took under 0.1 ps more than the repair counted (run record "Hold repair at its
-# cause").
-set eco_hold_margin 6
-set eco_hold_floor 5
+# The ECO repairs hold to 8 ps on the flow's extraction, and starts another round while an end is under 7 ps. On
+# every layout compared so far sign-off read hold at FF up to 5.0 ps lower than the flow (at SRAM write-data pins),
+# so the floor keeps 2 ps over that loss, and the 1 ps between margin and floor covers a round's own route (under
+# 0.1 ps on the layouts measured, run record "Hold repair at its cause").
+set eco_hold_margin 8
+set eco_hold_floor 7
 set eco_rounds 3
 set setup_margin 10
 
