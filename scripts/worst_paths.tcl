@@ -45,3 +45,22 @@ foreach side {max min} {
       [get_property $path slack] [get_full_name $start] [get_full_name $end] [unit_of $end]]
   }
 }
+
+# clock gating checks, at the enable pin of every clock gate
+set enables {}
+foreach gate [get_cells * -filter "ref_name =~ ICG*"] {
+  lappend enables [get_pins [get_full_name $gate]/ENA]
+}
+if {[llength $enables] == 0} {
+  error "no clock gates in $path_mode at $check_corner"
+}
+foreach side {max min} {
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  set path [lindex [find_timing_paths -to $enables -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "no $check path to a clock gate enable in $path_mode at $check_corner"
+  }
+  set end [get_property $path endpoint]
+  puts [format "gating check: %s %s %s %.1f ps at %s, %d gates" $path_mode $check_corner $check \
+    [get_property $path slack] [get_full_name $end] [llength $enables]]
+}

@@ -135,3 +135,8 @@ workload = "test=workload"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches that the scan stitch puts at each change of clock domain in a chain"
+
+# power at the workload at least 15% below release 1.1's 82.25 mW (run record "Power at the workload, release 1.1")
+[[goal]]
+figure = "power_mw"
+max = 69.9

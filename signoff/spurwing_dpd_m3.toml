@@ -137,3 +137,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches that the scan stitch puts at each change of clock domain in a chain"
 
+# power at the workload at least 15% below release 1.1's 95.96 mW (run record "Power at the workload, release 1.1")
+[[goal]]
+figure = "power_mw"
+max = 81.5
