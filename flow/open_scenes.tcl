@@ -84,12 +84,21 @@ proc read_constraints {tree_built {parasitics {}}} {
       set_clocks_ideal $mode
     }
   }
+  set ::output_budgets [dict create]
+  rename set_output_delay sdc_output_delay
+  proc set_output_delay {args} {
+    dict lappend ::output_budgets $::reading_mode $args
+    uplevel 1 [list sdc_output_delay {*}$args]
+  }
   foreach mode $modes {
+    set ::reading_mode $mode
     read_sdc -mode $mode [mode_sdc [dict get $::constraint_modes $mode]]
     if {$tree_built} {
       set_clocks_ideal $mode
     }
   }
+  rename set_output_delay {}
+  rename sdc_output_delay set_output_delay
   if {$tree_built} {
     foreach mode $modes {
       set_mode $mode
@@ -98,6 +107,55 @@ proc read_constraints {tree_built {parasitics {}}} {
   }
   set_mode [lindex $modes 0]
   uplevel #0 $parasitics
+  if {$tree_built && $::mode_per_corner} {
+    restate_output_hold $modes
+  }
+}
+
+# The neighbour's register is clocked at the mean arrival of the block's tree, and shares no part of it. The SDC
+# names the register nearest that mean, whose late arrival the timer takes for an output's hold check, less the
+# clock path that it shares with the launching register. Each output's minimum delay is therefore restated from the
+# clock edge plus the mean arrival, as the hold report counts it (run record "DAC output hold").
+proc restate_output_hold {modes} {
+  foreach mode $modes {
+    if {![dict exists $::output_budgets $mode]} {
+      continue
+    }
+    set_mode $mode
+    set means [dict create]
+    foreach budget [dict get $::output_budgets $mode] {
+      set clock ""
+      set reference ""
+      set sides {}
+      set values {}
+      for {set i 0} {$i < [llength $budget]} {incr i} {
+        set word [lindex $budget $i]
+        switch -glob -- $word {
+          -clock { set clock [lindex $budget [incr i]] }
+          -reference_pin { set reference [lindex $budget [incr i]] }
+          -min - -max { lappend sides $word }
+          default {
+            if {[string match -* $word] && ![string is double -strict $word]} {
+              error "output budget with $word cannot be restated: $budget"
+            }
+            lappend values $word
+          }
+        }
+      }
+      if {$reference eq "" || $sides eq "-max"} {
+        continue
+      }
+      lassign $values delay ports
+      if {![dict exists $means $clock]} {
+        dict set means $clock [mean_clock_arrival $clock $mode]
+      }
+      set_output_delay -min [expr {$delay - [dict get $means $clock]}] -clock $clock $ports
+    }
+    dict for {clock mean} $means {
+      puts [format "constraints: %s output hold counted from the mean arrival of %s, %.1f ps" $mode $clock $mean]
+    }
+  }
+  set_mode [lindex $modes 0]
 }
 
 proc open_stage {name {tree_built 0}} {

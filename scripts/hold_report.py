@@ -20,7 +20,7 @@ class ReportError(Exception):
 
 def read_session(path):
     """One table of scripts/hold_slack.tcl: a mode at a corner."""
-    session = {"ports": {}, "insertion": {}}
+    session = {"ports": {}, "insertion": {}, "output_budgets": {}}
     ended = False
     try:
         lines = open(path).read().splitlines()
@@ -42,6 +42,9 @@ def read_session(path):
             session["tns"] = float(words[1])
         elif key == "hold_failing_endpoints" and len(words) == 2 and words[1].isdigit():
             session["failing"] = int(words[1])
+        elif (key == "output_budget" and len(words) == 4 and words[2].isdigit()
+              and re.fullmatch(NUMBER, words[3])):
+            session["output_budgets"][words[1]] = (int(words[2]), float(words[3]))
         elif key == "port" and len(words) == 6 and words[2].isdigit() and re.fullmatch(NUMBER, words[3]):
             session["ports"][words[1]] = (int(words[2]), float(words[3]), words[4], words[5])
         elif (key == "insertion" and len(words) == 6 and words[2].isdigit()
@@ -56,6 +59,8 @@ def read_session(path):
     missing += [f"port {name}" for name, _, _ in INTERFACES if name not in session["ports"]]
     if not session["insertion"]:
         missing.append("insertion")
+    if not session["output_budgets"]:
+        missing.append("output_budget")
     if not ended:
         missing.append("end")
     if missing:
@@ -235,7 +240,12 @@ def main():
         rows.append(row)
     out += table(["interface", "ports", "count"] + modes + [f"worst path in {modes[0]}"], rows)
     out.append("")
-    out.append("The port budgets count from the mean clock arrival at the registers, below.")
+    out.append("The port budgets count from the mean clock arrival at the registers, below. An output's hold")
+    out.append("is counted from that mean itself, as the neighbour sees it, and not from the SDC's reference register:")
+    for mode in modes:
+        budgets = by_key[(mode, fast)]["output_budgets"]
+        out.append(f"{mode} at {fast}: " + ", ".join(f"{count} outputs on {clock} from {mean:.1f} ps"
+                                                     for clock, (count, mean) in budgets.items()))
 
     out += ["", "", "Clock arrival at the registers, midway between early and late (ps)", ""]
     rows = []

@@ -29,8 +29,64 @@ proc load_parasitics {} {
 }
 load_parasitics
 set ::clock_tree_built 1
+
+# the SDC's output budgets, kept for the hold check below
+set output_budgets {}
+rename set_output_delay sdc_output_delay
+proc set_output_delay {args} {
+  lappend ::output_budgets $args
+  uplevel 1 [list sdc_output_delay {*}$args]
+}
 read_sdc $mode_sdc
+rename set_output_delay {}
+rename sdc_output_delay set_output_delay
 load_parasitics
+
+# An output's hold budget counts from the mean clock arrival at the registers, which the SDC gives as a reference
+# register. For a hold check sign-off's timer takes that register's early arrival, and the flow's timer its late
+# arrival less the clock path that it shares with the launching register, so neither reads the mean. Each output's
+# minimum delay is therefore restated from the clock edge plus the mean arrival, with no reference register.
+set means [dict create]
+foreach budget $output_budgets {
+  set clock ""
+  set reference ""
+  set sides {}
+  set options {}
+  set values {}
+  for {set i 0} {$i < [llength $budget]} {incr i} {
+    set word [lindex $budget $i]
+    switch -glob -- $word {
+      -clock { set clock [lindex $budget [incr i]] }
+      -reference_pin { set reference [lindex $budget [incr i]] }
+      -min - -max { lappend sides $word }
+      -* {
+        if {[string is double -strict $word]} {
+          lappend values $word
+        } else {
+          lappend options $word
+        }
+      }
+      default { lappend values $word }
+    }
+  }
+  if {$reference eq "" || $sides eq "-max"} {
+    continue
+  }
+  lassign $values delay ports
+  if {[llength $options] > 0 || $clock eq "" || [llength $values] != 2 || ![string is double -strict $delay]} {
+    set first [expr {[llength $values] == 2 ? [get_full_name [lindex $ports 0]] : "an output"}]
+    error "the hold check cannot restate the output budget of $first (options $options, values $delay)"
+  }
+  if {![dict exists $means $clock]} {
+    dict set means $clock [list [mean_clock_arrival $clock] 0]
+  }
+  lassign [dict get $means $clock] mean count
+  set_output_delay -min [expr {$delay - $mean}] -clock $clock $ports
+  dict set means $clock [list $mean [expr {$count + [llength $ports]}]]
+}
+if {[dict size $means] == 0} {
+  error "$mode_sdc gives no output budget with a reference register"
+}
 if {$spef ne ""} {
   set parasitics_source "sign-off extraction $spef"
 } else {
@@ -97,6 +153,10 @@ puts $table [format "hold_wns %.2f %s %s" [get_property $worst slack] [get_full_
   [expr {$on_macro ? "macro" : "cell"}]]
 puts $table [format "hold_tns %.2f" [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
 puts $table "hold_failing_endpoints [llength $failing]"
+dict for {clock figures} $means {
+  lassign $figures mean count
+  puts $table [format "output_budget %s %d %.2f" $clock $count $mean]
+}
 
 # worst hold slack of each converter interface, port by port, so that a port without a hold check is seen
 foreach {name pattern direction} $interfaces {
