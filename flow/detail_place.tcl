@@ -5,6 +5,9 @@ open_stage 5_scan_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
+# spare cells come after global placement, so that the starting utilization and the scan chains leave them out
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # port buffers, then slew, load and fanout, which builds the scan_en tree
 buffer_ports
 repair_design

@@ -10,7 +10,8 @@ HANDOFF_SESSION = $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v $(HAN
 HANDOFF_MODES = func shift
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
-HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_SESSION) $(HANDOFF_MODELS)
+HANDOFF_SPARES = $(HANDOFF_DIR)/$(DESIGN)_spares.txt
+HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_SESSION) $(HANDOFF_MODELS) $(HANDOFF_SPARES)
 
 .PHONY: handoff check-views test-views
 
@@ -26,6 +27,13 @@ $(HANDOFF_SESSION) &: $(FINAL_ODB) flow/handoff.tcl $(ROUTE_COMMON)
 	@echo "handoff: netlists, abstract, parasitics, constraints"
 	@$(HANDOFF_ENV) TIMING_CORNERS="$(HANDOFF_CORNERS)" $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/handoff.log 2>&1 \
 	  || (tail -40 $(HANDOFF_WORK)/handoff.log; exit 1)
+
+# the spare cells as placed, for metal-only fixes
+$(HANDOFF_SPARES): $(FINAL_ODB) flow/handoff_spares.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: spare cells"
+	@$(HANDOFF_ENV) $(PNR) flow/handoff_spares.tcl > $(HANDOFF_WORK)/spares.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/spares.log; exit 1)
 
 # one session a mode and corner, with only that corner's libraries loaded
 define handoff_model

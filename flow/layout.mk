@@ -24,7 +24,8 @@ $(eval $(call layout_stage,2_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.inputs,$(LAYOUT_D
 $(eval $(call layout_stage,3_scan_swap,scan_swap,$(LAYOUT_DIR)/2_pdn.inputs,$(LAYOUT_DIR)/2_pdn.odb))
 $(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT_DIR)/3_scan_swap.inputs,$(LAYOUT_DIR)/3_scan_swap.odb))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT_DIR)/4_global_place.inputs,$(LAYOUT_DIR)/4_global_place.odb))
-$(eval $(call layout_stage,6_detail_place,detail_place,$(LAYOUT_DIR)/5_scan_stitch.inputs,$(LAYOUT_DIR)/5_scan_stitch.odb))
+$(eval $(call layout_stage,6_detail_place,detail_place,$(LAYOUT_DIR)/5_scan_stitch.inputs flow/spare_cells.tcl,\
+  $(LAYOUT_DIR)/5_scan_stitch.odb))
 
 # the placed stage also writes its DEF and its scan-stitched netlist
 $(LAYOUT_DIR)/6_detail_place.def $(LAYOUT_DIR)/6_detail_place.v: $(LAYOUT_DIR)/6_detail_place.odb

@@ -102,6 +102,30 @@ set sync_first_stage {*sync_stage_1*}
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 24
 
+# spare cells, added at the start of detailed placement
+# one cluster: master and count, all inputs on the cluster's TIELO; AO22x1 stands in for a 2:1 mux, which the kit
+# lacks, with a spare inverter on its select
+set spare_mix {
+  INVx1_ASAP7_75t_L    4
+  NAND2x1_ASAP7_75t_L  2
+  NOR2x1_ASAP7_75t_L   2
+  AOI21x1_ASAP7_75t_L  1
+  AOI22x1_ASAP7_75t_L  1
+  OAI21x1_ASAP7_75t_L  1
+  OAI22x1_ASAP7_75t_L  1
+  XOR2x1_ASAP7_75t_L   1
+  AO22x1_ASAP7_75t_L   1
+  DFFHQNx1_ASAP7_75t_L 2
+}
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+# Clusters stand on a grid of at most spare_pitch, so a grid cell's corner lies at most 14.85 um from its centre.
+# Every point of the placeable core must lie within spare_reach of a cluster, which leaves about a micron for the
+# legalizer and for clusters moved out of keep-outs.
+set spare_pitch 21.0
+set spare_reach 16.0
+set spare_row_width 2.7
+
 # timing from the clock tree on: both modes at the slow and fast corners, the typical one added for the final
 # report; the macros' single view serves every corner
 set shift_sdc_file [setting SHIFT_SDC_FILE constraints/shift.sdc]

@@ -503,6 +503,177 @@ if {$check_stage eq "placed"} {
   verdict [expr {$enable_loads <= 64}] "scan_en drives $enable_loads pins from its port, a buffer tree"
 }
 
+# spare cells, once placed: clusters of the settings' mix over the whole placeable core
+if {$check_stage eq "placed"} {
+  set target_spare_reach 16.0
+  set target_spare_share {0.8 1.5}
+  set target_cluster_size 5.0
+
+  set clusters [dict create]
+  set stray {}
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master getName] eq $tap_master} {
+      continue
+    }
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+      dict lappend clusters $cluster $inst
+    } elseif {[string match "spare*" [$inst getName]]} {
+      lappend stray [$inst getName]
+    } else {
+      set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+
+  # mix: every cluster holds the settings' cells and one tie of each kind, and nothing else
+  set expected [dict create]
+  foreach {master_name count} $spare_mix {
+    dict incr expected $master_name $count
+  }
+  dict incr expected $spare_tie_low
+  dict incr expected $spare_tie_high
+  set wrong_mix {}
+  set spare_count 0
+  set spare_area 0.0
+  set centres {}
+  set widest 0.0
+  dict for {cluster insts} $clusters {
+    set found [dict create]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+      set master [$inst getMaster]
+      dict incr found [$master getName]
+      set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+      set sum_x [expr {$sum_x + ($x0 + $x1) / 2}]
+      set sum_y [expr {$sum_y + ($y0 + $y1) / 2}]
+      incr spare_count
+    }
+    if {[lsort -stride 2 [dict get $found]] ne [lsort -stride 2 [dict get $expected]]} {
+      lappend wrong_mix spare_$cluster
+    }
+    set centre_x [expr {$sum_x / [llength $insts]}]
+    set centre_y [expr {$sum_y / [llength $insts]}]
+    lappend centres [list $centre_x $centre_y]
+    foreach inst $insts {
+      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+      set widest [expr {max($widest, hypot(($x0 + $x1) / 2 - $centre_x, ($y0 + $y1) / 2 - $centre_y))}]
+    }
+  }
+  set clusters_found [dict size $clusters]
+  verdict [expr {$clusters_found > 0 && [llength $wrong_mix] == 0 && [llength $stray] == 0}] \
+    "$clusters_found spare clusters of the settings' mix [lrange $wrong_mix 0 4] [lrange $stray 0 4]"
+  set share [expr {$cell_area > 0 ? 100 * $spare_area / $cell_area : 0}]
+  lassign $target_spare_share share_low share_high
+  verdict [expr {$share >= $share_low && $share <= $share_high}] [format \
+    "%d spare cells, %.2f um2, %.2f%% of the other standard cells' %.1f um2, against %.1f to %.1f%%" \
+    $spare_count $spare_area $share $cell_area $share_low $share_high]
+  verdict [expr {$clusters_found > 0 && $widest <= $target_cluster_size}] \
+    [format "spare cells within %.2f um of their cluster's centre, against %.1f um" $widest $target_cluster_size]
+
+  # inputs on a tie of their own cluster, outputs unloaded; gates and ties dont_touch, flops free for the tree
+  set untied {}
+  set loaded {}
+  set touchable {}
+  set fixed_flops {}
+  dict for {cluster insts} $clusters {
+    foreach inst $insts {
+      set master [$inst getMaster]
+      set tie [string match "TIE*" [$master getName]]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set name "[$inst getName]/[$mterm getName]"
+        if {[$mterm getIoType] eq "INPUT"} {
+          set drivers {}
+          if {$net ne "NULL" && $net ne ""} {
+            foreach other [$net getITerms] {
+              if {[$other isOutputSignal]} {
+                lappend drivers [$other getInst]
+              }
+            }
+            if {[llength [$net getBTerms]] > 0} {
+              lappend drivers port
+            }
+          }
+          if {[llength $drivers] != 1 || [lindex $drivers 0] eq "port"
+              || ![string match "TIE*" [[[lindex $drivers 0] getMaster] getName]]
+              || ![string match "spare_${cluster}_*" [[lindex $drivers 0] getName]]} {
+            lappend untied $name
+          }
+        } elseif {!$tie && $net ne "NULL" && $net ne ""
+                  && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend loaded $name
+        }
+      }
+      if {[$master isSequential]} {
+        if {[$inst isDoNotTouch]} {
+          lappend fixed_flops [$inst getName]
+        }
+      } elseif {![$inst isDoNotTouch]} {
+        lappend touchable [$inst getName]
+      }
+    }
+  }
+  verdict [expr {[llength $untied] == 0 && [llength $loaded] == 0}] \
+    "spare inputs tied in their own cluster, outputs unloaded [lrange $untied 0 4] [lrange $loaded 0 4]"
+  verdict [expr {[llength $touchable] == 0 && [llength $fixed_flops] == 0}] \
+    "spare gates and ties dont_touch, spare flops free [lrange $touchable 0 4] [lrange $fixed_flops 0 4]"
+
+  # reach: row sites every 1.08 um of height and 1 um along each row, and every row end, outside the channels'
+  # soft blockages
+  set channels {}
+  foreach blockage [$block getBlockages] {
+    lappend channels [box_um [$blockage getBBox]]
+  }
+  set worst 0.0
+  set worst_at {}
+  set samples 0
+  foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] x0 y0 x1 y1
+    if {round(($y0 - $core_y0) / $row_height) % 4 != 0 && $y1 < $core_y1 - 0.01} {
+      continue
+    }
+    set y [expr {($y0 + $y1) / 2}]
+    set points [list $x0 $x1]
+    for {set x [expr {$x0 + 1.0}]} {$x < $x1} {set x [expr {$x + 1.0}]} {
+      lappend points $x
+    }
+    foreach x $points {
+      set in_channel 0
+      foreach box $channels {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+          set in_channel 1
+          break
+        }
+      }
+      if {$in_channel} {
+        continue
+      }
+      incr samples
+      set nearest 1e9
+      foreach centre $centres {
+        lassign $centre cx cy
+        set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_at [format "(%.1f %.1f)" $x $y]
+      }
+    }
+  }
+  verdict [expr {$clusters_found > 0 && $worst <= $target_spare_reach}] [format \
+    "%d points of the placeable core within %.1f um of a spare cluster, farthest %.2f um at %s" \
+    $samples $target_spare_reach $worst $worst_at]
+  verdict [expr {$spare_reach <= $target_spare_reach}] "setting: spare reach $spare_reach um"
+}
+
 puts "floorplan check: $passes passed, $failures failed"
 if {$failures > 0} {
   error "floorplan check failed"

@@ -1,6 +1,6 @@
 #!/bin/sh
-# The floorplan check must pass on the placed design, and fail on a copy whose table channel is narrowed and on one
-# whose die is a site wider than the frozen outline.
+# The floorplan check must pass on the placed design, and fail on a copy whose table channel is narrowed, on one
+# whose die is a site wider than the frozen outline and on one that lacks a spare cluster.
 set -u
 placed=$1
 work=$(dirname "$placed")/test_floorplan
@@ -52,4 +52,24 @@ if ! grep -q "^FAIL die " "$work/bad_outline.log"; then
   exit 1
 fi
 grep "^FAIL" "$work/bad_outline.log"
-echo "2 passed, 0 failed"
+
+if ! SOURCE_DB=$placed BAD_DB=$work/missing_spares.odb $PNR tests/floorplan/missing_spares.tcl \
+    > "$work/missing_spares.log" 2>&1; then
+  tail -5 "$work/missing_spares.log"
+  echo "floorplan test: the copy without a spare cluster could not be made"
+  echo "2 passed, 1 failed"
+  exit 1
+fi
+if CHECK_DB=$work/missing_spares.odb $PNR scripts/check_floorplan.tcl > "$work/bad_spares.log" 2>&1; then
+  echo "floorplan test: the check passes a layout that lacks the spare cluster in the south-west corner"
+  echo "2 passed, 1 failed"
+  exit 1
+fi
+if ! grep -q "^FAIL .*within .* um of a spare cluster" "$work/bad_spares.log"; then
+  tail -5 "$work/bad_spares.log"
+  echo "floorplan test: the check fails, but not on the spare clusters' reach"
+  echo "2 passed, 1 failed"
+  exit 1
+fi
+grep "^FAIL" "$work/bad_spares.log"
+echo "3 passed, 0 failed"
