@@ -244,6 +244,77 @@ scan stitch stage writes the chain order to ``scan_chains.txt`` beside the datab
 builds its tree: the loads are clustered by location into groups of at most 24, each driven by a BUFx4, level by level
 until the port drives at most 24 pins.
 
+Spare cells
+-----------
+
+Spare cells allow a later functional fix to be made in the metal layers alone. They are added at the start of the
+detailed placement stage (``flow/spare_cells.tcl``), after global placement and the scan stitch, so the starting
+utilization and the scan chains leave them out. Each cluster holds the cells that a fix of this design's control and
+datapath logic most often needs, all LVT at the smallest drive that placement allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - a cluster
+     - use
+   * - INVx1
+     - 4
+     - polarity, and the select of the mux
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - enables and qualifiers
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - two-level terms of a state machine or a handshake
+   * - XOR2x1
+     - 1
+     - sign, parity and compare
+   * - AO22x1
+     - 1
+     - 2:1 mux with a spare inverter on its select, since the kit has no mux cell
+   * - DFFHQNx1
+     - 2
+     - a state bit or a pipeline stage, reset synchronously through a spare gate as every register is
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - the TIELO holds every input of the cluster low, and the TIEHI is left for a fix that needs a constant one
+
+A cluster is 18 cells and 2.03 um2. The clusters stand at the centres of a grid of at most 21 um pitch over the core,
+so every point of a grid cell lies within 14.85 um of its centre. A centre that falls in a macro's keep-out or in a
+channel's soft blockage moves to the nearest free point of its own grid cell, and a grid cell with no free point gets
+no cluster. The floorplan check holds every point of the placeable core outside the channels to 16 um from a cluster
+centre, which leaves about a micron for legalization. The count follows from that pitch: about 1% of the cell area,
+which lifts utilization after placement by half a point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - clusters
+     - cells
+     - area (um2)
+   * - ``spurwing_dpd``
+     - 9 x 6, 20.23 x 18.95 um
+     - 51
+     - 918
+     - 103.4
+   * - ``spurwing_dpd_m3``
+     - 10 x 6, 19.05 x 19.85 um
+     - 56
+     - 1,008
+     - 113.5
+
+Gates and ties are dont_touch, and so is each cluster's tie net, so that repair neither resizes the spares nor splits
+the tie. The flops stay free, because the tree builder stops on a dont_touch flop, and their clock pins on the tie keep
+them out of the clock trees. Spare flops have no scan input, so the stitch and the chain check never see them. The
+spares are legalized with the placed cells and then fixed. On the placed database the floorplan check also holds each
+cluster to the mix of the settings, the spare area to 0.8 to 1.5% of the other standard cells, every spare input to its
+own cluster's tie with no spare output loaded, and dont_touch on gates and ties but not on flops.
+``tests/floorplan/run.sh`` also makes a copy without the cluster nearest the core's south-west corner, where the check
+must fail on the clusters' reach.
+
 Checks
 ------
 
@@ -278,14 +349,15 @@ built at the slow corner with clock wires estimated on M5, from LVT buffers (BUF
 at the root) and no inverters, at most 24 sinks a leaf and a skew bound of 60 ps, which leaves 20 ps of the 80 ps
 target to routing. The tree builder balances the branches behind the two clock gates against the free branches.
 
-The SRAM clock pins are disconnected before the build, because the tree builder would otherwise put the macros on a
-tree of their own and clock them early. Afterwards each pin gets a BUFx12 of its own beside it, fed from the net that
-feeds the nearest leaf buffer at the tree's usual leaf depth. That buffer stands at the level of a leaf buffer and
-drives one pin, so the macro is clocked about as that leaf's registers are. A leaf buffer nearer the root is passed
-over, because it would clock the macro early. A pin of 25 fF behind a BUFx4 was clocked about 40 ps after the
-registers at FF and reached 358.6 ps of insertion at SS, over the limit of 350 ps (run record "Hold repair at its
-cause", section "SRAM clock pins"). The two loopback write clocks (``wclk``) are the only loads of the ``clk_lb``
-clock gate and stay on it.
+Since release 1.2 every SRAM clock pin sits behind a clock gate of its own (plan, section "Power and spare cells"),
+and the gate stands where the pin's own buffer stood. The gates are disconnected before the build, because the tree
+builder would otherwise hang them on the leaves or clock the macros early on a tree of their own. Afterwards each gate
+is connected one level above the nearest leaf buffer at the tree's usual leaf depth (the input net of the buffer that
+feeds it), placed beside its macro's clock pin, and made to drive a BUFx12 beside the pin. The gate's delay (about
+30 ps at SS into one buffer) stands in for the tree buffer that it skips, so the macro is clocked about as that leaf's
+registers are. A pin of 25 fF behind a BUFx4 was clocked about 40 ps after the registers at FF and reached 358.6 ps of
+insertion at SS, over the limit of 350 ps (run record "Hold repair at its cause", section "SRAM clock pins"), hence the
+BUFx12. The ``clk_lb`` gate of the two loopback write clocks is treated in the same way, with a BUFx12 at each pin.
 
 ``clk_lb`` is then matched to ``clk_dp`` at its root. BUFx4 cells are added one at a time after the ``clk_lb`` mux
 until the mean insertion of ``clk_lb`` at the slow corner is within 20 ps of that of ``clk_dp`` (the limit is 40 ps).
@@ -345,14 +417,14 @@ The ECO stage extracts the routed design and times all four scenes. The timer ta
 a SPEF file (``11_eco_start.spef``), which the stage reads again once an incremental route has begun, because that
 drops them and repair would otherwise fall back on placement estimates. The constraints are read again on those
 parasitics, one mode a corner, so that every port budget counts from the register that a session of one corner picks
-(run record "Port hold in the flow"). A round starts while an end is under 5 ps of hold, or under 0 ps of setup, or a
-pin is over its slew limit, for at most three rounds. Each round repairs hold to 6 ps, pads only the ends under that
-margin, repairs setup with no margin and then the design (slew, capacitance and fanout), legalizes the new and resized
-cells, routes the changed nets again globally, and ends with a detailed route that must be clean. The margins come
-from a comparison of the flow's slack with sign-off's on five layouts of both levels, where sign-off read hold up to
-5.0 ps lower, at SRAM write-data pins (run record "Hold repair at its cause"), so the floor has no allowance left.
-The design repair is there for the hold cells, which drive weakly: behind the global routes four of them drove routes
-long enough to reach 348 ps of slew at SS, against the limit of 320 ps.
+(run record "Port hold in the flow"). A round starts while an end is under 7 ps of hold, or under 0 ps of setup, or a
+pin is over its slew limit, for at most three rounds. Each round repairs the design (slew, capacitance and fanout)
+first, then setup with no margin, and last hold to 8 ps, padding only the ends under that margin. It legalizes the new
+and resized cells, routes the changed nets again globally, and ends with a detailed route that must be clean. Hold
+comes last because a cell that the design repair resizes after the hold repair loses hold that the repair counted
+(36.9 ps at a table write-data pin on a layout of release 1.1). The floor keeps 2 ps over the largest loss seen between
+the flow's slack and sign-off's (5.0 ps, at SRAM write-data pins, run record "Hold repair at its cause"). Each output's
+hold budget is counted from the mean clock arrival, as the hold report counts it (run record "DAC output hold").
 
 The finishing stage fills the rows with FILLER and FILLERxp5 cells of both flavours, because each flavour has its own
 implant and a row gap takes the filler of its neighbours. It runs the router's own check, and writes

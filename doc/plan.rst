@@ -396,10 +396,79 @@ addressed word after the clock edge, a write replaces the word (under the mask f
 and write of one register-file address in one cycle returns the old word. Every macro input needs 50 ps of hold at
 every corner.
 
+Power and spare cells
+---------------------
+
+Release 1.1 clocked every SRAM clock pin in every cycle except the loopback write clocks, and the macro models charge
+each clock edge whatever the access. Release 1.2 gates each macro clock pin to the cycles in which the macro is read or
+written. The function at the ports does not change, and neither the latency nor the update interval gains a cycle,
+because each gate takes the same strobe that the macro samples at the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock gate
+     - clock
+     - drives
+     - enable
+   * - ``u_predistorter.g_tap[m].u_table.g_set[b].u_clock_gate``
+     - clk_dp
+     - table bank ``b`` of tap ``m``
+     - the bank's chip enable (``pd_enable`` while the bank is active, a table port read or write while it is the
+       shadow bank)
+   * - ``u_capture.u_ref_gate``
+     - clk_dp
+     - reference capture
+     - a reference write or a trainer read
+   * - ``u_capture.g_lb_read[r].u_read_gate``
+     - clk_dp
+     - read port of loopback capture ``r``
+     - a trainer read of the loopback capture
+   * - ``u_capture.u_lb_write_gate``
+     - clk_lb
+     - write ports of both loopback captures
+     - a loopback write (since release 1.0)
+   * - ``u_trainer.u_clock_gate``
+     - clk_dp
+     - the whole trainer
+     - a training cycle, initialization or a pending start (since release 1.0)
+   * - ``u_trainer.u_lane[l].u_write_gate``, ``u_read_gate``
+     - trainer clock
+     - write and read port of covariance file ``l``
+     - the port's write or read enable
+
+Every gate is a ``dpd_clock_gate`` (ICGx1), is held open while its domain's reset is asserted, and takes ``scan_en``
+as its test enable, so shift mode clocks every macro and flop as before. The registers that decide a frame start, a
+bank swap or a capture start, and the clk_lb liveness and coincidence registers of the frame timer and the capture,
+stay on the free-running clocks.
+
+No register bank outside the trainer is gated in this release. By the run record "Power at the workload, release
+1.1", gating the macro clocks alone is worth about 23.8 mW at depth two and 27.1 mW at depth three, against the 12.3
+and 14.4 mW that the goal needs. Gating the registers that hold in most cycles would add about 7.2 mW at depth two
+(trainer 5.4, register file 1.2, capture data 0.5, NCO frequency words 0.1) and 8.1 mW at depth three. It needs about
+390 gates, each at the leaves of the tree in place of a leaf buffer, or else the enable multiplexers that synthesis
+removes (about 420 um2 at depth two) take starting utilization out of its window. It stays the next lever.
+
+The tree builder never sees a macro clock pin. Each gate is taken off the tree while it is built and then hung one
+level above the leaf buffer nearest the macro's pin, so that the gate's delay stands in for that buffer's. The gate is
+placed beside the pin and drives a BUFx12 beside it, as the pin's own buffer did in release 1.1.
+
+Spare cells for metal-only fixes are placed after global placement, in clusters over the core (doc/floorplan.rst,
+section "Spare cells"). Each level's configuration carries the project's own goal on power at the workload, 15%
+below release 1.1: 69.9 mW for ``spurwing_dpd`` and 81.5 mW for ``spurwing_dpd_m3``.
+
+Synthesis draws its cells anew on any change of the text, by about 2% of area either way, which is more than the half
+point of starting utilization (about 100 um2) that the locked outlines allow. Each level is therefore built like its
+release 1.1 netlist (the operators as they were) and with a fixed seed, the first that keeps the floorplan check's
+utilization window. The draws of the gated RTL at depth two were 9,993, 10,005, 10,110 and 9,971 um2 at seeds 0 to 3,
+against 10,128 um2 at release 1.1, so ``spurwing_dpd`` is built at seed 2. At depth three seed 0 gave 11,044 um2
+against 11,060 um2.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 1bb1cc4, on which the testbench, coverage and mutant checks pass. The starting utilization
 of 53%, taken on the scan-swapped netlist with taps and macros, gives a die of 184.248 x 115.830 um (21,341 um2) and a
 core of 182.088 x 113.670 um (20,698 um2). A later change of the RTL needs a reason from a report, a review or a failing
-test.
+test. Release 1.2 adds the macro clock gates of section "Power and spare cells", which the run record
+"Power at the workload, release 1.1" calls for.
