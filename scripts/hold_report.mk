@@ -54,12 +54,14 @@ check-pin-order:
 test-pin-order:
 	sh tests/pins/run.sh $(PIN_ORDER_DEF) $(PIN_TEST_DIR)
 
-# five worst setup paths at SS and hold paths at FF in each mode, on sign-off's parasitics
-WORST_PATHS = $(foreach mode,$(HOLD_MODES),$(HOLD_WORK_DIR)/worst_$(mode)_SS.txt $(HOLD_WORK_DIR)/worst_$(mode)_FF.txt)
+# five worst setup paths at SS and hold paths at FF in each mode, and the clock gating checks in both modes at every
+# corner, on sign-off's parasitics
+WORST_PATHS = $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(HOLD_WORK_DIR)/worst_$(mode)_$(corner).txt))
 
 .PHONY: worst-paths
 worst-paths: $(WORST_PATHS)
 	@grep -h -E '^worst path: [a-z]+ (SS setup|FF hold)' $(WORST_PATHS)
+	@grep -h -E '^gating check: ' $(WORST_PATHS)
 
 $(HOLD_WORK_DIR)/worst_%.txt: HOLD_ALWAYS | $(HOLD_WORK_DIR)
 	@CHECK_LAYOUT=$(HOLD_LAYOUT) CHECK_CORNER=$(lastword $(subst _, ,$*)) PATH_MODE=$(firstword $(subst _, ,$*)) \
