@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed twice before design work, by readers who had only the requirements and the plan. Each finding
 below is a case that failed on the plan as it stood, with the fix that the specification now carries and the test or
-run that covers it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, and rows T1 to T5 from a review of release 1.0. Every row has a test
-or run. The bench runs and sign-off's checks are those of every whole sign-off run, and the unit tests run in CI.
+run that covers it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, and rows T1 to T5 from a
+review of release 1.0, rows P1 to P5 from the review of the power recovery plan of release 1.2, rows U1 to U7 from a
+review of release 1.1, and row U8 on the clock gating of release 1.2. Every row has a test or run. The bench runs and
+sign-off's checks are those of every whole sign-off run, and the unit tests run in CI.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +170,90 @@ or run. The bench runs and sign-off's checks are those of every whole sign-off r
      - low
      - The comparison was repeated on the verdict layouts of both levels, and the margin restated from all of them.
      - run record "Hold repair at its cause"
+   * - P1
+     - Register gating removes an enable multiplexer a flop and adds a gate a bank. With the outline locked and
+       starting utilization held to 53% within half a point, about 650 gated flops take ``spurwing_dpd`` (52.87%)
+       out of the window.
+     - medium
+     - The net change of cell area keeps starting utilization in the window (about -77 to +130 um2 at depth two,
+       -73 to +154 um2 at depth three). Only macro clocks are gated in release 1.2, and register gating is listed
+       with its saving. Synthesis draws anew on any change of the text, so each level is built like its release 1.1
+       netlist with a fixed seed (plan, section "Power and spare cells").
+     - the floorplan check's utilization on each level's first layout
+   * - P2
+     - A clock gate placed high in the tree adds its delay (29 to 73 ps at SS) to an insertion of 337.8 ps against
+       350 ps, and clk_lb follows through its root delay.
+     - high
+     - Gates stand at the leaves, in place of a leaf buffer, and insertion, match and skew are checked after the
+       tree.
+     - the clock tree check's insertion and match figures at SS, TT and FF on each level
+   * - P3
+     - A gate in front of one SRAM clock pin leaves the macro alone on its net, so it is clocked one gate delay after
+       its registers, and macro-pin hold (+4.6 ps at FF) and the table read at SS lose that delay.
+     - high
+     - The gate's input is taken one level up the tree, so the gate's delay stands in for a tree buffer's and the
+       macro keeps its clock arrival.
+     - the hold report's macro-pin figures at FF and sign-off's setup at SS on the table read
+   * - P4
+     - The scan stitch chains every cell with a scan input, and the floorplan check fails on one left off a chain,
+       so a tied spare scan flop fails one or the other.
+     - medium
+     - Spare flops are plain flops without a scan input.
+     - the floorplan and scan check on each level's layout with spares
+   * - P5
+     - The clk_lb liveness and coincidence registers change every other cycle and have no reset. Gated with the
+       capture or the frame timer, ``lb_running`` falls, the capture never starts, and frame starts can fall on the
+       wrong clk_lb phase.
+     - high
+     - These registers, and all that decides a frame start, a bank swap or a capture start, stay on the free-running
+       clocks. Only macro clock pins are gated, each by the strobe that the macro samples at the same edge.
+     - the locked bench at both depths (runs ``resets``, ``phases``, ``gap``) and the four-state reset check
+   * - U1
+     - The ECO's hold floor of 5 ps equalled the largest loss measured between the flow and sign-off (5.0 ps at an
+       SRAM write-data pin), so an end left at the floor could read 0 ps at sign-off.
+     - medium
+     - Margin 8 ps and floor 7 ps, 2 ps over the largest loss, restated from every layout compared.
+     - run record "Hold repair at its cause"; the hold report of both levels
+   * - U2
+     - The design repair of an ECO round ran after its hold repair and resized a hold buffer, and a table write-data
+       pin lost 36.9 ps that the repair had counted.
+     - medium
+     - Design and setup repair come first in a round, and the hold repair is its last edit.
+     - the ECO log of both levels (``flow/eco.tcl``); run record "Hold repair at its cause"
+   * - U3
+     - Sign-off read hold on the DAC output ports higher than the project's sessions on the same parasitics, and the
+       cause was not known, so the neighbour's 30 ps hold rested on an unexplained figure.
+     - medium
+     - The cause was found and the hold report and timing models give the reading that holds at the converter
+       interface (run record "DAC output hold").
+     - ``make hold-report``; ``make check-views``
+   * - U4
+     - Mutant 21 (the frame timer's ``late`` stuck at 0) survived, because the interface document counted
+       coincidence by clock edges after ``rst_lb_n`` while the timer sees the stopped toggle.
+     - low
+     - The interface document gives the frame rule as the timer sees ``clk_lb``, and a unit test pins it.
+     - ``make unit-test-frame``, which fails on the mutant (run record "Surviving mutants and a loop delay of zero")
+   * - U5
+     - The integration notes carried release 1.0's figures for the released level.
+     - low
+     - Every figure is replaced by one from the release 1.2 runs, each naming its run.
+     - doc/integration.rst against runs/signoff_release_1_2.rst
+   * - U6
+     - Release 1.1 was not rebuilt from a clean checkout of its own release commit.
+     - low
+     - Release 1.2 is rebuilt by ``make signoff`` from a clean checkout of its release commit and compared with the
+       README.
+     - run record "Release 1.2"
+   * - U7
+     - Two whole sign-offs side by side ran out of memory on a 47 GB machine.
+     - low
+     - The peak memory of one level's whole sign-off is recorded, and the README says what a run needs.
+     - run record "Release 1.2"; README
+   * - U8
+     - A macro clock gate whose enable misses a cycle in which the macro samples its chip enable would drop a read or
+       a write, and one that its test enable does not open would stop the macro in shift mode.
+     - high
+     - Each gate takes exactly the strobe that its macro samples at that edge, or the domain's reset, and ``scan_en``
+       as its test enable.
+     - the locked bench at both depths with its clock gate check on every ICGx1, the gate-level runs of sign-off,
+       the scan shift simulation, and sign-off's gating checks in both modes
