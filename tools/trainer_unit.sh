@@ -16,7 +16,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   rtl/dpd_trainer.sv rtl/dpd_regressor.sv rtl/dpd_mac_lane.sv rtl/dpd_scalar_unit.sv \
   rtl/dpd_reciprocal.sv rtl/dpd_refill.sv rtl/dpd_complex_multiplier.sv rtl/dpd_scaler.sv \
   rtl/dpd_rf_64x64.sv rtl/dpd_clock_gate.sv tb/models/fakeregfile_64x64.sv \
-  tests/trainer/icg_model.sv tests/trainer/trainer_unit_tb.sv > "$out/build.log"
+  tests/trainer/icg_model.sv tests/trainer/covariance_clock_check.sv tests/trainer/trainer_unit_tb.sv \
+  > "$out/build.log"
 
 status=0
 "$out/obj/Vtrainer_unit_tb" +vectors="$out/vectors" +update_limit="$limit" > "$out/run.log" 2>&1 || status=$?
