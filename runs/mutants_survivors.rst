@@ -539,3 +539,164 @@ value after it was suggested by the checker and not tried, since it would claim 
 
 The proof is undecided, so mutant 97 stays a listed survivor. The design was not changed, and the mutant check was
 not run again.
+
+Release 1.2: the draw on the gated RTL
+--------------------------------------
+
+Release 1.2 puts a ``dpd_clock_gate`` in front of every SRAM clock pin: the table banks, the reference capture, the
+read ports of the loopback captures and both ports of each covariance file. Each gate takes the strobe that its macro
+samples at the same edge, or the domain's reset, with ``scan_en`` as its test enable. The mutant check was run on that
+RTL (5499bac, unchanged up to 30fe5c8) at both levels, one level after the other::
+
+    signoff run signoff/spurwing_dpd.toml --only design,bench,coverage,mutants --out build/signoff/mut_d2
+    signoff run signoff/spurwing_dpd_m3.toml --only design,bench,coverage,mutants --out build/signoff/mut_d3
+
+Both passed, in 6 minutes 5 seconds and 8 minutes 34 seconds::
+
+    spurwing_dpd     PASS  mutants  2 of 2 items passed, 363 s
+                     all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+                     control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+    spurwing_dpd_m3  PASS  mutants  2 of 2 items passed, 512 s
+                     all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+                     control: 80 % (at least 70), 16 of 20 caught (2 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``spurwing_dpd``, release 1.1
+     - ``spurwing_dpd``, release 1.2
+     - ``spurwing_dpd_m3``, release 1.1
+     - ``spurwing_dpd_m3``, release 1.2
+   * - mutants caught, all modules (bar 26)
+     - 29 of 30
+     - 30 of 30
+     - 29 of 30
+     - 28 of 30
+   * - the same, by the design's own bench alone
+     - 29 of 30
+     - 29 of 30
+     - 29 of 30
+     - 28 of 30
+   * - mutants caught, control logic (bar 14)
+     - 17 of 20
+     - 17 of 20
+     - 16 of 20
+     - 16 of 20
+   * - set aside by rule and redrawn
+     - none
+     - none
+     - none
+     - 8 (all), 95 (control)
+   * - coverage, lines and branches
+     - 98.9% and 97.4%
+     - 98.9% and 97.4%
+     - 98.9% and 97.4%
+     - 98.9% and 97.4%
+   * - simulator CPU time of the eight runs (``rtl_simulation_s``)
+     - 22.3 s
+     - 27.4 s
+     - 36.7 s
+     - 39.4 s
+
+The release 1.1 figures are those of the release runs at 763584f, which count the design's own bench alone. The
+simulator times are CPU times on a shared machine (load average about 22 during the derivative's run), and the
+derivative's 39.4 s stands close to the bench's limit of 40 s for all runs together.
+
+The draw over all modules moved at both levels, because the new gates and their macro pins are new places for a
+mutant. At depth two it now holds three mutants on gated clocks, all caught: 24 (``rclk`` of covariance file 0 stuck
+at 0, run ``gap``), 26 (the reference capture's gated clock stuck at 1, run ``workload``) and 25 (the test enable of
+loopback read gate 0 inverted, so the gate is always open in function mode), which only the clock gate bench catches
+(``gated clock ran with the enable and scan_en low``, 2 ns into run ``test=retune``). Mutant 28 of the release 1.1
+draw (the loopback write gate's test enable stuck at 1) is no longer drawn. The control draw at depth two is the same
+as at release 1.1. At depth three the control draw was renumbered by the new candidates, so the table below pairs the
+survivors by their change.
+
+Survivors
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 44 32
+
+   * - level
+     - mutant (release 1.1)
+     - change
+     - state
+   * - ``spurwing_dpd``
+     - 94 (94)
+     - the reset of ``p_ready`` lost
+     - as before, caught by the trainer unit test
+   * - ``spurwing_dpd``
+     - 96 (96)
+     - the capture number never advances
+     - as before, caught by the capture unit test
+   * - ``spurwing_dpd``
+     - 97 (97)
+     - ``reference_im`` loaded in every cycle
+     - as before, no test
+   * - ``spurwing_dpd_m3``
+     - 21 (21)
+     - the frame timer's ``late`` stuck at 0
+     - as before, caught by the frame unit test
+   * - ``spurwing_dpd_m3``
+     - 22 (new)
+     - the enable of lane 0's covariance write gate stuck at 1
+     - new, caught by the trainer unit test
+   * - ``spurwing_dpd_m3``
+     - 96 (95)
+     - the pass start no longer clears ``read_valid`` of lane 1
+     - as before, no test
+   * - ``spurwing_dpd_m3``
+     - 97 (96)
+     - bit 12 of the update interval counter stuck at 0
+     - as before, no test
+   * - ``spurwing_dpd_m3``
+     - 103 (102)
+     - ``alpha_sum`` takes ``OP_ALPHA`` without its valid bit
+     - as before, no test
+   * - ``spurwing_dpd_m3``
+     - 105 (new)
+     - ``rst`` inverted in lane 0's covariance write gate enable, ``write_enable || !rst``
+     - new, caught by the trainer unit test
+   * - ``spurwing_dpd_m3``
+     - 95 (94)
+     - the reference capture's chip enable stuck at 1
+     - set aside by the mutant check as a change of a RAM's idle pins
+
+Mutant 8 of the derivative's draw over all modules (``rst`` stuck at 1 in the enable of a table bank's gate) was set
+aside by the same rule. Mutants 104 and 108 of its control draw were proved equivalent by the check.
+
+New survivors 22 and 105
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both widen the enable of lane 0's covariance write gate. Mutant 22 opens it in every cycle. Mutant 105 opens it in
+every cycle outside the reset and closes it during the reset, where ``write_enable`` is low. The macro still writes
+only where ``wen`` (``write_enable``) is high, and the model does nothing on an edge with ``wen`` low, so no value
+changes anywhere in the block: the extra edges cost only power. The bench cannot see them at the ports, and the clock
+gate check bound into the gate cell cannot either, because it judges the cell by its own enable pin, which carries the
+mutated enable. A gate enable that is too narrow would make the macro miss a write and be caught by the bench.
+
+A check in the trainer unit test now catches both. It is bound into every ``dpd_mac_lane``
+(``tests/trainer/covariance_clock_check.sv``) and holds each port clock of the covariance file to the plan's rule
+(section "Power and spare cells"): the clock rises in a cycle exactly when the port's own strobe (``write_enable`` or
+``read_enable``), ``rst`` or ``scan_en`` is high. It takes the strobes from the lane, never from the gate, so an
+enable that is too wide is seen. The mutant check runs no unit test, so 22 and 105 stay survivors of its draw.
+
+Each mutant was made in a scratch copy of the repository outside it, in ``rtl/dpd_mac_lane.sv`` for lane 0 only::
+
+    mutant 22:   .enable      (write_enable || rst || (LANE == 0)),
+    mutant 105:  .enable      (write_enable || (LANE == 0 ? !rst : rst)),
+
+and ``make unit-test-trainer UNIT_DIR=<scratch folder>`` was run in that copy. Both failed::
+
+    mutant 22:   [11000] %Error: covariance_clock_check.sv:31: Assertion failed in
+                 trainer_unit_tb.dut.u_lane0.u_covariance_clock_check: ... covariance write clock ran without a write
+    mutant 105:  [1000] %Error: covariance_clock_check.sv:32: Assertion failed in
+                 trainer_unit_tb.dut.u_lane0.u_covariance_clock_check: ... covariance write clock stood still in a
+                 write or reset cycle
+
+With the RTL as it stands the trainer unit test passes (``TRAINER UNIT PASS``, 17 s with its build, 0.41 s of
+simulation), and ``make unit-tests`` passes all eight unit tests. The check covers only the covariance files. The other
+gated macros have no such check, and mutant 25 of the depth-two draw, a gate that is always open, is caught there only
+by the clock gate bench.
