@@ -50,8 +50,14 @@ foreach inst [$block getInsts] {
 foreach held $held_pins {
   [lindex $held 0] disconnect
 }
+# A gate of several macros (the loopback write clocks) stays a sink of the tree and drives their pins itself, as in
+# release 1.1: hung one level up beside one of them, it clocked both 26 to 40 ps after the clk_lb registers and over
+# the insertion limit.
 set held_gates {}
 dict for {name pins} $gates {
+  if {[llength $pins] > 1} {
+    continue
+  }
   set clock_pin [[$block findInst $name] findITerm CLK]
   lappend held_gates [list $clock_pin [[$clock_pin getNet] getName] $pins]
   $clock_pin disconnect
