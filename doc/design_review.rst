@@ -212,7 +212,9 @@ sign-off's checks are those of every whole sign-off run, and the unit tests run 
      - The ECO's hold floor of 5 ps equalled the largest loss measured between the flow and sign-off (5.0 ps at an
        SRAM write-data pin), so an end left at the floor could read 0 ps at sign-off.
      - medium
-     - Margin 8 ps and floor 7 ps, 2 ps over the largest loss, restated from every layout compared.
+     - Margin 8 ps and floor 7 ps, 2 ps over the largest loss then measured. Restated from all seven layouts, the
+       largest loss is 6.8 ps (the derivative's release 1.2 layout), so the floor keeps 0.2 ps, and a floor of 9 ps
+       is needed to keep 2 ps; that stays open.
      - run record "Hold repair at its cause"; the hold report of both levels
    * - U2
      - The design repair of an ECO round ran after its hold repair and resized a hold buffer, and a table write-data

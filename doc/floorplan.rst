@@ -422,8 +422,10 @@ pin is over its slew limit, for at most three rounds. Each round repairs the des
 first, then setup with no margin, and last hold to 8 ps, padding only the ends under that margin. It legalizes the new
 and resized cells, routes the changed nets again globally, and ends with a detailed route that must be clean. Hold
 comes last because a cell that the design repair resizes after the hold repair loses hold that the repair counted
-(36.9 ps at a table write-data pin on a layout of release 1.1). The floor keeps 2 ps over the largest loss seen between
-the flow's slack and sign-off's (5.0 ps, at SRAM write-data pins, run record "Hold repair at its cause"). Each output's
+(36.9 ps at a table write-data pin on a layout of release 1.1). The floor was set 2 ps over the largest loss then seen between
+the flow's slack and sign-off's (5.0 ps, at SRAM write-data pins). On the derivative's release 1.2 layout sign-off read
+6.8 ps less at a covariance write-data pin, so the floor now keeps 0.2 ps over it (run record "Hold repair at its
+cause"). Each output's
 hold budget is counted from the mean clock arrival, as the hold report counts it (run record "DAC output hold").
 
 The finishing stage fills the rows with FILLER and FILLERxp5 cells of both flavours, because each flavour has its own

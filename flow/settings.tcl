@@ -160,10 +160,10 @@ set hold_margin 15
 # Behind the global routes only a small margin is kept: the routes take little more hold, and the ECO stage
 # repairs what extraction shows, where a full margin here cost about four buffers a pin.
 set hold_margin_routed 5
-# The ECO repairs hold to 8 ps on the flow's extraction, and starts another round while an end is under 7 ps. On
-# every layout compared so far sign-off read hold at FF up to 5.0 ps lower than the flow (at SRAM write-data pins),
-# so the floor keeps 2 ps over that loss, and the 1 ps between margin and floor covers a round's own route (under
-# 0.1 ps on the layouts measured, run record "Hold repair at its cause").
+# The ECO repairs hold to 8 ps on the flow's extraction, and starts another round while an end is under 7 ps. On the
+# five layouts of releases 1.0 and 1.1 sign-off read hold at FF up to 5.0 ps lower than the flow, and on the release
+# 1.2 layout of the derivative 6.8 ps lower at a covariance write-data pin, so the floor keeps 0.2 ps over the largest
+# loss seen (run record "Hold repair at its cause").
 set eco_hold_margin 8
 set eco_hold_floor 7
 set eco_rounds 3

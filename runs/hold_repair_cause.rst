@@ -366,3 +366,219 @@ Not checked: a layout built with a margin of 7 ps and a floor of 6 ps, and the c
 ports between the flow's timer on sign-off's parasitics and sign-off itself. The ECO reports an end still under the
 floor after its three rounds but does not stop, so the floor holds only while three rounds suffice. TT was compared only
 by the worst figures.
+
+Release 1.2 layouts
+-------------------
+
+The comparison was repeated on the layouts of release 1.2, built and judged by ``make signoff`` of each level at
+commit 30fe5c8 in a working checkout, first ``spurwing_dpd`` and then ``make signoff LEVEL=spurwing_dpd_m3``. Both
+ended in ``SIGNOFF PASS`` and passed the project's own checks. Both layouts were built with the ECO of
+``flow/eco.tcl`` at a hold margin of 8 ps and a floor of 7 ps, in which design and setup repair come before the hold
+repair of a round. Each ECO took one round: 13 hold buffers for 12 ends on ``spurwing_dpd`` (worst -4.6 ps at the
+start) and 23 for 23 ends on the derivative (worst -9.3 ps). The extraction after the route read the repair's own
+figure on both levels (8.77 and 8.31 ps).
+
+The method is that of the section above. ``scripts/endpoint_slack.tcl`` wrote the slack of every end under 100 ps on
+each ``12_finish.odb``, once in the flow's session of SS and FF on the flow's extraction, once a corner on the flow's
+extraction, and once a corner on sign-off's parasitics. The sessions of one corner on the flow's extraction again read
+every end exactly as the session of both did. Sign-off's own slack of each endpoint was taken from the paths that its
+timing check wrote for each mode and corner.
+
+The flow's sessions now restate each output's hold budget from the mean clock arrival (run record "DAC output hold"),
+while sign-off counts it from the early arrival of the SDC's reference register. Port paths therefore do not compare
+as they did on the five layouts above. Sign-off itself reads every DAC output under 20 ps at FF 14.9 to 18.8 ps higher
+than the flow, which is that difference of reference and no slack gained in the layout. Inputs keep the SDC's
+reference register in both timers. The rows of SRAM pins and register paths compare as before. Hold at FF is taken over
+the ends under 20 ps in either session, both modes pooled, hold and setup at SS over the ends under 60 ps (sign-off side
+minus flow side, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - ``spurwing_dpd``: worst / 1st percentile / mean
+     - worst end
+     - ``spurwing_dpd_m3``: worst / 1st percentile / mean
+     - worst end
+   * - hold at FF, sign-off's parasitics (8,074 and 8,825 ends)
+     - -4.4 / -1.7 / -0.36
+     - ``u_reg_bridge.ring_rdata[12]`` (D), a register path in shift mode (24.0 to 19.6)
+     - -6.2 / -1.6 / -0.40
+     - ``u_engine.u_trainer.u_lane0.u_covariance.u_macro/wdata_in[35]``, an SRAM pin (25.5 to 19.4)
+   * - the same, SRAM pins and register paths only
+     - -4.4 / -1.7 / -0.36
+     - as above
+     - -6.2 / -1.6 / -0.39
+     - as above
+   * - the same, port paths only (28 and 27 ends)
+     - -2.3
+     - ``dac_data[2]`` in shift mode, budget from the mean (19.0 to 16.7)
+     - -3.5
+     - ``scan_in[5]`` to ``u_engine.u_mixer_b.product_q_sin[21]`` (SI) (14.3 to 10.8)
+   * - hold at SS, sign-off's parasitics (14,624 and 15,977 ends)
+     - -4.9 / -2.7 / -0.89
+     - ``u_capture.lb_port_data[8]`` (D), an input port path in shift mode (33.3 to 28.5)
+     - -5.7 / -2.8 / -0.94
+     - ``u_engine.u_capture.sample_even[7]`` (SI), other (60.7 to 55.0)
+   * - setup at SS, sign-off's parasitics (404 and 414 ends)
+     - +1.6 / +3.9 / +6.6
+     - ``u_trainer.u_lane0.ceiling_hit`` (58.8 to 60.4)
+     - +0.7 / +3.7 / +6.2
+     - ``u_engine.u_trainer.u_lane0.ceiling_hit`` (56.2 to 56.9)
+   * - hold at FF, sign-off itself (8,063 and 8,830 ends)
+     - -4.9 / -1.9 / -0.28
+     - ``u_trainer.u_lane0.u_covariance.u_macro/wdata_in[62]``, an SRAM pin (15.2 to 10.2)
+     - -6.8 / -2.0 / -0.35
+     - ``u_engine.u_trainer.u_lane0.u_covariance.u_macro/wdata_in[35]``, an SRAM pin (25.5 to 18.7)
+   * - the same, SRAM pins and register paths only
+     - -4.9 / -1.9 / -0.31
+     - as above
+     - -6.8 / -2.0 / -0.38
+     - as above
+   * - hold at FF, sign-off itself, ends under 10 ps (10 and 25)
+     - -1.0
+     - ``u_capture.u_ref_ram.u_macro/addr_in[2]``, an SRAM pin (10.9 to 9.8)
+     - -2.5
+     - ``u_engine.u_capture.u_lb_ram_1.u_macro/wdata_in[32]``, an SRAM pin (11.8 to 9.3)
+
+Sign-off itself read the input port paths under 20 ps at FF from 1.7 ps lower to 5.3 ps higher than the flow.
+
+The largest loss is on the derivative, at a write-data pin of the first lane's covariance macro, an end that the flow
+left with 25.5 ps. Both extractions give the path the same cells and the same clock path. The net from the launching
+register holds 9.81 fF in the flow's extraction and 8.12 fF in sign-off's, so the register and the inverter behind it
+are 5.7 ps faster on sign-off's parasitics, and the macro's gated write clock arrives 0.75 ps later (func FF, ps)::
+
+    flow's extraction
+      12.17   54.63  227.71 ^ u_engine.u_trainer.u_lane0.write_data[35]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       8.79   30.37  258.08 v _079449_/Y (INVx2_ASAP7_75t_L)
+                     197.22 ^ u_engine.u_trainer.u_lane0.u_covariance.u_macro/wclk (fakeregfile_64x64)
+                      25.52   slack (MET)
+    sign-off's parasitics
+      10.48   51.27  224.61 ^ u_engine.u_trainer.u_lane0.write_data[35]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       8.79   28.04  252.65 v _079449_/Y (INVx2_ASAP7_75t_L)
+                     197.97 ^ u_engine.u_trainer.u_lane0.u_covariance.u_macro/wclk (fakeregfile_64x64)
+                      19.37   slack (MET)
+
+Sign-off's own timer read the pin 0.6 ps lower again (18.7 ps). The cause of the 1.7 fF between the two extractions was
+not traced. The figures at the SRAM pins are estimates, since the SRAM models are typical only.
+
+The worst figures of each layout by the flow's finishing report and by sign-off (setup / hold, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - ``spurwing_dpd``, flow
+     - ``spurwing_dpd``, sign-off
+     - ``spurwing_dpd_m3``, flow
+     - ``spurwing_dpd_m3``, sign-off
+   * - func SS
+     - +28.8 / +30.9
+     - +36.1 / +30.5
+     - +29.3 / +29.0
+     - +36.4 / +25.7
+   * - func TT
+     - +247.3 / +20.4
+     - +248.0 / +19.9
+     - +231.9 / +18.1
+     - +232.2 / +15.9
+   * - func FF
+     - +277.3 / +8.8
+     - +278.0 / +9.7
+     - +264.7 / +8.3
+     - +263.8 / +7.1
+   * - shift SS
+     - +902.4 / +25.2
+     - +902.5 / +28.4
+     - +900.3 / +22.2
+     - +900.4 / +22.8
+   * - shift TT
+     - +913.5 / +16.0
+     - +913.5 / +19.9
+     - +911.5 / +14.4
+     - +911.6 / +15.9
+   * - shift FF
+     - +918.5 / +8.8
+     - +918.5 / +9.7
+     - +917.8 / +8.3
+     - +917.8 / +7.1
+
+The flow's worst hold at FF is ``u_capture.u_lb_ram_0.u_macro/wdata_in[15]`` on ``spurwing_dpd``, which sign-off reads
+at +12.0 ps, and ``u_engine.u_capture.u_ref_ram.u_macro/wd_in[48]`` on the derivative, which is also sign-off's worst
+end (8.3 to 7.1 ps). Sign-off's worst on ``spurwing_dpd`` is ``u_capture.u_lb_ram_1.u_macro/wdata_in[23]`` (flow +8.8
+ps). Hold at SS and TT reads lower in sign-off in function mode, by up to 3.3 ps (func SS on the derivative), and
+higher in shift mode. Setup at SS reads 7.1 to 7.3 ps better in sign-off.
+
+On all seven layouts compared (ps at FF, both modes, ends under 20 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - ECO margin / floor
+     - worst loss, sign-off's parasitics
+     - the same, SRAM pins and register paths
+     - worst loss, sign-off itself
+     - worst hold, flow / sign-off
+   * - third whole run
+     - before the changes of this record
+     - -2.9 (a port input, shift)
+     - -2.8 (SRAM pin)
+     - -2.8 (SRAM pin)
+     - +6.3 / +4.4
+   * - verdict run of release 1.0
+     - 4 / 3
+     - -4.3 (SRAM pin)
+     - -4.3 (``u_capture.u_ref_ram.u_macro/wd_in[47]``)
+     - -5.0 (the same pin, 8.5 to 3.5)
+     - +4.1 / +1.9
+   * - route replay
+     - 4 / 3
+     - -7.0 (``dac_data[7]``)
+     - -4.8 (SRAM pin)
+     - -4.9 (SRAM pin)
+     - +4.0 / +0.6
+   * - verdict run, ``spurwing_dpd_m3``
+     - 6 / 5
+     - -5.9 (``dac_data[15]``)
+     - -4.2 (SRAM pin)
+     - -4.8 (SRAM pin)
+     - +6.5 / +4.6
+   * - verdict run, ``spurwing_dpd``
+     - 6 / 5
+     - -7.0 (``dac_data[7]``)
+     - -4.8 (SRAM pin)
+     - -4.9 (SRAM pin)
+     - +6.5 / +4.8
+   * - release 1.2, ``spurwing_dpd``
+     - 8 / 7
+     - -4.4 (register path, shift)
+     - -4.4 (``u_reg_bridge.ring_rdata[12]``)
+     - -4.9 (SRAM pin, 15.2 to 10.2)
+     - +8.8 / +9.7
+   * - release 1.2, ``spurwing_dpd_m3``
+     - 8 / 7
+     - -6.2 (SRAM pin)
+     - -6.2 (``u_engine.u_trainer.u_lane0.u_covariance.u_macro/wdata_in[35]``)
+     - -6.8 (the same pin, 25.5 to 18.7)
+     - +8.3 / +7.1
+
+The port figures of the last two rows count each output's hold from the mean clock arrival, and those of the rows
+above from the SDC's reference register.
+
+The floor restated
+~~~~~~~~~~~~~~~~~~
+
+Over all seven layouts the largest loss from the flow to sign-off at SRAM pins and register paths is 6.2 ps in the
+flow's timer on sign-off's parasitics and 6.8 ps by sign-off itself, both at the same covariance write-data pin of the
+derivative of release 1.2. Up to the five earlier layouts it was 4.8 and 5.0 ps. The floor of 7 ps therefore keeps
+0.2 ps over the largest loss seen, and not the 2 ps for which it was set. An end left at the floor could read about
+0.2 ps at sign-off, and an end left at the margin of 8 ps about 1.2 ps. Both layouts of release 1.2 passed with 9.7 and
+7.1 ps, because their ECOs left every end at 8.3 ps or more and the ends under 10 ps lost at most 2.5 ps. A floor that
+keeps 2 ps over 6.8 ps would be 9 ps, with a margin of 10 ps. The settings were not changed, and no layout was built
+with them.
+
+Not checked: the cause of the 1.7 fF between the flow's and sign-off's extraction on the covariance write-data net,
+and whether other nets of the covariance macros read alike. Port paths cannot be compared with the older layouts,
+because the output budgets of the flow now count from the mean. Each ECO ended after one round, so these layouts do not
+show what a round's design repair costs under the new order. TT was compared only by the worst figures.
