@@ -7,9 +7,11 @@ clocks from it. The register ring and the test controller are shared. This docum
 place, connect, time and power the block. The ports and their behaviour are specified in the interface document, and
 the floorplan and power grid in the floorplan document.
 
-Unless a figure names another source, it was measured on the routed layout of the verdict run (commit 35b93c6), which
-was built at commit aee85e6 from RTL 1bb1cc4, with that run's extracted parasitics. The timing figures come from the
-hold report (``make hold-report``) of that run, which times each mode and corner in a session of its own.
+Unless a figure names another source, it was measured on the routed layout of the level's release 1.2 verdict run, with
+that run's extracted parasitics. A release 1.2 verdict run is a whole sign-off with ``make signoff`` in a working
+checkout at commit 30fe5c8, one for each level, which a clean-checkout rebuild is to confirm (run record "Release 1.2").
+The timing figures come from the hold report (``make hold-report``) of that run, which times each mode and corner in a
+session of its own.
 
 Instancing
 ----------
@@ -46,8 +48,8 @@ The converter edge has the same pin order on all four channels, so every instanc
 reverses the order along the edge or turns the edge away from the neighbour. The pin order file
 ``constraints/converter_edge.pins`` is the hand-off order, and ``make check-pin-order`` holds the placed DEF to it and
 to the order that the interface and floorplan documents give. On the routed layout the south pins stand on M5 at a pitch
-of 0.912 to 0.960 um (mean 0.920 um), from x = 1.548 to 182.700 um. The west and east pins stand on M4 and the north
-pins on M5, 2.064 to 2.160 um apart.
+of 0.912 to 0.960 um (mean 0.920 um), from x = 1.548 to 182.700 um. The west and east pins stand on M4, 2.160 um apart,
+and the north pins on M5, 2.064 to 2.112 um apart.
 
 With ring in on the west and ring out on the east, four instances in a row from west to east form the ring in that
 order. A packet sent with hop count ``h`` is executed by node ``h``, counting the first node after the controller as
@@ -90,7 +92,7 @@ launches into the block, or captures from it, balances its own clock against the
 arrival of each clock at the block's registers after its pin, midway between early and late with the SDC's derates, as
 the budgets take it. Macros and clock gates are left out, as the budgets leave them out.
 
-.. list-table:: Clock arrival at the registers (ps), hold report of the verdict run
+.. list-table:: Clock arrival at the registers (ps), hold report of the release 1.2 verdict run
    :header-rows: 1
 
    * - clock
@@ -102,43 +104,134 @@ the budgets take it. Macros and clock gates are left out, as the budgets leave t
    * - ``clk_dp``
      - SS / TT / FF
      - 8,346
-     - 303.8 / 225.3 / 180.6
-     - 309.2 / 230.0 / 185.6
-     - 321.6 / 240.7 / 195.1
+     - 304.3 / 226.2 / 182.0
+     - 313.4 / 232.8 / 187.5
+     - 322.6 / 241.3 / 195.9
    * - ``clk_lb``
      - SS / TT / FF
      - 126
-     - 303.9 / 227.6 / 183.3
-     - 307.2 / 230.5 / 186.8
-     - 309.6 / 232.7 / 190.3
+     - 315.1 / 234.2 / 188.2
+     - 318.8 / 238.5 / 192.9
+     - 328.6 / 249.2 / 203.5
    * - ``clk_ring``
      - SS / TT / FF
      - 347
-     - 217.5 / 164.4 / 134.3
-     - 219.4 / 165.9 / 135.7
-     - 220.4 / 166.8 / 136.6
+     - 219.8 / 166.5 / 136.2
+     - 220.9 / 167.5 / 137.3
+     - 222.0 / 169.6 / 139.3
    * - ``scan_clk`` (shift)
      - SS / TT / FF
      - 8,819
-     - 358.6 / 266.3 / 213.7
-     - 364.2 / 271.4 / 219.0
-     - 376.4 / 281.7 / 228.7
+     - 356.0 / 265.2 / 213.9
+     - 365.3 / 272.2 / 219.8
+     - 375.1 / 284.3 / 232.8
 
-The sign-off figures of the same run for the mean arrival lie within 1.4 ps of these (``clk_dp`` 307.9 ps at SS,
-228.9 at TT, 184.6 at FF). The SRAM clock pins, each on a BUFx12 of its own, are clocked later than the registers. The
-latest, the read clock of the second loopback capture macro, has 338.9 ps at SS by the project's clock tree check,
-which takes the late arrival without derates. That is within the insertion target of 350 ps. The same check gives the
-``clk_dp`` tree 26.6 ps of skew at SS, 20.7 ps at TT and 18.2 ps at FF, and sign-off measures at most 23.6 ps of
-clock-pin slew at TT. Timing at the top through the timing models or flat timing counts these arrivals itself, so the
-table serves the neighbour's clock balancing.
+The sign-off figures of the same run for the mean arrival lie within 1.4 ps of these (``clk_dp`` 312.0 ps at SS, 231.6
+at TT, 186.5 at FF). The project's clock tree check, which takes the late arrival without derates, gives the ``clk_dp``
+tree 24.1 ps of skew at SS, 19.7 ps at TT and 18.1 ps at FF, and at most 337.3 ps of insertion at SS on either clock,
+with ``clk_lb`` matched to ``clk_dp`` within 4.3 ps. Sign-off measures at most 23.3 ps of clock-pin slew at TT. The SRAM
+clock pins are clocked through gates of their own (section "Clock gates"). Timing at the top through the timing models
+or flat timing counts these arrivals itself, so the table serves the neighbour's clock balancing.
+
+Clock gates
+-----------
+
+Every SRAM clock pin runs only in the cycles in which its macro is read or written, and the trainer's registers run only
+while it trains. The gates are ``dpd_clock_gate`` wrappers around one ICGx1 each. A macro's gate takes as its enable the
+strobe that the macro samples at the same edge, so the function at the ports, the latency and the update interval do not
+change. The gates of the trainer and of the loopback write clock are those of release 1.0, and the others were added in
+release 1.2 (plan, section "Power and spare cells").
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - drives
+     - enable
+   * - ``u_predistorter.g_tap[m].u_table.g_set[b].u_clock_gate``
+     - ``clk_dp``
+     - table bank ``b`` of tap ``m``
+     - the bank's chip enable: ``pd_enable`` while the bank is active, a table port read or write while it is the shadow
+       bank
+   * - ``u_capture.u_ref_gate``
+     - ``clk_dp``
+     - reference capture
+     - a reference write or a trainer read
+   * - ``u_capture.g_lb_read[r].u_read_gate``
+     - ``clk_dp``
+     - read port of loopback capture ``r``
+     - a trainer read of the loopback capture
+   * - ``u_capture.u_lb_write_gate`` (release 1.0)
+     - ``clk_lb``
+     - write ports of both loopback captures
+     - a loopback write
+   * - ``u_trainer.u_clock_gate`` (release 1.0)
+     - ``clk_dp``
+     - every register of the trainer, and the two gates below
+     - a training cycle, P initialization or a pending start
+   * - ``u_trainer.u_lane0.u_write_gate``, ``u_read_gate``, and the same in ``u_lane1``
+     - the trainer's gated clock
+     - write and read port of the lane's covariance file
+     - the port's write or read enable
+
+``spurwing_dpd`` has 13 gates and ``spurwing_dpd_m3`` 15, with the prefix ``u_engine.``. No register outside the
+trainer is gated. Each gate is held open while its domain's synchronized reset is asserted, so that every gated
+register and macro sees the reset edges, and each minimum reset length counts the gate's latency (section "Resets").
+Each gate takes ``scan_en`` as its test enable, so shift mode clocks every macro and flop, and the chains are those of
+release 1.1. The chip must hold ``scan_en`` low in function mode, because a high level opens every gate.
+
+Sign-off times the enable of every gate for setup and hold in function and shift mode at SS, TT and FF, as part of
+its setup and hold checks. The least margins lie at SS for setup and at FF for hold:
+
+.. list-table:: Clock gate enables, sign-off's timing of the release 1.2 verdict run (ps)
+   :header-rows: 1
+
+   * - level
+     - mode
+     - setup at SS
+     - hold at FF
+   * - ``spurwing_dpd``
+     - function
+     - +174.2 (``u_trainer.u_clock_gate``)
+     - +73.2 (``u_capture.u_lb_write_gate``)
+   * - ``spurwing_dpd``
+     - shift
+     - +8,961.5 (``u_trainer.u_clock_gate``)
+     - +98.8 (``u_trainer.u_lane0.u_write_gate``)
+   * - ``spurwing_dpd_m3``
+     - function
+     - +153.6 (``u_trainer.u_lane0.u_read_gate``)
+     - +59.6 (``u_capture.u_lb_write_gate``)
+   * - ``spurwing_dpd_m3``
+     - shift
+     - +8,940.9 (``u_trainer.u_lane0.u_read_gate``)
+     - +107.1 (``u_capture.u_lb_write_gate``)
+
+Each macro gate takes its clock one level above the leaf buffer nearest its macro and drives a BUFx12 beside the pin, so
+that its delay stands in for the tree buffer that it skips (floorplan document, section "Clock trees"). Timed as the
+clock tree check times the registers (late arrival, no derates, sign-off's extraction), the ``clk_dp`` macro clock pins
+of ``spurwing_dpd`` lie at 311.5 to 318.6 ps at SS and 184.7 to 191.9 ps at FF, inside the spread of the registers
+(314.4 to 335.7 ps at SS, mean 325.0 ps). In release 1.1 these pins stood 6 to 18 ps after the register mean at SS, and
+now they stand 6 to 13 ps before it. The two loopback write clocks behind ``u_capture.u_lb_write_gate`` arrive at 353.7
+and 355.1 ps at SS (210.7 and 212.2 ps at FF), 26 to 28 ps after the ``clk_lb`` registers and over the insertion target
+of 350 ps. In release 1.1 they stood 14 ps after them, at 329.5 ps. On ``spurwing_dpd_m3`` the ``clk_dp`` macro pins
+stand 15 to 26 ps before the register mean at SS, and the write clocks arrive at 367.5 and 368.9 ps, 40 to 41 ps after
+the ``clk_lb`` registers. The clock tree check does not count the write clock pins of the register files, so its
+insertion figure leaves them out. These arrivals come from a one-corner session of the flow's timer on the run's final
+database, outside the run itself. The clock arrival at every macro pin rests on the typical-only SRAM models and is an
+estimate.
+
+The gates lower the block's power at the bench workload by 29% from release 1.1 (section "Power").
 
 Resets
 ------
 
 Each reset pin is asynchronous, active low, and passes a two-stage synchronizer into its domain, so no pin needs
-alignment to a clock. The lengths below are the interface document's (section "Clocks and resets"). Every clock must
-run while any reset is asserted, because each length counts cycles of the other clocks for the handshakes that the
-reset clears. The resets may be asserted and released in any order and together.
+alignment to a clock. The lengths below are the interface document's (section "Clocks and resets"). They cover the
+latency of the clock gates, which are open while their domain is in reset. Every clock must run while any reset is
+asserted, because each length counts cycles of the other clocks for the handshakes that the reset clears. The resets
+may be asserted and released in any order and together.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +305,7 @@ at the registers (section "Clocks"). Every input is driven in the SDC by a BUFx4
 In shift mode every functional port keeps its budget against ``scan_clk``, and ``scan_in*`` and ``scan_out*`` have
 3.0 ns maximum and 0 minimum.
 
-.. list-table:: Port hold slack at FF (ps), worst port of each interface, hold report of the verdict run
+.. list-table:: Port hold slack at FF (ps), worst port of each interface, hold report of the release 1.2 verdict run
    :header-rows: 1
 
    * - interface
@@ -221,20 +314,69 @@ In shift mode every functional port keeps its budget against ``scan_clk``, and `
      - shift
    * - band A input
      - 33
-     - +30.7
-     - +26.9
+     - +32.6
+     - +29.6
    * - band B input
      - 33
-     - +31.1
-     - +27.3
+     - +33.4
+     - +30.4
    * - loopback input
      - 97
-     - +26.2
-     - +19.4
+     - +33.7
+     - +28.1
    * - DAC output
      - 33
-     - +40.8
-     - +45.6
+     - +18.6
+     - +15.9
+
+DAC output hold
+~~~~~~~~~~~~~~~
+
+The hold report counts the hold of the DAC outputs from the mean clock arrival itself. The neighbour's capturing
+register is not on the block's tree. Its clock is balanced to the mean arrival of ``clk_dp`` at the block's registers,
+so no part of the tree is common to both ends and the block's derates do not move the neighbour's edge. Sign-off counts
+the output budgets from the early arrival of a reference register instead, so its DAC output figures are higher and
+must not be taken as the interface margin (run record "DAC output hold").
+
+.. list-table:: Worst DAC output hold at FF (ps), release 1.2 verdict run
+   :header-rows: 1
+
+   * - level, mode
+     - port
+     - hold report, from the mean
+     - sign-off
+     - timing models, in their own frame
+   * - ``spurwing_dpd``, function
+     - ``dac_data[26]``
+     - +18.6
+     - +34.8
+     - +19.8
+   * - ``spurwing_dpd``, shift
+     - ``dac_data[26]``
+     - +15.9
+     - +33.1
+     - +17.3
+   * - ``spurwing_dpd_m3``, function
+     - ``dac_data[16]``
+     - +17.1
+     - +33.4
+     - +18.1
+   * - ``spurwing_dpd_m3``, shift
+     - ``dac_data[16]``
+     - +14.3
+     - +33.3
+     - +15.5
+
+The timing models carry no port budget. The last column was timed in a session of its own on the run's FF models, with
+a sharp clock edge at the pin, 4 fF on each output, a derate of 5% on the instance, and the mean arrival in the same
+frame on the hand-off extraction. The models read 1.0 to 1.4 ps above the hold report. Flat timing of the block on the
+hand-off extraction reads the same ports 0.4 to 0.5 ps below the models, so most of the difference comes from the
+extraction (section "Views").
+
+The arrivals in the hold report count from the input of the BUFx4 that the SDC places on each clock pin. With a sharp
+edge at the pin, as the models take it, the mean arrival at FF on sign-off's extraction is 4.2 ps earlier on ``clk_dp``
+and 8.5 ps earlier on ``scan_clk`` (4.1 and 9.2 ps on ``spurwing_dpd_m3``). The margin at the outputs is the same in
+both frames, as long as the neighbour's clock is balanced in the frame that the chip times.
 
 Scan
 ----
@@ -259,9 +401,10 @@ Scan
 its scan input and holds every clock gate open. The block has eight chains, ``scan_in[i]`` to ``scan_out[i]``, all on
 the north edge. Each chain runs through its share of the clk_dp registers, then clk_lb, then clk_ring, with a DLLx1
 lockup latch at each change, because the three trees pass ``scan_clk`` to their registers at different times. The scan
-flops have only an inverted output, so a chain with an odd number of flops inverts its data.
+flops have only an inverted output, so a chain with an odd number of flops inverts its data. The spare flops have no
+scan input and stand on no chain.
 
-.. list-table:: Scan chains, the project's scan chain check on the verdict run's final netlist
+.. list-table:: Scan chains, the project's scan chain check on the final netlist of the release 1.2 verdict run
    :header-rows: 1
 
    * - chain
@@ -328,9 +471,9 @@ flops have only an inverted output, so a chain with an odd number of flops inver
      - 2
      - same
 
-The chain order, element by element, is written by the scan stitch stage to ``scan_chains.txt`` beside the layout.
-The lengths lie within 0.27% of each other. Four instances give 32 chains of at most 1,104 flops, or the chip can join
-them.
+The counts by domain are those of the chain order, which the scan stitch stage writes to ``scan_chains.txt`` beside
+the layout, and the check traced the same lengths on the final netlist. The lengths lie within 0.27% of each other.
+Four instances give 32 chains of at most 1,104 flops, or the chip can join them.
 
 Power
 -----
@@ -341,10 +484,122 @@ Straps that would stand over a macro's pin edge are moved onto the macro's body,
 macros. The chip connects them from M8, which the block leaves free. The grid below M7 is described in the floorplan
 document (section "Power grid").
 
-The specification allows 3% static IR drop a rail, and the drops of the levels add. The verdict run measured 2.61%
-(18.2 mV) in the block at 82.3 mW of the bench workload, with every M7 strap taken as an ideal source.
-The block therefore takes 2.61 points of the budget, and the chip grid above M7, the bumps and the package have 0.39
-points (2.7 mV) a rail. At four instances the chip carries about 330 mW for the engines.
+Sign-off computes the power of the final netlist at TT in function mode, on the activity of the bench's sustained
+workload run on that netlist. The SRAM figures rest on typical-only models and on the configuration's fixed figures
+of 1.5 mW for each 64x28 table macro and 3 mW for every other macro, so every power figure is an estimate. Release 1.1's
+figures are those of the run record "Power at the workload, release 1.1".
+
+.. list-table:: Power at the bench workload (mW), ``report.json`` of the sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - ``spurwing_dpd`` 1.1
+     - ``spurwing_dpd`` 1.2
+     - ``spurwing_dpd_m3`` 1.1
+     - ``spurwing_dpd_m3`` 1.2
+   * - ``power_mw``
+     - 82.25
+     - 58.21 (-29.2%)
+     - 95.96
+     - 68.18 (-29.0%)
+   * - internal
+     - 48.56
+     - 24.70
+     - 57.35
+     - 29.79
+   * - switching
+     - 11.39
+     - 11.20
+     - 13.00
+     - 12.81
+   * - leakage
+     - 1.30
+     - 1.30
+     - 1.61
+     - 1.57
+   * - fixed macro figures of the configuration
+     - 21.00
+     - 21.00
+     - 24.00
+     - 24.00
+   * - clock
+     - 5.08
+     - 4.91
+     - 5.69
+     - 5.33
+   * - sequential
+     - 13.38
+     - 13.42
+     - 15.31
+     - 15.30
+   * - combinational
+     - 11.60
+     - 11.50
+     - 13.28
+     - 12.97
+   * - macro, with the fixed figures
+     - 52.19
+     - 28.39
+     - 61.68
+     - 34.58
+
+The macros' own power falls by 23.8 mW at depth two and 27.1 mW at depth three, as the run record of release 1.1
+estimated for the SRAM clock gates. The other groups change by less than 0.4 mW. The goal of each
+level's configuration, 15% below release 1.1, is 69.9 and 81.5 mW. The spare cells' leakage is part of these figures.
+
+The specification allows 3% static IR drop a rail, and the drops of the levels add. Sign-off measured 1.68% (11.8 mV,
+on VSS) in ``spurwing_dpd`` at 58.2 mW of the workload, with every M7 strap taken as an ideal source. The block
+therefore takes 1.68 points of the budget, and the chip grid above M7, the bumps and the package have 1.32 points
+(9.2 mV) a rail. At four instances the chip carries about 233 mW for the engines.
+
+Spare cells
+-----------
+
+The block carries clusters of spare cells so that a functional fix can be made in the metal layers alone. Each
+cluster holds 18 cells (four INVx1, two each of NAND2x1, NOR2x1 and DFFHQNx1, one each of AOI21x1, OAI21x1,
+AOI22x1, OAI22x1, XOR2x1 and AO22x1, a TIELOx1 and a TIEHIx1), placed after global placement (floorplan document,
+section "Spare cells"). Every point of the placeable core lies within 16 um of a cluster centre, except the channels
+between macros, which hold only hold buffers. Spare area and leakage are part of every figure of the block.
+
+.. list-table:: Spare cells of the release 1.2 verdict run
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells
+     - area (um2)
+     - farthest point of the core from a cluster centre
+   * - ``spurwing_dpd``
+     - 51
+     - 918
+     - 103.4
+     - 14.57 um
+   * - ``spurwing_dpd_m3``
+     - 56
+     - 1,008
+     - 113.5
+     - 14.34 um
+
+``make handoff`` lists them in ``LEVEL_spares.txt`` from the final database, one line a cell: instance, cell, cluster,
+lower-left corner in um, DEF orientation and the net on its inputs. The cells of cluster ``K`` are named
+``spare_K_...``, and their inputs stand on the cluster's tie net ``spare_K_low``. Gates, ties and tie nets are
+dont_touch, and the flops are not.
+
+A fix is made on the released final database and leaves every cell in place:
+
+#. Map the changed logic onto spares of the nearest cluster.
+#. Clear dont_touch on the chosen cells and the tie net, and disconnect the used inputs from the tie.
+#. Connect them and the outputs. Unused inputs stay on the tie or move to the cluster's TIEHI. Set dont_touch again.
+#. A spare flop has no scan input, so it stays off the chains. Its clock pin joins the leaf net of the registers
+   nearest it, which adds one pin to that leaf, so skew and insertion must be checked again.
+#. Route only the changed nets: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on each net whose pins
+   changed, ``global_route -end_incremental`` and ``detailed_route``.
+#. Judge the result with a sign-off configuration of its own, with the level's limits and a ``[frozen]`` table taken
+   from the released ``final.def`` (placement, base layers, ports, pins, pin order and outline), which lists a used
+   spare flop under ``except`` as an added flop on the clock tree.
+
+No new cell can be placed in such a fix, so a short path that it creates must meet hold through spare inverters used
+as delay.
 
 Views
 -----
@@ -388,6 +643,10 @@ there.
      - ``spurwing_dpd_func.sdc``, ``spurwing_dpd_shift.sdc``
      - the block's clocks, cases, budgets and exceptions for flat timing
      - all
+   * - spare cells
+     - ``spurwing_dpd_spares.txt``
+     - metal-only fixes (section "Spare cells")
+     -
    * - hold report
      - ``hold_report.txt``
      - hold slack by mode and corner, hold buffers by cause, port hold slack
@@ -399,12 +658,10 @@ there.
 
 The kit has one set of extraction rules, so the three SPEF files hold the same extraction and the corners differ in
 their cell libraries only. The hand-off parasitics are extracted with the kit's rules, while sign-off also sets its own
-via resistances. On the layout of the third whole sign-off run the hold report read +6.3 ps of hold slack at FF with
-the kit's rules, against +4.4 ps with the sign-off extraction, so the chip's flat timing with the hand-off SPEF reads
-the block's worst hold about 2 ps better than sign-off. This comparison was not repeated on the verdict run's layout.
-
-The timing models cover both modes: ``LEVEL_func_CORNER.lib`` and ``LEVEL_shift_CORNER.lib`` at SS, TT and FF, each
-written in a session of its own corner from its mode's SDC without the driving cell.
+via resistances. The hold report's session at FF, run again on the hand-off SPEF, read the worst hold at +8.8 ps in
+both modes (a write-data pin of the first loopback capture macro) against +9.7 ps with sign-off's extraction, and
++8.3 against +7.8 ps on ``spurwing_dpd_m3``. The chip's flat timing with the hand-off SPEF can therefore read the
+block's worst hold up to 1 ps lower than sign-off.
 
 View check
 ~~~~~~~~~~
@@ -414,24 +671,23 @@ routed block at the model's corner within 2 ps.
 
 Setup, hold and clock-tree arcs are compared at a grid point of their own tables, because the block is timed without a
 driving cell and both pins see a sharp edge. Only the two decimals of the Liberty file then separate them from the
-timer, and they agreed to 0.005 ps at SS, TT and FF.
+timer, and they agreed to 0.006 ps at SS, TT and FF in both modes.
 
 Clock-to-output arcs are read between the load points of their tables, which the model thins to as few as five
 between the pin's own capacitance and 92 fF. Two errors remain there: the straight line between two kept points, and
 the external load, which the table adds at the driver while flat timing puts it at the far end of the port wire.
-Together they came to at most 0.90 ps at the budget loads of 4 and 10 fF (``scan_out[5]`` at SS and 10 fF, against
-0.44 ps at TT and 0.51 ps at FF). The tolerance is twice that, rounded up. It stays well below the least hold slack of
-a port in function mode, +15.3 ps (``lb_data[86]`` at SS), so a model within it cannot hide a hold miss at a port that
-flat timing of the chip would show.
+Together they came to at most 0.91 ps in function mode (``scan_out[0]`` at SS and 10 fF) and 1.11 ps in shift mode
+(the same port at SS). The tolerance of 2 ps stays well below the least port hold slack at FF, +15.9 ps (the DAC
+outputs in shift mode), so a model within it cannot hide a hold miss at a port that flat timing of the chip would show.
 
-These figures come from ``make check-views`` in the verdict run, where all 1,106 arcs of each model lay within the
-tolerance. A model of another corner lies far outside it. On the layout of the third whole sign-off run the TT model
-against SS timing was off by 3.4 ps on its closest arc and by 70 ps on the median arc.
+All 1,106 arcs of each function-mode model and all 1,130 of each shift-mode model lay within the tolerance. A model
+of another corner lies far outside it. Held against flat timing at SS by the same check, every arc of the function-mode
+TT model lay outside the tolerance, the worst by 190.6 ps.
 
 Results and estimates
 ---------------------
 
-.. list-table:: Worst hold slack (ps), hold report of the verdict run
+.. list-table:: Worst hold slack (ps), hold report of the release 1.2 verdict run
    :header-rows: 1
 
    * - mode
@@ -439,46 +695,49 @@ Results and estimates
      - TT
      - FF
    * - function
-     - +15.3
-     - +15.1
-     - +2.5
+     - +30.6
+     - +19.8
+     - +9.7
    * - shift
-     - +7.1
-     - +5.1
-     - +1.4
+     - +25.0
+     - +19.0
+     - +9.7
 
-Hold TNS is 0 in every mode and corner. Hold buffers take 2.25% of the 9,689.3 um2 of standard cells (3,471 buffers),
-against the limit of 8%: scan 1.78%, macro pins 0.30%, cross-domain 0.02% and other 0.15%. The sign-off figures of
-the same run agree in function mode at TT and FF (+15.0 and +2.5 ps). On port paths sign-off reads 0.5 to 3.6 ps more,
-+18.9 and +9.2 ps at SS from ``lb_data[86]`` and +6.3 and +1.9 ps at TT and FF in shift mode from ``scan_in[7]``. The
-difference lies in the two timers' port reference (run record "Sign-off verdict").
+Hold TNS is 0 in every mode and corner. Hold buffers take 2.14% of the 9,735.9 um2 of standard cells (3,381 buffers),
+against the limit of 8%: scan 1.75%, macro pins 0.24%, cross-domain 0.02% and other 0.12%. The sign-off figures of
+the same run agree in function mode and at FF within 0.1 ps. In shift mode at SS and TT sign-off reads +28.4 and
++19.9 ps, at other endpoints.
 
 The SRAMs have a typical-only model, derated by 10% in the SDC. These figures rest on it and are estimates:
 
-* the worst hold slack of function mode, +2.5 ps at FF on a write data pin of a table macro;
+* the worst hold slack of both modes, +9.7 ps at FF on a write-data pin of the second loopback capture macro;
 * every timing figure of a path that starts or ends at a macro pin, in the timing models too;
-* the 375 hold buffers on macro pins, which repair the macros' 50 ps hold requirement;
+* the 327 hold buffers on macro pins, which repair the macros' 50 ps hold requirement;
 * the clock arrival at the SRAM clock pins;
-* the power of 82.3 mW, of which the macros take 52.2 mW, and the IR drop that follows from it.
+* the power of 58.2 mW, of which the macros take 28.4 mW, the saving of the clock gates, and the IR drop that follows
+  from them.
 
-The worst setup slack, +31.3 ps at SS on a path in the trainer's scaler, the worst hold slack of shift mode, +1.4 ps at
-FF from ``scan_in[7]`` to the scan input of ``u_dac_out.dac_data[31]``, and the port figures above do not touch a
+The worst setup slack, +36.1 ps at SS on a path into the first band's mixer, and the port figures above do not touch a
 macro.
 
 Known weaknesses and open items
 -------------------------------
 
-The block is signed off by the verdict run (commit 35b93c6). Every check of the sign-off command that applies passed,
-and so did the project's seven own checks, the four-state reset check and the view check (run record "Sign-off
-verdict"). The following remain:
+Both levels are signed off by their release 1.2 verdict runs. Every check of the sign-off command that applies
+passed (28 on each level), and so did the project's seven own checks, the four-state reset check and the view check.
+The following remain:
 
-* Hold at FF has 1.9 ps of margin by sign-off (1.4 ps by the hold report), in shift mode from ``scan_in[7]`` to the
-  scan input of ``u_dac_out.dac_data[31]``, and 2.5 ps in function mode at an SRAM write-data pin, whose figure is an
-  estimate. Any hold that the chip's clock tree or flat timing takes from the block's paths comes out of these
-  margins.
-* The block takes 2.61 points of the 3% IR drop budget, which leaves 0.39 points a rail to the chip.
+* ``make signoff`` has not been run from a clean checkout at commit 30fe5c8. The verdict runs judged the layouts that
+  the working checkout had built from the same inputs.
+* The loopback capture's write clock pins arrive at 355.1 ps at SS on ``spurwing_dpd`` and 368.9 ps on
+  ``spurwing_dpd_m3``, over the insertion target of 350 ps (section "Clock gates"). The project's clock tree check
+  leaves out the write clock pins of the register files, so it passed without them.
+* Hold at FF has 9.7 ps of margin by sign-off at a write-data pin of a loopback capture macro, and 7.1 ps on
+  ``spurwing_dpd_m3`` at a write-data pin of the reference capture macro, both estimates. Any hold that the chip's
+  clock tree or flat timing takes from the block's paths comes out of these margins.
+* The block takes 1.68 points of the 3% IR drop budget, which leaves 1.32 points a rail to the chip.
 * Scan capture (``test_mode`` 1, ``scan_en`` 0) has no timing mode of its own. Only function and shift are timed.
-* The block has 61,281 synthesized cells (68,402 placed), about 20% over the planned 50,000.
+* The block has 60,841 synthesized cells (68,514 placed), about 22% over the first planned 50,000.
 * The SRAM macros have no layout in the kit, so the merged GDS leaves them as empty cells and sign-off treats them as
   black boxes.
 
@@ -487,13 +746,12 @@ Derivative at three taps
 
 ``spurwing_dpd_m3`` is the same engine at the planned memory depth of three taps, with eleven SRAM macros, under a top
 of its own name. It keeps every port, pin order, clock, mode, reset, port budget and scan port of ``spurwing_dpd``, so
-the chip instances it in the same way, in R0 against the converter neighbour. ``make check-pin-order
-LEVEL=spurwing_dpd_m3`` passes on its routed DEF with the same pin order file: south pins on M5 at 0.960 to 1.008 um
-from x = 1.548 to 191.100 um, ring and test pins on M4 and M5 at 2.16 um. Its views are written by ``make handoff
-LEVEL=spurwing_dpd_m3`` under ``build/spurwing_dpd_m3/handoff/`` with the same names and uses. Figures below come from
-its verdict run (run record "Release 1.1").
+the chip instances it in the same way, in R0 against the converter neighbour. On its routed DEF the south pins stand
+on M5 at 0.960 to 1.008 um from x = 1.548 to 191.100 um, and the ring and test pins on M4 and M5 at 2.160 um. Its M7
+straps are 21 for VDD and 21 for VSS, from y = 1.071 to 120.159 um. Its views are written by ``make handoff
+LEVEL=spurwing_dpd_m3`` under ``build/spurwing_dpd_m3/handoff/`` with the same names and uses.
 
-.. list-table::
+.. list-table:: Both levels, release 1.2 verdict runs
    :header-rows: 1
 
    * - figure
@@ -502,24 +760,54 @@ its verdict run (run record "Release 1.1").
    * - die
      - 184.248 x 115.830 um
      - 192.672 x 121.230 um
-   * - mean clk_dp insertion at SS / TT / FF (hold report)
-     - see the hold report
-     - 304.5 / 224.4 / 179.2 ps
-   * - mean clk_lb insertion at SS / TT / FF
-     - see the hold report
-     - 304.0 / 227.3 / 183.7 ps
+   * - synthesized cells (placed)
+     - 60,841 (68,514)
+     - 65,442 (74,636)
+   * - mean ``clk_dp`` arrival at SS / TT / FF (hold report)
+     - 313.4 / 232.8 / 187.5 ps
+     - 317.1 / 234.8 / 188.6 ps
+   * - mean ``clk_lb`` arrival at SS / TT / FF (hold report)
+     - 318.8 / 238.5 / 192.9 ps
+     - 319.4 / 238.0 / 191.7 ps
+   * - ``clk_dp`` skew at SS, insertion at SS, ``clk_lb`` match (clock tree check)
+     - 24.1 ps, 337.3 ps, 4.3 ps
+     - 40.7 ps, 343.3 ps, 1.7 ps
+   * - loopback write clock pins at SS, not in the clock tree check
+     - 353.7 and 355.1 ps
+     - 367.5 and 368.9 ps
+   * - clock gates
+     - 13
+     - 15
+   * - spare cells
+     - 918 in 51 clusters
+     - 1,008 in 56 clusters
+   * - power at the workload
+     - 58.2 mW (82.3 mW in release 1.1)
+     - 68.2 mW (96.0 mW in release 1.1)
    * - static IR drop, share of the 3% budget
-     - 2.61% (82.2 mW)
-     - 2.75% (96.0 mW), leaving 0.25 points a rail to the chip
+     - 1.68%, leaving 1.32 points a rail to the chip
+     - 1.81% (on VDD), leaving 1.19 points a rail to the chip
+   * - worst setup at SS (sign-off)
+     - +36.1 ps, band A mixer
+     - +36.4 ps, trainer lane multiplier
    * - worst hold at FF, func and shift (sign-off)
-     - +4.8 ps, SRAM write-data pin (estimate)
-     - +4.6 ps, SRAM write-data pin (estimate)
+     - +9.7 ps, SRAM write-data pin (estimate)
+     - +7.1 ps, SRAM write-data pin (estimate)
+   * - worst hold at FF, func and shift (hold report)
+     - +9.7 ps
+     - +7.8 ps
    * - worst port hold at FF (hold report)
-     - DAC output +7.3 ps func, +11.9 ps shift
-     - DAC output +6.6 ps func, +6.1 ps shift
+     - DAC output +18.6 ps func, +15.9 ps shift
+     - DAC output +17.1 ps func, +14.3 ps shift
+   * - hold buffers, share of standard-cell area
+     - 2.14%
+     - 2.23%
+   * - scan chain lengths
+     - 1,101 to 1,104
+     - 1,230 to 1,233
    * - view check, worst arc difference func / shift
-     - 0.88 / 1.24 ps
-     - 0.91 / 1.09 ps
+     - 0.91 / 1.11 ps
+     - 0.95 / 1.36 ps
 
-The figures of the released level in the sections above come from release 1.0 where they name its verdict run.
-Its rebuilt layout at release 1.1 has the hold report ``runs/hold_report.txt``, which supersedes them.
+On ``spurwing_dpd_m3`` the hold report reads the worst hold at FF 0.7 ps above sign-off, at the same pin. Sign-off's
+figure is the one that binds.
