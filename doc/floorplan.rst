@@ -357,7 +357,11 @@ feeds it), placed beside its macro's clock pin, and made to drive a BUFx12 besid
 30 ps at SS into one buffer) stands in for the tree buffer that it skips, so the macro is clocked about as that leaf's
 registers are. A pin of 25 fF behind a BUFx4 was clocked about 40 ps after the registers at FF and reached 358.6 ps of
 insertion at SS, over the limit of 350 ps (run record "Hold repair at its cause", section "SRAM clock pins"), hence the
-BUFx12. The ``clk_lb`` gate of the two loopback write clocks is treated in the same way, with a BUFx12 at each pin.
+BUFx12. The ``clk_lb`` gate of the two loopback write clocks serves two macros and stays a sink of the tree, driving both
+pins itself as in release 1.1. Hung one level up beside one of them, it clocked both at up to 355.1 ps at SS, over the
+limit (run record "Release 1.2"). On the release 1.2 layout of the released level the gated clk_dp macro pins are
+clocked 4 to 16 ps before the mean of the clk_dp registers at SS, and the write clocks 16 ps after that of the clk_lb
+registers (flow's extraction).
 
 ``clk_lb`` is then matched to ``clk_dp`` at its root. BUFx4 cells are added one at a time after the ``clk_lb`` mux
 until the mean insertion of ``clk_lb`` at the slow corner is within 20 ps of that of ``clk_dp`` (the limit is 40 ps).

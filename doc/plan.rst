@@ -449,9 +449,10 @@ and 14.4 mW that the goal needs. Gating the registers that hold in most cycles w
 390 gates, each at the leaves of the tree in place of a leaf buffer, or else the enable multiplexers that synthesis
 removes (about 420 um2 at depth two) take starting utilization out of its window. It stays the next lever.
 
-The tree builder never sees a macro clock pin. Each gate is taken off the tree while it is built and then hung one
-level above the leaf buffer nearest the macro's pin, so that the gate's delay stands in for that buffer's. The gate is
-placed beside the pin and drives a BUFx12 beside it, as the pin's own buffer did in release 1.1.
+The tree builder never sees a macro clock pin. Each gate of one macro is taken off the tree while it is built and
+then hung one level above the leaf buffer nearest the macro's pin, so that the gate's delay stands in for that
+buffer's. The gate is placed beside the pin and drives a BUFx12 beside it, as the pin's own buffer did in release 1.1.
+The loopback write gate, which serves two macros, stays a sink of the tree as in release 1.1.
 
 Spare cells for metal-only fixes are placed after global placement, in clusters over the core (doc/floorplan.rst,
 section "Spare cells"). Each level's configuration carries the project's own goal on power at the workload, 15%
