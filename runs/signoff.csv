@@ -2,34 +2,34 @@ name,figure,value
 spurwing_dpd,bench_latency_cycles,16
 spurwing_dpd,bench_output_samples_per_cycle,1
 spurwing_dpd,bench_rls_update_cycles,76
-spurwing_dpd,cell_area_um2,9685.87
+spurwing_dpd,cell_area_um2,9740.87
 spurwing_dpd,core_area_um2,20697.9
 spurwing_dpd,die_area_um2,21341.4
 spurwing_dpd,excepted_endpoints,200
 spurwing_dpd,exceptions,17
-spurwing_dpd,hold_slack_ns,0.004771
+spurwing_dpd,hold_slack_ns,0.006907
 spurwing_dpd,latency_spread_cycles,0
 spurwing_dpd,max_delays_ns,2.823
 spurwing_dpd,period_ns,0.941
-spurwing_dpd,power_mw,82.246
-spurwing_dpd,setup_slack_ns,0.030804
-spurwing_dpd,synth_cells,61281
-spurwing_dpd,timed_endpoints,36394
-spurwing_dpd,wire_length_um,378405
+spurwing_dpd,power_mw,57.9801
+spurwing_dpd,setup_slack_ns,0.033761
+spurwing_dpd,synth_cells,60841
+spurwing_dpd,timed_endpoints,36416
+spurwing_dpd,wire_length_um,377415
 spurwing_dpd_m3,bench_latency_cycles,16
 spurwing_dpd_m3,bench_output_samples_per_cycle,1
 spurwing_dpd_m3,bench_rls_update_cycles,120
-spurwing_dpd_m3,cell_area_um2,10643.3
+spurwing_dpd_m3,cell_area_um2,10716.8
 spurwing_dpd_m3,core_area_um2,22684.3
 spurwing_dpd_m3,die_area_um2,23357.6
 spurwing_dpd_m3,excepted_endpoints,200
 spurwing_dpd_m3,exceptions,17
-spurwing_dpd_m3,hold_slack_ns,0.004608
+spurwing_dpd_m3,hold_slack_ns,0.007501
 spurwing_dpd_m3,latency_spread_cycles,0
 spurwing_dpd_m3,max_delays_ns,2.823
 spurwing_dpd_m3,period_ns,0.941
-spurwing_dpd_m3,power_mw,95.9612
-spurwing_dpd_m3,setup_slack_ns,0.035073
-spurwing_dpd_m3,synth_cells,65680
-spurwing_dpd_m3,timed_endpoints,40686
-spurwing_dpd_m3,wire_length_um,425347
+spurwing_dpd_m3,power_mw,68.5364
+spurwing_dpd_m3,setup_slack_ns,0.033594
+spurwing_dpd_m3,synth_cells,65442
+spurwing_dpd_m3,timed_endpoints,40712
+spurwing_dpd_m3,wire_length_um,428741
