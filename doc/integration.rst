@@ -8,10 +8,11 @@ place, connect, time and power the block. The ports and their behaviour are spec
 the floorplan and power grid in the floorplan document.
 
 Unless a figure names another source, it was measured on the routed layout of the level's release 1.2 verdict run, with
-that run's extracted parasitics. A release 1.2 verdict run is a whole sign-off with ``make signoff`` in a working
-checkout at commit 30fe5c8, one for each level, which a clean-checkout rebuild is to confirm (run record "Release 1.2").
-The timing figures come from the hold report (``make hold-report``) of that run, which times each mode and corner in a
-session of its own.
+that run's extracted parasitics. The release 1.2 verdict run of a level is a whole sign-off with ``make signoff``,
+from a clean clone at commit acd348c (run record "Release 1.2"). A first verdict run, in a working checkout at commit
+30fe5c8, had a fault in the clock tree that it did not find (section "Known weaknesses and open items"). A figure that
+still comes from that run says so. The timing figures come from the hold report (``make hold-report``) of the run,
+which times each mode and corner in a session of its own.
 
 Instancing
 ----------
@@ -104,34 +105,35 @@ the budgets take it. Macros and clock gates are left out, as the budgets leave t
    * - ``clk_dp``
      - SS / TT / FF
      - 8,346
-     - 304.3 / 226.2 / 182.0
-     - 313.4 / 232.8 / 187.5
-     - 322.6 / 241.3 / 195.9
+     - 297.5 / 220.1 / 176.4
+     - 308.3 / 228.7 / 184.0
+     - 329.4 / 241.4 / 193.2
    * - ``clk_lb``
      - SS / TT / FF
      - 126
-     - 315.1 / 234.2 / 188.2
-     - 318.8 / 238.5 / 192.9
-     - 328.6 / 249.2 / 203.5
+     - 309.0 / 231.6 / 186.3
+     - 311.0 / 234.2 / 190.0
+     - 312.3 / 236.0 / 192.2
    * - ``clk_ring``
      - SS / TT / FF
      - 347
-     - 219.8 / 166.5 / 136.2
-     - 220.9 / 167.5 / 137.3
-     - 222.0 / 169.6 / 139.3
+     - 219.2 / 165.9 / 135.6
+     - 220.3 / 166.8 / 136.7
+     - 221.9 / 169.6 / 139.4
    * - ``scan_clk`` (shift)
      - SS / TT / FF
      - 8,819
-     - 356.0 / 265.2 / 213.9
-     - 365.3 / 272.2 / 219.8
-     - 375.1 / 284.3 / 232.8
+     - 345.4 / 256.5 / 206.3
+     - 355.9 / 265.0 / 214.0
+     - 377.3 / 277.7 / 223.2
 
-The sign-off figures of the same run for the mean arrival lie within 1.4 ps of these (``clk_dp`` 312.0 ps at SS, 231.6
-at TT, 186.5 at FF). The project's clock tree check, which takes the late arrival without derates, gives the ``clk_dp``
-tree 24.1 ps of skew at SS, 19.7 ps at TT and 18.1 ps at FF, and at most 337.3 ps of insertion at SS on either clock,
-with ``clk_lb`` matched to ``clk_dp`` within 4.3 ps. Sign-off measures at most 23.3 ps of clock-pin slew at TT. The SRAM
-clock pins are clocked through gates of their own (section "Clock gates"). Timing at the top through the timing models
-or flat timing counts these arrivals itself, so the table serves the neighbour's clock balancing.
+The sign-off figures of the same run for the mean arrival lie within 1.5 ps of these (``clk_dp`` 306.8 ps at SS, 227.4
+at TT, 182.9 at FF). The project's clock tree check, which takes the late arrival without derates at every register and
+macro clock pin, gives the ``clk_dp`` tree 35.1 ps of skew at SS, 22.3 ps at TT and 18.8 ps at FF, and at most 341.2 ps
+of insertion at SS on either clock, with ``clk_lb`` matched to ``clk_dp`` within 4.7 ps. Sign-off measures at most
+26.9 ps of clock-pin slew at TT. The SRAM clock pins are clocked through gates of their own (section "Clock gates").
+Timing at the top through the timing models or flat timing counts these arrivals itself, so the table serves the
+neighbour's clock balancing.
 
 Clock gates
 -----------
@@ -193,36 +195,39 @@ its setup and hold checks. The least margins lie at SS for setup and at FF for h
      - hold at FF
    * - ``spurwing_dpd``
      - function
-     - +174.2 (``u_trainer.u_clock_gate``)
-     - +73.2 (``u_capture.u_lb_write_gate``)
+     - +265.6 (``u_trainer.u_clock_gate``)
+     - +69.5 (``u_capture.u_lb_write_gate``)
    * - ``spurwing_dpd``
      - shift
-     - +8,961.5 (``u_trainer.u_clock_gate``)
-     - +98.8 (``u_trainer.u_lane0.u_write_gate``)
+     - +9,052.9 (``u_trainer.u_clock_gate``)
+     - +94.9 (``u_trainer.u_lane0.u_write_gate``)
    * - ``spurwing_dpd_m3``
      - function
-     - +153.6 (``u_trainer.u_lane0.u_read_gate``)
-     - +59.6 (``u_capture.u_lb_write_gate``)
+     - +128.1 (``u_trainer.u_lane0.u_read_gate``)
+     - +66.6 (``u_capture.u_lb_write_gate``)
    * - ``spurwing_dpd_m3``
      - shift
-     - +8,940.9 (``u_trainer.u_lane0.u_read_gate``)
-     - +107.1 (``u_capture.u_lb_write_gate``)
+     - +8,915.4 (``u_trainer.u_lane0.u_read_gate``)
+     - +104.8 (``u_capture.u_lb_write_gate``)
 
-Each macro gate takes its clock one level above the leaf buffer nearest its macro and drives a BUFx12 beside the pin, so
-that its delay stands in for the tree buffer that it skips (floorplan document, section "Clock trees"). Timed as the
-clock tree check times the registers (late arrival, no derates, sign-off's extraction), the ``clk_dp`` macro clock pins
-of ``spurwing_dpd`` lie at 311.5 to 318.6 ps at SS and 184.7 to 191.9 ps at FF, inside the spread of the registers
-(314.4 to 335.7 ps at SS, mean 325.0 ps). In release 1.1 these pins stood 6 to 18 ps after the register mean at SS, and
-now they stand 6 to 13 ps before it. The two loopback write clocks behind ``u_capture.u_lb_write_gate`` arrive at 353.7
-and 355.1 ps at SS (210.7 and 212.2 ps at FF), 26 to 28 ps after the ``clk_lb`` registers and over the insertion target
-of 350 ps. In release 1.1 they stood 14 ps after them, at 329.5 ps. On ``spurwing_dpd_m3`` the ``clk_dp`` macro pins
-stand 15 to 26 ps before the register mean at SS, and the write clocks arrive at 367.5 and 368.9 ps, 40 to 41 ps after
-the ``clk_lb`` registers. The clock tree check does not count the write clock pins of the register files, so its
-insertion figure leaves them out. These arrivals come from a one-corner session of the flow's timer on the run's final
-database, outside the run itself. The clock arrival at every macro pin rests on the typical-only SRAM models and is an
-estimate.
+Each gate of a single macro takes its clock one level above the leaf buffer nearest its macro and drives a BUFx12 beside
+the pin, so that its delay stands in for the tree buffer that it skips (floorplan document, section "Clock trees"). The
+loopback write gate drives the write clocks of both loopback captures, and it stays a sink of the ``clk_lb`` tree as in
+release 1.1. The figures below are those of the clock tree check, which times every macro clock pin as it times the
+registers (late arrival, no derates, sign-off's extraction), the write clocks of the register files included.
 
-The gates lower the block's power at the bench workload by 29% from release 1.1 (section "Power").
+The ``clk_dp`` macro clock pins of ``spurwing_dpd`` lie at 306.1 to 317.6 ps at SS and 183.3 to 188.5 ps at FF, 2.5 to
+14.0 ps before the register mean at SS (registers 307.3 to 341.2 ps, mean 320.1 ps). In release 1.1 these pins stood 6
+to 18 ps after the register mean at SS. The two loopback write clocks behind ``u_capture.u_lb_write_gate`` arrive at
+334.2 and 334.3 ps at SS (202.3 ps at FF), 15 ps after the mean of the ``clk_lb`` registers and inside the insertion
+target of 350 ps. In release 1.1 they stood 14 ps after them, at 329.5 ps. On ``spurwing_dpd_m3`` the ``clk_dp`` macro
+pins stand 13.9 to 32.5 ps before the register mean at SS, the covariance files earliest, and the write clocks arrive at
+330.1 and 330.2 ps, 13 ps after the ``clk_lb`` registers. In the first verdict run at 30fe5c8 the write gate hung one
+level up, which put the write clocks at 353.7 and 355.1 ps at SS on ``spurwing_dpd`` and at 367.5 and 368.9 ps on
+``spurwing_dpd_m3``, over the target. The clock arrival at every macro pin rests on the typical-only SRAM models and is
+an estimate.
+
+The gates lower the block's power at the bench workload by 29.5% from release 1.1 (section "Power").
 
 Resets
 ------
@@ -314,20 +319,20 @@ In shift mode every functional port keeps its budget against ``scan_clk``, and `
      - shift
    * - band A input
      - 33
-     - +32.6
-     - +29.6
+     - +36.9
+     - +31.3
    * - band B input
      - 33
-     - +33.4
-     - +30.4
+     - +48.2
+     - +42.6
    * - loopback input
      - 97
-     - +33.7
-     - +28.1
+     - +31.0
+     - +27.8
    * - DAC output
      - 33
-     - +18.6
-     - +15.9
+     - +15.2
+     - +12.8
 
 DAC output hold
 ~~~~~~~~~~~~~~~
@@ -347,35 +352,37 @@ must not be taken as the interface margin (run record "DAC output hold").
      - sign-off
      - timing models, in their own frame
    * - ``spurwing_dpd``, function
-     - ``dac_data[26]``
-     - +18.6
-     - +34.8
-     - +19.8
+     - ``dac_data[20]``
+     - +15.2
+     - +30.0
+     - +14.9
    * - ``spurwing_dpd``, shift
-     - ``dac_data[26]``
-     - +15.9
-     - +33.1
-     - +17.3
+     - ``dac_data[20]``
+     - +12.8
+     - +31.0
+     - +12.6
    * - ``spurwing_dpd_m3``, function
-     - ``dac_data[16]``
-     - +17.1
-     - +33.4
-     - +18.1
+     - ``dac_valid``
+     - +16.7
+     - +31.3
+     - +17.2
    * - ``spurwing_dpd_m3``, shift
-     - ``dac_data[16]``
-     - +14.3
-     - +33.3
-     - +15.5
+     - ``dac_valid``
+     - +13.6
+     - +32.5
+     - +14.2
 
 The timing models carry no port budget. The last column was timed in a session of its own on the run's FF models, with
 a sharp clock edge at the pin, 4 fF on each output, a derate of 5% on the instance, and the mean arrival in the same
-frame on the hand-off extraction. The models read 1.0 to 1.4 ps above the hold report. Flat timing of the block on the
-hand-off extraction reads the same ports 0.4 to 0.5 ps below the models, so most of the difference comes from the
-extraction (section "Views").
+frame on the hand-off extraction. On ``spurwing_dpd`` the models read the hold report's port 0.2 to 0.3 ps below it,
+and their own worst output is ``dac_valid``, at +14.8 ps in function mode and +12.5 ps in shift mode. On
+``spurwing_dpd_m3`` they read 0.5 to 0.6 ps above the hold report. Flat timing of the block on the hand-off extraction
+reads ``dac_valid`` 0.3 to 0.5 ps below the models on both levels. On ``spurwing_dpd`` that is +14.3 and +12.1 ps,
+about 0.9 ps below the hold report, so there the hand-off extraction takes most of the difference (section "Views").
 
 The arrivals in the hold report count from the input of the BUFx4 that the SDC places on each clock pin. With a sharp
-edge at the pin, as the models take it, the mean arrival at FF on sign-off's extraction is 4.2 ps earlier on ``clk_dp``
-and 8.5 ps earlier on ``scan_clk`` (4.1 and 9.2 ps on ``spurwing_dpd_m3``). The margin at the outputs is the same in
+edge at the pin, as the models take it, the mean arrival at FF on sign-off's extraction is 4.0 ps earlier on ``clk_dp``
+and 8.4 ps earlier on ``scan_clk`` (4.0 and 9.2 ps on ``spurwing_dpd_m3``). The margin at the outputs is the same in
 both frames, as long as the neighbour's clock is balanced in the frame that the chip times.
 
 Scan
@@ -499,24 +506,24 @@ figures are those of the run record "Power at the workload, release 1.1".
      - ``spurwing_dpd_m3`` 1.2
    * - ``power_mw``
      - 82.25
-     - 58.21 (-29.2%)
+     - 57.98 (-29.5%)
      - 95.96
-     - 68.18 (-29.0%)
+     - 68.54 (-28.6%)
    * - internal
      - 48.56
-     - 24.70
+     - 24.50
      - 57.35
-     - 29.79
+     - 30.09
    * - switching
      - 11.39
-     - 11.20
+     - 11.18
      - 13.00
-     - 12.81
+     - 12.85
    * - leakage
      - 1.30
-     - 1.30
+     - 1.31
      - 1.61
-     - 1.57
+     - 1.59
    * - fixed macro figures of the configuration
      - 21.00
      - 21.00
@@ -524,19 +531,19 @@ figures are those of the run record "Power at the workload, release 1.1".
      - 24.00
    * - clock
      - 5.08
-     - 4.91
+     - 4.63
      - 5.69
-     - 5.33
+     - 5.58
    * - sequential
      - 13.38
-     - 13.42
+     - 13.40
      - 15.31
-     - 15.30
+     - 15.28
    * - combinational
      - 11.60
-     - 11.50
+     - 11.56
      - 13.28
-     - 12.97
+     - 13.10
    * - macro, with the fixed figures
      - 52.19
      - 28.39
@@ -544,13 +551,13 @@ figures are those of the run record "Power at the workload, release 1.1".
      - 34.58
 
 The macros' own power falls by 23.8 mW at depth two and 27.1 mW at depth three, as the run record of release 1.1
-estimated for the SRAM clock gates. The other groups change by less than 0.4 mW. The goal of each
+estimated for the SRAM clock gates. The other groups change by less than 0.5 mW. The goal of each
 level's configuration, 15% below release 1.1, is 69.9 and 81.5 mW. The spare cells' leakage is part of these figures.
 
 The specification allows 3% static IR drop a rail, and the drops of the levels add. Sign-off measured 1.68% (11.8 mV,
-on VSS) in ``spurwing_dpd`` at 58.2 mW of the workload, with every M7 strap taken as an ideal source. The block
+on VSS) in ``spurwing_dpd`` at 58.0 mW of the workload, with every M7 strap taken as an ideal source. The block
 therefore takes 1.68 points of the budget, and the chip grid above M7, the bumps and the package have 1.32 points
-(9.2 mV) a rail. At four instances the chip carries about 233 mW for the engines.
+(9.2 mV) a rail. At four instances the chip carries about 232 mW for the engines.
 
 Spare cells
 -----------
@@ -579,6 +586,10 @@ between macros, which hold only hold buffers. Spare area and leakage are part of
      - 1,008
      - 113.5
      - 14.34 um
+
+The farthest point is the floorplan check's figure on the placed layout of the first verdict run at 30fe5c8. The
+release 1.2 verdict runs placed every cell at the same location (their detailed placement DEF is identical), so it holds
+for them.
 
 ``make handoff`` lists them in ``LEVEL_spares.txt`` from the final database, one line a cell: instance, cell, cluster,
 lower-left corner in um, DEF orientation and the net on its inputs. The cells of cluster ``K`` are named
@@ -658,10 +669,12 @@ there.
 
 The kit has one set of extraction rules, so the three SPEF files hold the same extraction and the corners differ in
 their cell libraries only. The hand-off parasitics are extracted with the kit's rules, while sign-off also sets its own
-via resistances. The hold report's session at FF, run again on the hand-off SPEF, read the worst hold at +8.8 ps in
-both modes (a write-data pin of the first loopback capture macro) against +9.7 ps with sign-off's extraction, and
-+8.3 against +7.8 ps on ``spurwing_dpd_m3``. The chip's flat timing with the hand-off SPEF can therefore read the
-block's worst hold up to 1 ps lower than sign-off.
+via resistances. The hold report's session at FF, run again on the hand-off SPEF, read the worst hold of
+``spurwing_dpd`` at +8.3 ps in both modes (a write-data pin of the first loopback capture macro) against +7.6 ps with
+sign-off's extraction, and that of ``spurwing_dpd_m3`` at +8.7 and +8.3 ps against +8.0 and +7.4 ps. At the DAC outputs
+of ``spurwing_dpd`` it read +14.3 and +12.1 ps against +15.2 and +12.8 ps (section "DAC output hold"). The chip's flat
+timing with the hand-off SPEF can therefore read the block's hold up to 1 ps away from sign-off's extraction, in either
+direction.
 
 View check
 ~~~~~~~~~~
@@ -673,16 +686,17 @@ Setup, hold and clock-tree arcs are compared at a grid point of their own tables
 driving cell and both pins see a sharp edge. Only the two decimals of the Liberty file then separate them from the
 timer, and they agreed to 0.006 ps at SS, TT and FF in both modes.
 
-Clock-to-output arcs are read between the load points of their tables, which the model thins to as few as five
-between the pin's own capacitance and 92 fF. Two errors remain there: the straight line between two kept points, and
-the external load, which the table adds at the driver while flat timing puts it at the far end of the port wire.
-Together they came to at most 0.91 ps in function mode (``scan_out[0]`` at SS and 10 fF) and 1.11 ps in shift mode
-(the same port at SS). The tolerance of 2 ps stays well below the least port hold slack at FF, +15.9 ps (the DAC
-outputs in shift mode), so a model within it cannot hide a hold miss at a port that flat timing of the chip would show.
+Clock-to-output arcs are read between the load points of their tables, which the model thins to as few as five between
+the pin's own capacitance and 92 fF. Two errors remain there: the straight line between two kept points, and the
+external load, which the table adds at the driver while flat timing puts it at the far end of the port wire. Together
+they came to at most 0.92 ps in function mode (``scan_out[0]`` at SS and 10 fF) and 1.16 ps in shift mode
+(``scan_out[6]`` at SS and 10 fF). The tolerance of 2 ps stays well below the least port hold slack at FF, +12.8 ps (the
+DAC outputs in shift mode), so a model within it cannot hide a hold miss at a port that flat timing of the chip would
+show.
 
 All 1,106 arcs of each function-mode model and all 1,130 of each shift-mode model lay within the tolerance. A model
-of another corner lies far outside it. Held against flat timing at SS by the same check, every arc of the function-mode
-TT model lay outside the tolerance, the worst by 190.6 ps.
+of another corner lies far outside it. Held against flat timing at SS by the same check, 1,099 of the 1,106 arcs of the
+function-mode TT model lay outside the tolerance, the worst by 193.4 ps.
 
 Results and estimates
 ---------------------
@@ -695,49 +709,59 @@ Results and estimates
      - TT
      - FF
    * - function
-     - +30.6
+     - +29.5
      - +19.8
-     - +9.7
+     - +7.6
    * - shift
-     - +25.0
-     - +19.0
-     - +9.7
+     - +26.6
+     - +19.8
+     - +7.6
 
-Hold TNS is 0 in every mode and corner. Hold buffers take 2.14% of the 9,735.9 um2 of standard cells (3,381 buffers),
-against the limit of 8%: scan 1.75%, macro pins 0.24%, cross-domain 0.02% and other 0.12%. The sign-off figures of
-the same run agree in function mode and at FF within 0.1 ps. In shift mode at SS and TT sign-off reads +28.4 and
-+19.9 ps, at other endpoints.
+Hold TNS is 0 in every mode and corner. Hold buffers take 2.23% of the 9,740.9 um2 of standard cells (3,482 buffers),
+against the limit of 8%: scan 1.80%, macro pins 0.25%, cross-domain 0.03% and other 0.16%. The sign-off figures of the
+same run agree within 0.1 ps at SS and TT in function mode and at TT in shift mode. In shift mode at SS sign-off reads
++28.8 ps at the same band A input register. At FF sign-off reads +6.9 ps in both modes, at a write-data pin of the
+covariance file of trainer lane 0, 0.7 ps below the worst of the hold report.
 
 The SRAMs have a typical-only model, derated by 10% in the SDC. These figures rest on it and are estimates:
 
-* the worst hold slack of both modes, +9.7 ps at FF on a write-data pin of the second loopback capture macro;
+* the worst hold slack of both modes, +7.6 ps at FF on a write-data pin of the reference capture macro, and sign-off's
+  +6.9 ps on a write-data pin of a covariance file;
 * every timing figure of a path that starts or ends at a macro pin, in the timing models too;
-* the 327 hold buffers on macro pins, which repair the macros' 50 ps hold requirement;
+* the 314 hold buffers on macro pins, which repair the macros' 50 ps hold requirement;
 * the clock arrival at the SRAM clock pins;
-* the power of 58.2 mW, of which the macros take 28.4 mW, the saving of the clock gates, and the IR drop that follows
+* the power of 58.0 mW, of which the macros take 28.4 mW, the saving of the clock gates, and the IR drop that follows
   from them.
 
-The worst setup slack, +36.1 ps at SS on a path into the first band's mixer, and the port figures above do not touch a
-macro.
+The worst setup slack, +33.8 ps at SS on a path into a product register of the trainer's scalar unit, and the port
+figures above do not touch a macro.
 
 Known weaknesses and open items
 -------------------------------
 
-Both levels are signed off by their release 1.2 verdict runs. Every check of the sign-off command that applies
-passed (28 on each level), and so did the project's seven own checks, the four-state reset check and the view check.
+Both levels are signed off by their release 1.2 verdict runs, from a clean clone at commit acd348c. Every check of the
+sign-off command that applies passed (28 on each level), and so did the project's seven own checks, the four-state
+reset check and the view check.
+
+The first verdict run at 30fe5c8 passed the same checks, but its loopback capture's write clock pins arrived at
+355.1 ps at SS on ``spurwing_dpd`` and 368.9 ps on ``spurwing_dpd_m3``, over the insertion target of 350 ps. The flow
+had hung the loopback write gate, which serves both write clocks, one level up the tree, and the project's clock tree
+check left out the write clock pins of the register files, so it passed without them. The flow now keeps that gate a
+sink of the tree, as in release 1.1, and the check takes every macro clock pin. In the release 1.2 verdict runs the
+write clocks arrive at 334.3 ps at SS on ``spurwing_dpd`` and 330.2 ps on ``spurwing_dpd_m3`` (section "Clock
+gates").
+
 The following remain:
 
-* ``make signoff`` has not been run from a clean checkout at commit 30fe5c8. The verdict runs judged the layouts that
-  the working checkout had built from the same inputs.
-* The loopback capture's write clock pins arrive at 355.1 ps at SS on ``spurwing_dpd`` and 368.9 ps on
-  ``spurwing_dpd_m3``, over the insertion target of 350 ps (section "Clock gates"). The project's clock tree check
-  leaves out the write clock pins of the register files, so it passed without them.
-* Hold at FF has 9.7 ps of margin by sign-off at a write-data pin of a loopback capture macro, and 7.1 ps on
+* ``signoff run --release`` and ``make signoff`` from a clean checkout of the release commit itself are recorded in
+  the run record "Release 1.2" as far as they were run. The verdict runs were made at acd348c, which differs from the
+  release commit in documents only.
+* Hold at FF has 6.9 ps of margin by sign-off at a write-data pin of a covariance file, and 7.5 ps on
   ``spurwing_dpd_m3`` at a write-data pin of the reference capture macro, both estimates. Any hold that the chip's
   clock tree or flat timing takes from the block's paths comes out of these margins.
 * The block takes 1.68 points of the 3% IR drop budget, which leaves 1.32 points a rail to the chip.
 * Scan capture (``test_mode`` 1, ``scan_en`` 0) has no timing mode of its own. Only function and shift are timed.
-* The block has 60,841 synthesized cells (68,514 placed), about 22% over the first planned 50,000.
+* The block has 60,841 synthesized cells (68,624 placed), about 22% over the first planned 50,000.
 * The SRAM macros have no layout in the kit, so the merged GDS leaves them as empty cells and sign-off treats them as
   black boxes.
 
@@ -761,20 +785,20 @@ LEVEL=spurwing_dpd_m3`` under ``build/spurwing_dpd_m3/handoff/`` with the same n
      - 184.248 x 115.830 um
      - 192.672 x 121.230 um
    * - synthesized cells (placed)
-     - 60,841 (68,514)
-     - 65,442 (74,636)
+     - 60,841 (68,624)
+     - 65,442 (74,859)
    * - mean ``clk_dp`` arrival at SS / TT / FF (hold report)
-     - 313.4 / 232.8 / 187.5 ps
-     - 317.1 / 234.8 / 188.6 ps
+     - 308.3 / 228.7 / 184.0 ps
+     - 313.8 / 231.2 / 185.0 ps
    * - mean ``clk_lb`` arrival at SS / TT / FF (hold report)
-     - 318.8 / 238.5 / 192.9 ps
-     - 319.4 / 238.0 / 191.7 ps
+     - 311.0 / 234.2 / 190.0 ps
+     - 309.1 / 231.7 / 187.7 ps
    * - ``clk_dp`` skew at SS, insertion at SS, ``clk_lb`` match (clock tree check)
-     - 24.1 ps, 337.3 ps, 4.3 ps
-     - 40.7 ps, 343.3 ps, 1.7 ps
-   * - loopback write clock pins at SS, not in the clock tree check
-     - 353.7 and 355.1 ps
-     - 367.5 and 368.9 ps
+     - 35.1 ps, 341.2 ps, 4.7 ps
+     - 47.5 ps, 339.7 ps, 6.9 ps
+   * - loopback write clock pins at SS (clock tree check)
+     - 334.2 and 334.3 ps
+     - 330.1 and 330.2 ps
    * - clock gates
      - 13
      - 15
@@ -782,32 +806,34 @@ LEVEL=spurwing_dpd_m3`` under ``build/spurwing_dpd_m3/handoff/`` with the same n
      - 918 in 51 clusters
      - 1,008 in 56 clusters
    * - power at the workload
-     - 58.2 mW (82.3 mW in release 1.1)
-     - 68.2 mW (96.0 mW in release 1.1)
+     - 58.0 mW (82.3 mW in release 1.1)
+     - 68.5 mW (96.0 mW in release 1.1)
    * - static IR drop, share of the 3% budget
      - 1.68%, leaving 1.32 points a rail to the chip
      - 1.81% (on VDD), leaving 1.19 points a rail to the chip
    * - worst setup at SS (sign-off)
-     - +36.1 ps, band A mixer
-     - +36.4 ps, trainer lane multiplier
+     - +33.8 ps, trainer scalar unit
+     - +33.6 ps, band A mixer
    * - worst hold at FF, func and shift (sign-off)
-     - +9.7 ps, SRAM write-data pin (estimate)
-     - +7.1 ps, SRAM write-data pin (estimate)
+     - +6.9 ps, SRAM write-data pin (estimate)
+     - +7.5 ps, SRAM write-data pin (estimate)
    * - worst hold at FF, func and shift (hold report)
-     - +9.7 ps
-     - +7.8 ps
+     - +7.6 ps
+     - +8.0 ps func, +7.4 ps shift
    * - worst port hold at FF (hold report)
-     - DAC output +18.6 ps func, +15.9 ps shift
-     - DAC output +17.1 ps func, +14.3 ps shift
+     - DAC output +15.2 ps func, +12.8 ps shift
+     - DAC output +16.7 ps func, +13.6 ps shift
    * - hold buffers, share of standard-cell area
-     - 2.14%
      - 2.23%
+     - 2.24%
    * - scan chain lengths
      - 1,101 to 1,104
      - 1,230 to 1,233
    * - view check, worst arc difference func / shift
-     - 0.91 / 1.11 ps
-     - 0.95 / 1.36 ps
+     - 0.92 / 1.16 ps
+     - 1.08 / 1.49 ps
 
-On ``spurwing_dpd_m3`` the hold report reads the worst hold at FF 0.7 ps above sign-off, at the same pin. Sign-off's
-figure is the one that binds.
+At FF the hold report reads the worst hold of ``spurwing_dpd`` 0.7 ps above sign-off, at another pin. On
+``spurwing_dpd_m3`` it reads 0.5 ps above sign-off in function mode, and 0.1 ps below it in shift mode at a scan input
+of the second band's mixer. Sign-off's figure is the one that binds, and the hold report's lower figure is met as
+well.

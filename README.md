@@ -7,81 +7,110 @@ compares captured DAC samples with the loopback from the power amplifier, refill
 at a frame boundary. A byte-wide register ring configures the engine. Clocks are clk_dp, clk_lb and clk_ring plus
 scan, signed off in a functional and a scan-shift mode at SS, TT and FF.
 
-The engine is built as two flat levels from one frozen RTL (1bb1cc4). `spurwing_dpd` (release 1.0) has a memory depth
-of two taps and 9 SRAM macros. `spurwing_dpd_m3` is the planned configuration, three taps and 11 macros, a wrapper
-that instantiates the same engine (the plan, section "Levels").
+The engine is built as two flat levels from one RTL. `spurwing_dpd` has a memory depth of two taps and 9 SRAM macros.
+`spurwing_dpd_m3` is the planned configuration, three taps and 11 macros, a wrapper that instantiates the same engine
+(the plan, section "Levels"). Release 1.2 gates every SRAM clock pin to its macro's access cycles and adds spare cells
+for metal-only fixes (the plan, section "Power and spare cells").
 
 | `spurwing_dpd`, 184.248 x 115.830 um | `spurwing_dpd_m3`, 192.672 x 121.230 um |
 |---|---|
 | ![spurwing_dpd](doc/layout.png) | ![spurwing_dpd_m3](doc/layout_m3.png) |
 
-Routed layouts of the verdict runs (`make final-picture`, scaled to 1000 pixels): table macros in the centre above the
-tap multipliers, capture and covariance macros flush with the north edge, converter pins on the south edge.
+Routed layouts of the release 1.2 verdict runs (`make final-picture`, scaled to 1000 pixels): table macros in the
+centre above the tap multipliers, capture and covariance macros flush with the north edge, converter pins on the
+south edge.
 
 ## Status
 
-**Release 1.1.** Both levels are signed off. At commit 763584f, a clean clone with an empty `build/` ran
-`make signoff LEVEL=spurwing_dpd_m3` and then `make signoff`. Each ended in `SIGNOFF PASS` (28 passed), and the
-project's own checks (7 of 7), the four-state reset check, the view check and the hold report passed on the same
-layouts. `signoff run --release` on those layouts then passed for both levels (29 passed each, record within 2%).
-The run record "Release 1.1" gives the verdict lines. `make signoff` from a clean checkout of this release commit was
-not run, for lack of time; the commits after 763584f change only documents, run records, a comment in the flow's
-settings and the unit names of `make worst-paths`.
+**Release 1.2.** Both levels are signed off. A clean clone of commit acd348c with an empty `build/` laid out both
+levels side by side (`make finish`) and then ran `make signoff` and `make signoff LEVEL=spurwing_dpd_m3`, one at a time.
+Each ended in `SIGNOFF PASS` (28 passed), and the project's own checks (7 of 7), the four-state reset check, the view
+check and the hold report passed on the same layouts. The commits after acd348c change only documents, run records and
+the layout pictures. The run record "Release 1.2" gives the verdict lines, and also the first verdict run, whose
+loopback write clocks were found over the insertion limit.
 
 | target (specification) | limit | `spurwing_dpd` | `spurwing_dpd_m3` |
 |---|---|---|---|
 | latency, band pins to DAC pins | at most 18 cycles, spread 0 | 16, spread 0 | 16, spread 0 |
 | throughput | 1 sample a clk_dp cycle | 1.0 | 1.0 |
 | RLS update interval | at most 128 cycles at three taps | 76 at two taps (bench) | 120 (bench) |
-| setup at SS with OCV | met | +30.8 ps | +35.1 ps |
-| hold at SS / TT / FF, func | met | +24.9 / +15.3 / +4.8 ps | +20.4 / +15.1 / +4.6 ps |
-| hold at SS / TT / FF, shift | met | +22.6 / +15.3 / +4.8 ps | +20.9 / +15.1 / +4.6 ps |
-| hold buffers, by cause | under 8% of cell area | 2.21%: scan 1.78, macro pins 0.30, cross-domain 0.02, other 0.10 | 2.39%: scan 1.86, macro pins 0.37, cross-domain 0.02, other 0.14 |
+| setup at SS with OCV | met | +33.8 ps | +33.6 ps |
+| hold at SS / TT / FF, func | met | +29.6 / +19.7 / +6.9 ps | +18.2 / +16.5 / +7.5 ps |
+| hold at SS / TT / FF, shift | met | +28.8 / +19.7 / +6.9 ps | +23.6 / +16.5 / +7.5 ps |
+| hold buffers, by cause | under 8% of cell area | 2.23%: scan 1.80, macro pins 0.25, cross-domain 0.03, other 0.16 | 2.24%: scan 1.87, macro pins 0.18, cross-domain 0.02, other 0.17 |
 | scan chains | 8 within 10%, lockups | 1,101 to 1,104 flops (0.27%) | 1,230 to 1,233 flops (0.24%) |
-| skew, clk_dp at SS / TT / FF | 80 ps | 25.6 / 19.8 / 17.3 ps | 25.1 / 21.0 / 19.3 ps |
-| insertion of clk_dp and clk_lb, match | 350 ps, 40 ps | 337.8 ps, 4.2 ps | 331.9 ps, 3.5 ps |
-| SLVT share | at most 25% | 13.6% | 20.4% |
-| starting utilization | 53% | 52.87% (55.62% at the end) | 52.82% (55.77% at the end) |
+| skew, clk_dp at SS / TT / FF, macro pins included | 80 ps | 35.1 / 22.3 / 18.8 ps | 47.5 / 36.2 / 29.2 ps |
+| insertion of clk_dp and clk_lb, match | 350 ps, 40 ps | 341.2 ps, 4.7 ps | 339.7 ps, 6.9 ps |
+| SLVT share | at most 25% | 15.2% | 16.6% |
+| starting utilization | 53% | 52.78% (55.88% at the end) | 52.74% (56.09% at the end) |
 | routing layers | M1 to M7 | M2 to M7, 0 DRC | M2 to M7, 0 DRC |
-| static IR drop | 3% a rail | 2.61% at 82.2 mW | 2.75% at 96.0 mW |
-| port hold at FF (func / shift, worst interface) | met | DAC output +7.3 / +11.9 ps | DAC output +6.6 / +6.1 ps |
+| static IR drop | 3% a rail | 1.68% | 1.81% |
+| port hold at FF (func / shift, worst interface) | met | DAC output +15.2 / +12.8 ps | DAC output +16.7 / +13.6 ps |
 | coverage, lines / branches | 90% | 98.9% / 97.4% | 98.9% / 97.4% |
-| mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 29 of 30, 16 of 20 |
-| size | about 65,500 cells at three taps (corrected plan) | 61,178 logic cells | 65,483 logic cells |
+| mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 28 of 30, 16 of 20 |
+| size | about 65,500 cells at three taps (corrected plan) | 60,669 logic cells | 65,274 logic cells |
 
-Every figure comes from the verdict runs at 763584f (`runs/signoff.csv`, `runs/hold_report.txt`,
-`runs/hold_report_m3.txt`); own-check figures from `make own-checks` in the same runs. Figures that `signoff` marks as
-estimates rest on typical-only SRAM models: every path, power and IR figure that touches a macro, the worst hold at FF
-in both levels (an SRAM write-data pin) among them.
+Power at the workload (`test=workload`, TT, sign-off's power check), against the project's own goal of 15% under
+release 1.1 (mW):
 
-Closed since release 1.0:
+| figure | `spurwing_dpd` 1.1 | `spurwing_dpd` 1.2 | `spurwing_dpd_m3` 1.1 | `spurwing_dpd_m3` 1.2 |
+|---|---|---|---|---|
+| total (goal) | 82.25 | 57.98 (69.9) | 95.96 | 68.54 (81.5) |
+| internal / switching / leakage | 48.56 / 11.39 / 1.30 | 24.50 / 11.18 / 1.31 | 57.35 / 13.00 / 1.61 | 30.09 / 12.85 / 1.59 |
+| clock / sequential / combinational | 5.08 / 13.38 / 11.60 | 4.63 / 13.40 / 11.56 | 5.69 / 15.31 / 13.28 | 5.58 / 15.28 / 13.10 |
+| macro, with the fixed 21 and 24 mW of the configuration | 52.19 | 28.39 | 61.68 | 34.58 |
 
-- The derivative at three taps with eleven macros, its outline from its first synthesis, and its bench at three taps.
-- Port budgets in the flow count from the register that a one-corner session picks, so the flow's port-path slack equals
-  a one-corner session's (run record "Port hold in the flow"). The ECO margin was restated from five layouts.
-- Timing models of shift mode at SS, TT and FF, held to flat timing by the view check.
-- One figure for the cross-domain hold-buffer share in the own check and the hold report.
-- CI runs both levels side by side; a clean clone passed `.ci/run` at 763584f in 16 min 48 s, while a sign-off run
-  shared the machine.
+Every figure of release 1.2 comes from its verdict runs at acd348c (`runs/signoff.csv`, `runs/hold_report.txt`,
+`runs/hold_report_m3.txt`, `make own-checks` in the same runs); those of release 1.1 from the run record "Power at the
+workload, release 1.1". Figures that `signoff` marks as estimates rest on typical-only SRAM models: every path, power
+and IR figure that touches a macro, the macro power and its saving above, and the worst hold at FF of the released
+level (an SRAM write-data pin) among them.
+
+A whole `make signoff` of one level takes 35 to 45 minutes on 4 threads a tool and needs about 27 GB: used memory rose
+from 0.9 to 27.7 GB during the derivative's run, sampled every 5 s with nothing else on the machine. Two whole
+sign-offs side by side do not fit in 47 GB, so run one level at a time.
+
+Closed since release 1.1:
+
+- Macro clock gates: every SRAM clock pin runs only in its macro's access cycles, which lowered power at the workload
+  by 29% on both levels with every target kept. Register gating is left as the next lever (about 7 mW at depth two).
+- Spare cells: 51 and 56 clusters of 18 cells, every point of the core within 16 um of one, listed as a hand-off view.
+- A round of the ECO ends with its hold repair, so a resized hold buffer can no longer undo it, and its margin and
+  floor are 8 and 7 ps.
+- DAC output hold is counted from the mean clock arrival, as the neighbour sees it, in the hold report and the flow
+  (run record "DAC output hold"); sign-off reads those ports 14 to 16 ps higher at FF.
+- The frame rule while the loopback toggle stands still is in the interface document, and a unit test of the frame
+  timer catches mutant 21.
 
 Open, and noticed:
 
-- The ECO's hold floor (5 ps) equals the largest gap measured between the flow and sign-off (5.0 ps at an SRAM pin),
-  so it has no allowance left (run record "Hold repair at its cause"). Raising it needs a new layout of both levels.
-- Sign-off's timer reads DAC output hold paths differently from the project's sessions with the same parasitics; the
-  cause was not found.
-- Mutant 97 of the released level's draw gave no answer in two equivalence attempts and stays a survivor; 94 and 96 are
-  caught only by unit tests. The derivative's draw leaves 21, 94, 95, 96 and 102 (run record "Surviving mutants and a
-  loop delay of zero").
-- The bench's CPU time at three taps was 28 to 33 s against its limit of 40 s.
-- `make signoff` from a clean checkout of the release commit was not run.
+- `signoff run --release` was run on the released level only (see the run record "Release 1.2" for its verdict), and
+  `make signoff` from a clean checkout of the release commit itself was not run, for lack of time. The verdict runs
+  were made from a clean checkout of acd348c.
+- The ECO's floor of 7 ps keeps only 0.2 ps over the largest loss between the flow and sign-off now measured (6.8 ps
+  at a covariance write-data pin of the derivative's first release 1.2 layout, run record "Hold repair at its
+  cause"); 2 ps would need a floor of 9 ps and new layouts of both levels. The released level's verdict layout reads
+  +6.9 ps at sign-off against the flow's +8.3 ps.
+- The derivative's draw leaves 21 (caught by the frame timer's unit test), 22 and 105 (too-wide gate enables, caught
+  by the trainer unit test's covariance clock check), 96, 97 and 103; the released level's 94, 96 and 97 (run record
+  "Surviving mutants and a loop delay of zero"). Only the covariance files' gates have a check of their own that
+  sees an enable that is too wide.
+- Equivalence of the gated RTL with release 1.1 is refused at exactly the gated macro clock pins, as it must be, and a
+  check at the ports with the SRAMs modelled was not decided (run record "Equivalence of release 1.2 against release
+  1.1"); the function at the ports rests on the locked bench at both depths.
+- Skew of clk_dp rose to 35.1 and 47.5 ps at SS, within 80 ps. The clock tree check now counts the macro clock pins,
+  which the gated macros reach 4 to 16 ps before the registers' mean; the rest was not traced.
+- The bench's CPU time at three taps was 39.4 to 44 s in runs that shared the machine, against the 40 s above which
+  sign-off notes that gate-level runs and mutants slow down.
+- CI passed `.ci/run` on a clean clone at 8a7632b in 21 min 6 s while a sign-off run shared the machine, just over the
+  aim of 20 minutes.
 
 ## Hand-off
 
 `make signoff` writes the hand-off views to `build/LEVEL/handoff/` from the final routed database: the merged
 GDS, the netlist (plain, and with supply pins for LVS), a LEF abstract, Liberty timing models of both modes at SS, TT and FF (each
 written in a session of its own corner, from an SDC without the inputs' driving cell), SPEF at each corner, the SDC of
-both modes with propagated clocks, and the hold report. The pin order of the converter edge is
+both modes with propagated clocks, the hold report and the list of spare cells. The pin order of the converter edge is
 `constraints/converter_edge.pins`. The integration notes give the clocks, resets, port budgets, scan hookup, supplies,
 the use of each view and the known weaknesses. None of the views is committed; make rebuilds them.
 
@@ -113,7 +142,7 @@ Every target builds the released level `spurwing_dpd` by default, and the deriva
 | command | what it does |
 |---|---|
 | `make ci` | the landing test (`.ci/run` calls it): for both levels side by side, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, equivalence of the placed netlist, `signoff run --early` and the floorplan check, with the unit tests beside them |
-| `make unit-tests` | the reference model's self-test, the data path and the ring node in two and four states, the trainer at three taps (prints `FIGURE rls_update_cycles_3taps`, fails above 128), the capture and the register file; logs in `build/unit/` |
+| `make unit-tests` | the reference model's self-test, the data path and the ring node in two and four states, the trainer at three taps (prints `FIGURE rls_update_cycles_3taps`, fails above 128), the capture, the register file and the frame timer; logs in `build/unit/` |
 | `make synth`, `make place`, `make finish` | synthesis, the layout through detailed placement, and every stage to GDS; a stage is redone when the content of its inputs changes |
 | `make signoff` | every stage to GDS, the whole sign-off with its figures recorded, the project's own checks, the four-state reset check, the hand-off views, their check and the hold report |
 | `make own-checks`, `make check-floorplan` | the project's own sign-off checks, and the floorplan and scan check |
