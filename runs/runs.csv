@@ -28,3 +28,4 @@ signoff_verdict_1_2,sign-off,2,5499bac,60841,,8819,9735.9,36.1,0,9.7,0,0,15.0,fi
 signoff_m3_verdict_1_2,sign-off,3,5499bac,65442,,9854,10710.1,36.4,0,7.1,0,0,14.2,first verdict run: make signoff at 30fe5c8 in a working checkout with macro clock gates and spare cells: SIGNOFF PASS 28 passed; own checks 7 of 7; power 68.18 mW; hold buffers 2.23%
 signoff_verdict_1_2_clean,sign-off,2,5499bac,60841,,8819,9740.9,33.8,0,6.9,0,0,15.2,make signoff from a clean clone at acd348c (loopback write gate on the tree; clock check with every macro clock pin): SIGNOFF PASS 28 passed; own checks 7 of 7; power 57.98 mW; hold buffers 2.23%
 signoff_m3_verdict_1_2_clean,sign-off,3,5499bac,65442,,9854,10716.8,33.6,0,7.5,0,0,16.6,make signoff LEVEL=spurwing_dpd_m3 from a clean clone at acd348c: SIGNOFF PASS 28 passed; own checks 7 of 7; power 68.54 mW; hold buffers 2.24%
+signoff_release_1_2,sign-off,2,5499bac,60841,,8819,9740.9,33.8,0,6.9,0,0,15.2,signoff run --release on the clean-clone verdict layout of acd348c: SIGNOFF PASS 29 passed

@@ -141,6 +141,18 @@ Used memory, sampled every 5 s, rose from 0.9 GB to 27.7 GB during the derivativ
 machine, so a whole run of one level needs about 27 GB. The released level's run shared the machine with CI and rose
 from 13.5 to 31.6 GB. Two whole sign-offs side by side do not fit in 47 GB.
 
+Release run
+-----------
+
+``signoff run signoff/spurwing_dpd.toml --release`` then ran on the released level's verdict layout in the same clone
+(27 minutes, its own ``--out``), with the record of that verdict run::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS spurwing_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run of the derivative and ``make signoff`` from a clean checkout of the release commit itself were not run,
+for lack of time. The release commit differs from acd348c in documents, run records and the pictures only.
+
 First verdict run, commit 30fe5c8
 ---------------------------------
 

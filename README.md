@@ -84,9 +84,9 @@ Closed since release 1.1:
 
 Open, and noticed:
 
-- `signoff run --release` was run on the released level only (see the run record "Release 1.2" for its verdict), and
-  `make signoff` from a clean checkout of the release commit itself was not run, for lack of time. The verdict runs
-  were made from a clean checkout of acd348c.
+- `signoff run --release` passed on the released level (29 passed, record within 2%) and was not run on the
+  derivative, and `make signoff` from a clean checkout of the release commit itself was not run, for lack of time.
+  The verdict runs were made from a clean checkout of acd348c.
 - The ECO's floor of 7 ps keeps only 0.2 ps over the largest loss between the flow and sign-off now measured (6.8 ps
   at a covariance write-data pin of the derivative's first release 1.2 layout, run record "Hold repair at its
   cause"); 2 ps would need a floor of 9 ps and new layouts of both levels. The released level's verdict layout reads
