@@ -10,7 +10,8 @@ set netlist      [setting NETLIST build/$design/synth/$design.v]
 set sdc_file     [setting SDC_FILE constraints/func.sdc]
 set layout_dir   [setting LAYOUT_DIR build/$design/layout]
 set pin_order    [setting PIN_ORDER constraints/converter_edge.pins]
-set thread_count [setting THREADS 4]
+# results repeat exactly only at one thread count, so it is fixed here and not taken from the environment
+set thread_count 4
 file mkdir $layout_dir
 
 # kit
