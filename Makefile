@@ -1,6 +1,8 @@
-# LEVEL=spurwing_dpd_m3 builds and signs off the derivative at memory depth three
+# LEVEL=spurwing_dpd_m3 builds and signs off the derivative at memory depth three, and LEVEL=spurwing_dpd_eco1 the
+# mute as a metal-only change of spurwing_dpd
 LEVEL = spurwing_dpd
 DESIGN = $(LEVEL)
+TOP = $(DESIGN)
 CONFIG = signoff/$(DESIGN).toml
 SIGNOFF = signoff
 
@@ -13,8 +15,14 @@ else ifeq ($(LEVEL),spurwing_dpd_m3)
 DESIGN_JSON = designs/spurwing_dpd_m3.json
 SYNTH_PARAMETERS =
 SYNTH_SEED = 0
+else ifeq ($(LEVEL),spurwing_dpd_eco1)
+# the patched copy of the sources, synthesized as spurwing_dpd is
+DESIGN_JSON = eco/spurwing_dpd_eco1.json
+TOP = spurwing_dpd
+SYNTH_PARAMETERS = MEMORY_DEPTH=2
+SYNTH_SEED = 2
 else
-$(error LEVEL is spurwing_dpd or spurwing_dpd_m3)
+$(error LEVEL is spurwing_dpd, spurwing_dpd_m3 or spurwing_dpd_eco1)
 endif
 
 include tools/tools.mk
@@ -36,16 +44,16 @@ endef
 
 # synthesis
 SYNTH_DIR = build/$(DESIGN)/synth
-NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC = constraints/func.sdc
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk $(wildcard tools/choices/$(DESIGN).txt)
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk $(wildcard tools/choices/$(TOP).txt)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),$(DESIGN) $(SYNTH_PARAMETERS) seed $(SYNTH_SEED))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/files.txt
-	$(call synthesize,$(DESIGN),$(SYNTH_DIR),$(SYNTH_DIR)/files.txt,$(SYNTH_SDC),$(SYNTH_PARAMETERS))
+	$(call synthesize,$(TOP),$(SYNTH_DIR),$(SYNTH_DIR)/files.txt,$(SYNTH_SDC),$(SYNTH_PARAMETERS))
 
 synth: $(NETLIST)
 
@@ -60,7 +68,11 @@ equivalence: $(SYNTH_DIR)/equivalence.pass
 LAYOUT_DIR = build/$(DESIGN)/layout
 LAYOUT_NETLIST = $(NETLIST)
 LAYOUT_SDC = constraints/func.sdc
+ifeq ($(LEVEL),spurwing_dpd_eco1)
+include flow/eco1.mk
+else
 include flow/layout.mk
+endif
 include scripts/checks.mk
 include tests/unit.mk
 include flow/handoff.mk

@@ -1,0 +1,85 @@
+# The mute as a metal-only change: release 1.2's final layout of spurwing_dpd, which its own rules rebuild, is
+# checked against its committed digest, edited on spare cells, and only the changed nets are routed.
+ECO_BASE_LEVEL = spurwing_dpd
+ECO_START = build/$(ECO_BASE_LEVEL)/layout/final.def
+ECO_DIGEST = eco/$(ECO_BASE_LEVEL)_release_1_2.digest
+LAYOUT_DIR = build/$(DESIGN)/layout
+# utilization at the start is the released level's
+CHECK_START = build/$(ECO_BASE_LEVEL)/layout/3_scan_swap.odb
+PYTHON_EXE ?= python3
+
+LAYOUT_ENV = DESIGN_NAME=$(DESIGN) LAYOUT_DIR=$(LAYOUT_DIR) ECO_START=$(ECO_START) SDC_FILE=constraints/func.sdc
+LAYOUT_COMMON = flow/settings.tcl flow/open.tcl flow/level_$(DESIGN).tcl flow/level_$(ECO_BASE_LEVEL).tcl
+LAYOUT_SHIFT_SDC = constraints/shift.sdc
+ROUTE_ENV = $(LAYOUT_ENV) SHIFT_SDC_FILE=$(LAYOUT_SHIFT_SDC)
+ROUTE_COMMON = $(LAYOUT_COMMON) flow/open_scenes.tcl constraints/func.sdc $(LAYOUT_SHIFT_SDC) $(PNR_HOOKS)
+
+FINAL_DEF = $(LAYOUT_DIR)/final.def
+FINAL_NETLIST = $(LAYOUT_DIR)/final.v
+FINAL_GDS = $(LAYOUT_DIR)/final.gds
+
+.PHONY: eco-start check-eco-start test-eco-start finish gds final-picture
+
+# the start, made by the released level's own rules (a no-op when it is up to date)
+$(ECO_START): FORCE
+	@$(MAKE) --no-print-directory finish LEVEL=$(ECO_BASE_LEVEL)
+
+eco-start: $(ECO_START)
+
+# the change stops here when the rebuilt start is not the layout of release 1.2
+check-eco-start $(LAYOUT_DIR)/0_start.pass: $(ECO_START) $(ECO_DIGEST) scripts/layout_digest.py
+	@mkdir -p $(LAYOUT_DIR)
+	@rm -f $(LAYOUT_DIR)/0_start.pass
+	@python3 scripts/layout_digest.py $(ECO_START) > $(LAYOUT_DIR)/start.digest
+	@python3 scripts/layout_digest.py --check $(ECO_DIGEST) $(ECO_START) > $(LAYOUT_DIR)/0_start.log 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIR)/0_start.log; exit $$status
+	@touch $(LAYOUT_DIR)/0_start.pass
+
+# the same check on a copy of the start with one cell moved by one site, where it must stop
+test-eco-start: $(ECO_START)
+	@sh tests/eco/moved_cell.sh $(ECO_DIGEST) $(ECO_START) build/$(DESIGN)/tests
+
+$(LAYOUT_DIR)/1_edit.inputs: FORCE $(LAYOUT_DIR)/0_start.pass
+	$(call content_stamp,flow/eco1_edit.tcl $(ECO_START) $(LAYOUT_COMMON),$(LAYOUT_ENV) $(PNR))
+
+$(LAYOUT_DIR)/1_edit.def $(LAYOUT_DIR)/1_held.def $(LAYOUT_DIR)/eco_nets.txt &: $(LAYOUT_DIR)/1_edit.inputs
+	@echo "eco: 1_edit"
+	@$(LAYOUT_ENV) $(PNR) flow/eco1_edit.tcl > $(LAYOUT_DIR)/1_edit.log 2>&1 || (tail -40 $(LAYOUT_DIR)/1_edit.log; exit 1)
+	@grep -h -E '^eco: ' $(LAYOUT_DIR)/1_edit.log
+
+$(LAYOUT_DIR)/2_route.inputs: FORCE $(LAYOUT_DIR)/1_edit.inputs
+	$(call content_stamp,flow/eco1_route.tcl $(LAYOUT_DIR)/1_edit.inputs $(LAYOUT_COMMON),$(LAYOUT_ENV) $(PNR))
+
+$(LAYOUT_DIR)/2_route_held.def: $(LAYOUT_DIR)/2_route.inputs $(LAYOUT_DIR)/1_held.def
+	@echo "eco: 2_route"
+	@$(LAYOUT_ENV) $(PNR) flow/eco1_route.tcl > $(LAYOUT_DIR)/2_route.log 2>&1 || (tail -40 $(LAYOUT_DIR)/2_route.log; exit 1)
+	@grep -h -E '^eco route: ' $(LAYOUT_DIR)/2_route.log
+
+$(FINAL_DEF): $(LAYOUT_DIR)/2_route_held.def $(LAYOUT_DIR)/1_edit.def $(LAYOUT_DIR)/eco_nets.txt flow/eco1_splice.py
+	@python3 flow/eco1_splice.py $(LAYOUT_DIR)/1_edit.def $(LAYOUT_DIR)/2_route_held.def $(LAYOUT_DIR)/eco_nets.txt \
+	  $@ --start $(ECO_START) > $(LAYOUT_DIR)/splice.log 2>&1 || (cat $(LAYOUT_DIR)/splice.log; rm -f $@; exit 1)
+	@cat $(LAYOUT_DIR)/splice.log
+
+$(LAYOUT_DIR)/12_finish.inputs: FORCE $(LAYOUT_DIR)/2_route.inputs
+	$(call content_stamp,flow/eco1_finish.tcl flow/eco1_splice.py $(LAYOUT_DIR)/2_route.inputs $(ROUTE_COMMON),\
+	  $(ROUTE_ENV) $(PNR))
+
+$(LAYOUT_DIR)/12_finish.odb $(FINAL_NETLIST) &: $(LAYOUT_DIR)/12_finish.inputs $(FINAL_DEF)
+	@echo "eco: 12_finish"
+	@$(ROUTE_ENV) TIMING_CORNERS="SS TT FF" $(PNR) flow/eco1_finish.tcl > $(LAYOUT_DIR)/12_finish.log 2>&1 \
+	  || (tail -40 $(LAYOUT_DIR)/12_finish.log; exit 1)
+	@grep -h -E '^eco finish: ' $(LAYOUT_DIR)/12_finish.log
+
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py flow/settings.tcl flow/level_$(DESIGN).tcl
+	@DESIGN_NAME=$(DESIGN) $(PYTHON_EXE) flow/merge_gds.py $(FINAL_DEF) $@ > $(LAYOUT_DIR)/merge_gds.log 2>&1 \
+	  || (tail -20 $(LAYOUT_DIR)/merge_gds.log; exit 1)
+	@tail -3 $(LAYOUT_DIR)/merge_gds.log
+
+finish: $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_DIR)/12_finish.odb $(FINAL_GDS)
+gds: $(FINAL_GDS)
+
+final-picture: $(FINAL_DEF) flow/final_picture.tcl
+	@QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) $(OPENROAD) -no_init -exit flow/final_picture.tcl \
+	  > $(LAYOUT_DIR)/final_picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/final_picture.log; exit 1)
+	@convert $(LAYOUT_DIR)/final.png -resize 1000x -colors 128 $(LAYOUT_DIR)/final_small.png
+	@echo "final picture: $(LAYOUT_DIR)/final.png, and at 1000 px for the README in $(LAYOUT_DIR)/final_small.png"
