@@ -48,6 +48,8 @@ NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC = constraints/func.sdc
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk $(wildcard tools/choices/$(TOP).txt)
 
+# the metal-only change takes its netlist from eco/sources.mk
+ifneq ($(LEVEL),spurwing_dpd_eco1)
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),$(DESIGN) $(SYNTH_PARAMETERS) seed $(SYNTH_SEED))
 
@@ -55,13 +57,13 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/files.txt
 	$(call synthesize,$(TOP),$(SYNTH_DIR),$(SYNTH_DIR)/files.txt,$(SYNTH_SDC),$(SYNTH_PARAMETERS))
 
-synth: $(NETLIST)
-
 # equivalence of the synthesized netlist with the RTL
 $(SYNTH_DIR)/equivalence.pass: $(NETLIST) $(EQUIVALENCE_SCRIPTS)
 	$(call prove_equal,$(SYNTH_DIR),$(NETLIST),$(SYNTH_DIR)/equivalence)
 	@touch $@
+endif
 
+synth: $(NETLIST)
 equivalence: $(SYNTH_DIR)/equivalence.pass
 
 # layout stages
@@ -77,6 +79,7 @@ include scripts/checks.mk
 include tests/unit.mk
 include flow/handoff.mk
 include scripts/hold_report.mk
+include eco/sources.mk
 
 PLACED_DEF = $(LAYOUT_DIR)/6_detail_place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/6_detail_place.v
@@ -95,8 +98,8 @@ bench:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
 
-# Both levels run side by side, with the unit tests beside them; their logs are printed once all have ended.
-CI_LEVELS = spurwing_dpd spurwing_dpd_m3
+# The levels run side by side, with the unit tests beside them; their logs are printed once all have ended.
+CI_LEVELS = spurwing_dpd spurwing_dpd_m3 spurwing_dpd_eco1
 
 ci:
 	@mkdir -p $(UNIT_DIR) build
@@ -114,13 +117,19 @@ ci:
 	exit $$status
 
 # one level: the sources' checks, the flow through detailed placement with equivalence, the early sign-off and the
-# floorplan check
+# floorplan check; the metal-only change has no placement of its own, so its part is the sources' checks on the
+# patched copy, with the locked bench beside its own
+ifeq ($(LEVEL),spurwing_dpd_eco1)
+ci-level: eco-sources
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
+else
 ci-level:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
 	$(MAKE) place
 	$(MAKE) equivalence-placed
 	$(MAKE) early
 	$(MAKE) check-floorplan
+endif
 
 # the four-state reset check on a copy of the RTL without the NCO phase reset, where it must fail
 test-xcheck:
@@ -137,4 +146,14 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) hold-report || status=1; \
+	$(MAKE) level-checks || status=1; \
 	exit $$status
+
+# a level's own checks beyond those of every level
+.PHONY: level-checks
+ifeq ($(LEVEL),spurwing_dpd_eco1)
+level-checks: eco-checks
+else
+level-checks:
+	@true
+endif

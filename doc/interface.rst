@@ -700,3 +700,100 @@ Outcomes where requests meet
      - executed in order of arrival
    * - a packet arriving while the bridge is still busy with the previous one
      - refused (0x02)
+
+DAC mute of spurwing_dpd_eco1
+-----------------------------
+
+The level ``spurwing_dpd_eco1`` is ``spurwing_dpd`` with a DAC mute, made in the metal layers alone. The instrument
+blanks the channel's output with it while it retunes or reconfigures, and the converter interface and the engine keep
+running. Everything else in this document holds for it unchanged: the ports, the latency of 16, the pipeline,
+``PD_ENABLE``, the table sets, the frame timer and every other register and field. In ``spurwing_dpd`` and
+``spurwing_dpd_m3`` bits 3 and 4 of ``COMMAND`` are ignored and bit 9 of ``STATUS`` reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0011
+     - ``COMMAND``
+     - WO, reads 0
+     -
+     - [0] ``APPLY``, [1] ``P_REINIT``, [2] ``HOST_SWAP``, [3] ``MUTE``, [4] ``UNMUTE``
+   * - 0x0012
+     - ``STATUS``
+     - RO
+     - see fields
+     - as in the register map, and [9] ``DAC_MUTED``, reset 0
+
+``MUTE`` and ``UNMUTE`` are write-one bits, so muting needs no read-modify-write of ``CONTROL``. A ``COMMAND`` write
+that the node executes with status 0x01 sets ``DAC_MUTED`` as follows, and the other bits of the write act as they do
+alone. A refused write (status 0x02) changes nothing, its ``MUTE`` or ``UNMUTE`` included. Note that a write with
+``HOST_SWAP`` is refused whole while the trainer owns the shadow set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MUTE``
+     - ``UNMUTE``
+     - ``DAC_MUTED`` after the write
+   * - 0
+     - 0
+     - unchanged
+   * - 1
+     - 0
+     - 1
+   * - 0
+     - 1
+     - 0
+   * - 1
+     - 1
+     - 0
+
+While ``DAC_MUTED`` is 1, the DAC output register loads as it does when both bands are invalid, so ``dac_data`` is 0
+and ``dac_valid`` is 0. Samples still pass through the pipeline at the same latency, and only the loads of the DAC
+output register change. A write takes effect in the clk_dp domain in a cycle ``e`` within the bridge's window (section
+"Ordering"), and ``DAC_MUTED`` holds its new value from cycle ``e``. The DAC output register loaded at edge ``e + 1``
+is the first one that is muted, or after an ``UNMUTE`` the first one that holds its sample again. The output thus
+changes over at one edge, and every load up to it is as it would be without the write. A read of ``STATUS`` sent
+after the write's answer sees the new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - frame start while muted
+     - Frame starts, ``APPLY`` and swaps are taken as without the mute. The first load after the ``UNMUTE`` holds the
+       sample of the NCO settings, alignment delays and table set in effect for it.
+   * - swap while muted
+     - Taken at its frame start, by the host or the trainer. The set in use after the ``UNMUTE`` is the new one.
+   * - capture during a mute
+     - The reference capture stores the DAC output register's value and valid bit, so a muted sample is stored as
+       invalid, and no RLS update uses it. A capture that is muted in part gives updates for its unmuted samples
+       alone. A wholly muted capture takes no update, so it ends without refill or swap when ``MIN_UPDATES`` is at
+       least 1. With ``MIN_UPDATES`` at 0 it refills from the unchanged weights and swaps.
+   * - once-mode training while muted
+     - The mute leaves ``CONTROL`` as written. The training cycle runs to its swap, and the swap alone clears
+       ``TRAIN_ENABLE``. A cycle that ends without a swap leaves ``TRAIN_ENABLE`` set, and the next capture starts at
+       the next frame start at which the trainer is idle.
+   * - continuous training while muted
+     - Training cycles go on. Each capture stores its muted samples as invalid, and a cycle with fewer than
+       ``MIN_UPDATES`` updates ends without refill or swap, so the tables in use keep their gain.
+   * - refill while muted
+     - The refill and its swap run as without the mute.
+   * - ``PD_ENABLE`` 0
+     - The mute acts in the same way. ``PD_ENABLE`` and ``DAC_MUTED`` are independent, and a ``CONTROL`` write during
+       a mute takes effect as usual.
+   * - ``rst_dp_n``
+     - ``DAC_MUTED`` returns to 0, so the output comes back unmuted after the reset. A write that meets the start of
+       the reset can return 0x01 or 0x02, and in both cases the reset clears its effect. One that meets the end of the
+       reset mutes if it returns 0x01 and changes nothing if it returns 0x02.
+   * - ``rst_lb_n`` or ``rst_ring_n``
+     - ``DAC_MUTED`` keeps its value.
+   * - scan shift
+     - The mute register is not on a scan chain, so its state after shift is unknown until a ``rst_dp_n`` reset or an
+       ``UNMUTE``.

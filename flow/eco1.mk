@@ -70,12 +70,14 @@ $(LAYOUT_DIR)/12_finish.odb $(FINAL_NETLIST) &: $(LAYOUT_DIR)/12_finish.inputs $
 	  || (tail -40 $(LAYOUT_DIR)/12_finish.log; exit 1)
 	@grep -h -E '^eco finish: ' $(LAYOUT_DIR)/12_finish.log
 
-$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py flow/settings.tcl flow/level_$(DESIGN).tcl
-	@DESIGN_NAME=$(DESIGN) $(PYTHON_EXE) flow/merge_gds.py $(FINAL_DEF) $@ > $(LAYOUT_DIR)/merge_gds.log 2>&1 \
+# the GDS keeps the top cell of the released level, whose name the DEF carries
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py flow/settings.tcl flow/level_$(TOP).tcl
+	@DESIGN_NAME=$(TOP) $(PYTHON_EXE) flow/merge_gds.py $(FINAL_DEF) $@ > $(LAYOUT_DIR)/merge_gds.log 2>&1 \
 	  || (tail -20 $(LAYOUT_DIR)/merge_gds.log; exit 1)
 	@tail -3 $(LAYOUT_DIR)/merge_gds.log
 
-finish: $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_DIR)/12_finish.odb $(FINAL_GDS)
+# the synthesized netlist of the change is sign-off's reference for the layout, so it is built with it
+finish: $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_DIR)/12_finish.odb $(FINAL_GDS) $(NETLIST)
 gds: $(FINAL_GDS)
 
 final-picture: $(FINAL_DEF) flow/final_picture.tcl
@@ -83,3 +85,34 @@ final-picture: $(FINAL_DEF) flow/final_picture.tcl
 	  > $(LAYOUT_DIR)/final_picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/final_picture.log; exit 1)
 	@convert $(LAYOUT_DIR)/final.png -resize 1000x -colors 128 $(LAYOUT_DIR)/final_small.png
 	@echo "final picture: $(LAYOUT_DIR)/final.png, and at 1000 px for the README in $(LAYOUT_DIR)/final_small.png"
+
+# the change's own paths, setup and hold through every spare cell in use, on sign-off's parasitics
+ECO_PATH_DIR = build/$(DESIGN)/eco_paths
+ECO_PATH_CORNERS = SS TT FF
+
+.PHONY: eco-paths spares-used eco-checks
+
+eco-paths: $(LAYOUT_DIR)/12_finish.odb
+	@mkdir -p $(ECO_PATH_DIR)
+	@for mode in func shift; do for corner in $(ECO_PATH_CORNERS); do \
+	  $(ROUTE_ENV) CHECK_LAYOUT=$(LAYOUT_DIR)/12_finish.odb CHECK_CORNER=$$corner PATH_MODE=$$mode \
+	    PATH_SDC=constraints/$$mode.sdc PATH_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef $(PNR) scripts/eco_paths.tcl \
+	    > $(ECO_PATH_DIR)/$${mode}_$$corner.txt 2>&1 || { tail -5 $(ECO_PATH_DIR)/$${mode}_$$corner.txt; exit 1; }; \
+	done; done
+	@grep -h '^change path:' $(ECO_PATH_DIR)/*.txt | sort -t' ' -k6,6g | tee $(ECO_PATH_DIR)/change_paths.txt | head -12
+
+# the spare cells in use and those left, from the hand-off list
+spares-used: $(HANDOFF_SPARES)
+	@awk '!/^#/ && $$7 !~ /^spare_[0-9]+_low$$/' $< > $(HANDOFF_DIR)/$(DESIGN)_spares_used.txt
+	@echo "spares: $$(wc -l < $(HANDOFF_DIR)/$(DESIGN)_spares_used.txt) cells in use, \
+	  $$(awk '!/^#/ && $$7 ~ /^spare_[0-9]+_low$$/' $< | wc -l) left ($(HANDOFF_DIR)/$(DESIGN)_spares_used.txt)"
+
+# the change's own checks in a whole sign-off: the start check on a moved cell, the change's paths, the spares in
+# use, and the locked bench on the changed netlist
+eco-checks:
+	status=0; \
+	$(MAKE) test-eco-start || status=1; \
+	$(MAKE) eco-paths || status=1; \
+	$(MAKE) spares-used || status=1; \
+	$(MAKE) eco-netlist-bench NETLIST_UNDER_TEST=$(FINAL_NETLIST) || status=1; \
+	exit $$status

@@ -44,5 +44,7 @@ if {$removed == 0} {
 read_sdc $model_sdc
 read_spef [file join $handoff_dir ${design}_$model_corner.spef]
 
+# the cell is the layout's top, which a metal-only change keeps from its start
 set model_name ${design}_${model_mode}_$model_corner
-write_timing_model -library_name $model_name -cell_name $design [file join $handoff_dir $model_name.lib]
+set model_cell [[ord::get_db_block] getName]
+write_timing_model -library_name $model_name -cell_name $model_cell [file join $handoff_dir $model_name.lib]

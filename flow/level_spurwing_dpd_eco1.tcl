@@ -1,6 +1,5 @@
 # the mute, a metal-only change of release 1.2's layout of spurwing_dpd, whose outline, top module and cells it keeps
 source [file join [file dirname [info script]] level_spurwing_dpd.tcl]
-set design spurwing_dpd
 set eco_start_def [setting ECO_START build/spurwing_dpd/layout/final.def]
 
 # spare clusters: one beside the DAC valid branch and its clock leaf, one beside the register file's decode

@@ -66,7 +66,7 @@ own-check-clock_slew: | $(CHECK_DIR)
 # the shift runs on the chain table that the trace writes, so it follows the scan chain check
 own-check-scan_shift: own-check-scan_chains | $(CHECK_DIR)
 	@$(call record_check,scan_shift,python3 scripts/cell_models.py $(CHECK_CELL_MODELS) -o $(CHECK_DIR)/cells.v \
-	  && printf '%s\n' +define+DPD_TOP=$(DESIGN) $(CHECK_DIR)/cells.v $(MACRO_MODELS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv \
+	  && printf '%s\n' +define+DPD_TOP=$(TOP) $(CHECK_DIR)/cells.v $(MACRO_MODELS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv \
 	  > $(CHECK_DIR)/scan_shift.f && $(SCAN_SHIFT_SIM) $(CHECK_DIR)/scan_shift.f $(CHECK_DIR)/chains.txt \
 	  $(CHECK_DIR)/scan_shift_sim.log)
 
