@@ -9,8 +9,8 @@ shift 2
 mkdir -p "$out"
 
 start=$(date +%s)
-# Poppy's Verilator form: its event-driven form orders the bench's own same-time events otherwise, and the bench is
-# written for Verilator's order.
+# Poppy's Verilator form runs the bench in the order of same-time events that it is written for. In the event-driven
+# form (poppy sim) the run workload counts 3,999 valid samples in its window of 4,000 cycles, on the RTL too.
 rm -rf "$out/obj"
 poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
   -DFUNCTIONAL -DUNIT_DELAY= --top-module spurwing_dpd_tb -Mdir "$out/obj" -f "$files" > "$out/build.log" 2>&1 \
