@@ -28,10 +28,24 @@ index 257bc7a..173f202 100644
  FRAME_LENGTH_MINIMUM = 64
  
 diff --git a/model/spurwing_model.py b/model/spurwing_model.py
-index e961cf4..4ff1e5d 100644
+index e961cf4..8af381b 100644
 --- a/model/spurwing_model.py
 +++ b/model/spurwing_model.py
-@@ -51,6 +51,8 @@ class Engine:
+@@ -43,6 +43,13 @@ def loop_settings(loop_delay_samples, capture_offset=0):
+     return total // 4, total % 4
+ 
+ 
++def mute_after(muted, data):
++    """DAC_MUTED after a COMMAND write: MUTE alone sets it, UNMUTE clears it, also with MUTE."""
++    if data & reg.UNMUTE:
++        return False
++    return bool(muted or data & reg.MUTE)
++
++
+ class Engine:
+     def __init__(self, memory_depth=3):
+         self.memory_depth = memory_depth
+@@ -51,6 +58,8 @@ class Engine:
          self.active_set = 0
          self.swap_pending = False
          self.trainer = Trainer(memory_depth)
@@ -40,16 +54,15 @@ index e961cf4..4ff1e5d 100644
  
      # register ring writes
      def write(self, address, data):
-@@ -64,6 +66,8 @@ class Engine:
+@@ -64,6 +73,7 @@ class Engine:
                  self.trainer.initialize(self.registers[reg.TRAINER_PARAMETERS + 1])
              if data & reg.HOST_SWAP:
                  self.swap_pending = True
-+            if data & (reg.MUTE | reg.UNMUTE):
-+                self.dac_muted = not data & reg.UNMUTE
++            self.dac_muted = mute_after(self.dac_muted, data)
          else:
              self.registers.write(address, data)
  
-@@ -71,6 +75,18 @@ class Engine:
+@@ -71,6 +81,19 @@ class Engine:
          for address, data in writes:
              self.write(address, data)
  
@@ -61,14 +74,15 @@ index e961cf4..4ff1e5d 100644
 +        """DAC_MUTED as each DAC line is loaded: the state before the case, then each write from its line on."""
 +        muted = np.full(length, self.dac_muted)
 +        for line, data in sorted(self.mute_writes, key=lambda write: write[0]):
-+            if data & (reg.MUTE | reg.UNMUTE):
-+                muted[max(0, line):] = not data & reg.UNMUTE
++            start = min(max(0, line), length)
++            before = muted[start - 1] if start > 0 else self.dac_muted
++            muted[start:] = mute_after(before, data)
 +        return muted
 +
      def frame_start(self):
          if self.registers.apply_pending:
              self.registers.apply()
-@@ -99,7 +115,7 @@ class Engine:
+@@ -99,7 +122,7 @@ class Engine:
          if not self.pd_enabled():
              tables, set_select = [identity_tables(self.memory_depth)], None
          out_i, out_q = predistort(i, q, valid, tables, set_select)
