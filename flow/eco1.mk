@@ -103,9 +103,9 @@ eco-paths: $(LAYOUT_DIR)/12_finish.odb
 
 # the spare cells in use and those left, from the hand-off list
 spares-used: $(HANDOFF_SPARES)
-	@awk '!/^#/ && $$7 !~ /^spare_[0-9]+_low$$/' $< > $(HANDOFF_DIR)/$(DESIGN)_spares_used.txt
+	@awk '!/^#/ && $$7 != "-" && $$7 !~ /^spare_[0-9]+_low$$/' $< > $(HANDOFF_DIR)/$(DESIGN)_spares_used.txt
 	@echo "spares: $$(wc -l < $(HANDOFF_DIR)/$(DESIGN)_spares_used.txt) cells in use, \
-	  $$(awk '!/^#/ && $$7 ~ /^spare_[0-9]+_low$$/' $< | wc -l) left ($(HANDOFF_DIR)/$(DESIGN)_spares_used.txt)"
+	  $$(awk '!/^#/ && ($$7 == "-" || $$7 ~ /^spare_[0-9]+_low$$/)' $< | wc -l) left ($(HANDOFF_DIR)/$(DESIGN)_spares_used.txt)"
 
 # the change's own checks in a whole sign-off: the start check on a moved cell, the change's paths, the spares in
 # use, and the locked bench on the changed netlist
