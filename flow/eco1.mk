@@ -7,6 +7,7 @@ LAYOUT_DIR = build/$(DESIGN)/layout
 # utilization at the start is the released level's
 CHECK_START = build/$(ECO_BASE_LEVEL)/layout/3_scan_swap.odb
 PYTHON_EXE ?= python3
+OPENROAD ?= openroad
 
 LAYOUT_ENV = DESIGN_NAME=$(DESIGN) LAYOUT_DIR=$(LAYOUT_DIR) ECO_START=$(ECO_START) SDC_FILE=constraints/func.sdc
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl flow/level_$(DESIGN).tcl flow/level_$(ECO_BASE_LEVEL).tcl
