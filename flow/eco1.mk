@@ -103,10 +103,13 @@ eco-paths: $(LAYOUT_DIR)/12_finish.odb
 	@grep -h '^change path:' $(ECO_PATH_DIR)/*.txt | sort -t' ' -k6,6g | tee $(ECO_PATH_DIR)/change_paths.txt | head -12
 
 # the spare cells in use and those left, from the hand-off list
-spares-used: $(HANDOFF_SPARES)
-	@awk '!/^#/ && $$7 != "-" && $$7 !~ /^spare_[0-9]+_low$$/' $< > $(HANDOFF_DIR)/$(DESIGN)_spares_used.txt
-	@echo "spares: $$(wc -l < $(HANDOFF_DIR)/$(DESIGN)_spares_used.txt) cells in use, \
-	  $$(awk '!/^#/ && ($$7 == "-" || $$7 ~ /^spare_[0-9]+_low$$/)' $< | wc -l) left ($(HANDOFF_DIR)/$(DESIGN)_spares_used.txt)"
+# the hand-off list is named here, because flow/handoff.mk is read after this file
+ECO_SPARES = build/$(DESIGN)/handoff/$(DESIGN)_spares.txt
+
+spares-used: $(ECO_SPARES)
+	@awk '!/^#/ && $$7 != "-" && $$7 !~ /^spare_[0-9]+_low$$/' $< > build/$(DESIGN)/handoff/$(DESIGN)_spares_used.txt
+	@echo "spares: $$(wc -l < build/$(DESIGN)/handoff/$(DESIGN)_spares_used.txt) cells in use, \
+	  $$(awk '!/^#/ && ($$7 == "-" || $$7 ~ /^spare_[0-9]+_low$$/)' $< | wc -l) left (build/$(DESIGN)/handoff/$(DESIGN)_spares_used.txt)"
 
 # the change's own checks in a whole sign-off: the start check on a moved cell, the change's paths, the spares in
 # use, and the locked bench on the changed netlist
