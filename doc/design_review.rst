@@ -5,7 +5,8 @@ The plan was reviewed twice before design work, by readers who had only the requ
 below is a case that failed on the plan as it stood, with the fix that the specification now carries and the test or
 run that covers it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, and rows T1 to T5 from a
 review of release 1.0, rows P1 to P5 from the review of the power recovery plan of release 1.2, rows U1 to U7 from a
-review of release 1.1, and row U8 on the clock gating of release 1.2. Every row has a test or run. The bench runs and
+review of release 1.1, row U8 on the clock gating of release 1.2, rows M1 to M5 from the review of the DAC mute plan
+of release 1.3, and rows V1 to V5 from a review of release 1.2. Every row has a test or run. The bench runs and
 sign-off's checks are those of every whole sign-off run, and the unit tests run in CI.
 
 .. list-table::
@@ -243,9 +244,10 @@ sign-off's checks are those of every whole sign-off run, and the unit tests run 
    * - U6
      - Release 1.1 was not rebuilt from a clean checkout of its own release commit.
      - low
-     - Release 1.2 is rebuilt by ``make signoff`` from a clean checkout of its release commit and compared with the
-       README.
-     - run record "Release 1.2"
+     - Release 1.2 was rebuilt by ``make signoff`` and ``make signoff LEVEL=spurwing_dpd_m3`` from a clean checkout of
+       its release commit f18acb7. Every figure of its README, the own checks, the four-state check, the view check
+       and the hold reports repeated, and sign-off failed only the lock, which the limits of release 1.3 had joined.
+     - run record "Release 1.2", section "Rebuild of the release commit"
    * - U7
      - Two whole sign-offs side by side ran out of memory on a 47 GB machine.
      - low
@@ -259,3 +261,75 @@ sign-off's checks are those of every whole sign-off run, and the unit tests run 
        as its test enable.
      - the locked bench at both depths with its clock gate check on every ICGx1, the gate-level runs of sign-off,
        the scan shift simulation, and sign-off's gating checks in both modes
+   * - M1
+     - The mute was first planned as ``CONTROL[3]``. The trainer clears ``TRAIN_ENABLE`` in once mode, so a host that
+       reads ``CONTROL``, sees the swap taken and writes back 0xB starts training again, and a plain write of 0x8
+       turns predistortion and training off.
+     - high
+     - Write-one bits ``COMMAND[3]`` (``MUTE``) and ``COMMAND[4]`` (``UNMUTE``) and the state in ``STATUS[9]``; both
+       bits in one write leave the output unmuted. No register is read, modified and written back.
+     - the patched bench's mute run during once-mode training, which sees ``TRAIN_ENABLE`` cleared by the swap alone
+   * - M2
+     - The locked bench writes 0xFFFF_FFF8 to ``CONTROL``, so a mute in bit 3 would blank the DAC for hundreds of
+       cycles while its scoreboard compares ``dac_valid`` every cycle.
+     - high
+     - The mute lives in ``COMMAND`` and ``STATUS[9]``, which the locked bench never sets or sees set. The patched
+       bench teaches its scoreboard, write tracking and model a mute window in the form of the ``PD_ENABLE`` window,
+       and every locked check stays.
+     - the locked bench, unchanged, as an extra bench on the patched RTL and on the changed netlist; the patched
+       bench's mute runs in sign-off's bench and gate-level checks
+   * - M3
+     - A spare flop on a trainer leaf or a macro's gated clock misses the one-cycle write while that gate is closed,
+       so ``DAC_MUTED`` never changes while the write returns done.
+     - high
+     - The flop takes the free-running clk_dp leaf of a DAC output register, and the one added sink is listed under
+       ``[frozen]`` except. Skew, insertion and the DAC port hold are restated after the change.
+     - sign-off's equivalence (clocks) and frozen check; the clock tree check and hold report on the changed layout
+   * - M4
+     - A router that reroutes neighbours and clock trunks around the change moves hold on unrelated paths (+6.9 ps at
+       FF), which a metal-only change cannot pad, and most masks change.
+     - high
+     - Only the change's nets are routed, every other net is held as special wiring, the route stays on M2 to M4, the
+       held layers are named in ``[frozen]`` and ``nets_rerouted`` is bounded to the 23 nets of the change.
+     - sign-off's frozen check (base layers, the layers from V4 up, ``nets_rerouted``) and slack at FF in both modes
+       on sign-off's parasitics
+   * - M5
+     - The start was the release 1.2 database as make rebuilds it, with nothing recorded of that layout, and the
+       thread count was an environment setting.
+     - high
+     - A digest of release 1.2's final layout, made from a rebuild of its release commit, is committed, the change
+       stops on a start that differs from it, and the layout tools' thread count is fixed in the flow's settings.
+     - ``make check-eco-start`` at the start of the change, sign-off's rebuilt check, and ``make test-eco-start``, in
+       which the check stops on a start with one cell moved
+   * - V1
+     - ``signoff run --release`` was not run on ``spurwing_dpd_m3`` at release 1.2.
+     - low
+     - It is run on the derivative's release 1.2 verdict layout, rebuilt from the release commit.
+     - run record "Release 1.3", section "Release run of the derivative"
+   * - V2
+     - doc/integration.rst named a covariance write-data pin as the released level's worst hold at FF, while the hold
+       report and the release record named the reference capture's ``wd_in[43]``.
+     - low
+     - Sign-off's own report names ``u_trainer.u_lane0.u_covariance.u_macro/wdata_in[63]`` (+6.9 ps), and the
+       documents name it as sign-off's. The hold report's worst (+7.6 ps at ``u_capture.u_ref_ram.u_macro/wd_in[43]``)
+       is named as the hold report's own.
+     - README, doc/integration.rst and the release records against sign-off's report.json
+   * - V3
+     - Row U6 said that release 1.2 was rebuilt from its release commit before that had been run.
+     - low
+     - A row's fix and test state what was done, and what was not done stays open in the README.
+     - row U6 against run record "Release 1.2"
+   * - V4
+     - The ECO's hold floor keeps 0.2 ps over the largest loss measured between the flow and sign-off, and the
+       metal-only change adds paths that no repair can pad.
+     - medium
+     - The change's own paths are timed through each spare cell in use, on sign-off's parasitics, in both modes at
+       SS, TT and FF, against that loss.
+     - ``make eco-paths`` in the whole run of ``spurwing_dpd_eco1`` (run record "Release 1.3")
+   * - V5
+     - CI passed in 21 min 6 s with a sign-off sharing the machine, and the third level adds its own benches and
+       mutants.
+     - low
+     - The third level's part of CI is its lock, design, both benches, coverage and mutants, with no placement, and
+       the time of each level's part is recorded.
+     - run record "Release 1.3", section "CI"

@@ -505,3 +505,69 @@ At the end the block has 70,642 cells, 15.9% of them SLVT, and hold buffers take
 the project's own check, 2.84 points of it on scan paths. The mean insertion of ``clk_dp`` is 307.8 ps at SS,
 228.9 ps at TT and 184.6 ps at FF, and ``clk_lb`` is within 1.4 ps of it at every corner. Utilization is 56.4% at the
 end.
+
+Metal-only change
+-----------------
+
+``spurwing_dpd_eco1`` adds the DAC mute to release 1.2's routed layout of ``spurwing_dpd`` with eleven spare cells of two
+clusters and 23 nets. No cell is added, removed, moved or resized, and every other net keeps its wiring. The flow
+(``flow/eco1.mk``) has four steps on the rebuilt start.
+
+#. ``scripts/layout_digest.py`` compares the start with ``eco/spurwing_dpd_release_1_2.digest`` and stops on any
+   difference in the cells, the fill, the pins, the blockages or the wiring.
+#. ``flow/eco1_edit.tcl`` moves the spare pins off their clusters' tie nets onto the change's nets. Each pin is
+   checked against the net that it must leave, so a start with other names stops here. A net that lost a pin loses its
+   wiring, and a net that only gained one keeps it. Every other net's wiring then becomes special wiring of the same
+   shapes, which the router neither rips up nor moves.
+#. ``flow/eco1_route.tcl`` routes the 23 regular nets on M2 to M4, without timing, and mends antennas with metal
+   alone. The route must end with no violation.
+#. ``flow/eco1_splice.py`` takes the routed nets into the edited layout, checks that no other net differs from the
+   start, and names the layers that the change draws on. ``flow/eco1_finish.tcl`` runs the router's check and writes the
+   database, the netlist and the timing report, and the GDS is merged as for the other levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare cell
+     - function
+     - inputs
+   * - ``spare_3_dffhqnx1_0``
+     - ``DAC_MUTED``, clocked by ``clknet_leaf_16__012617_``, the free-running leaf of ``dac_data[11]``
+     - the next state from ``spare_3_nor2x1_0``
+   * - ``spare_3_nor2x1_0``
+     - next state, 0 in reset
+     - the clk_dp reset at the valid branch, and the next state inverted
+   * - ``spare_3_invx1_0``
+     - ``DAC_MUTED`` from the flop's QN
+     - the flop
+   * - ``spare_3_ao22x1_0``
+     - not valid, or muted, into the OR that clears the DAC output registers
+     - ``valid_line[8]`` (QN) on both A pins, ``DAC_MUTED`` on both B pins
+   * - ``spare_20_aoi21x1_0``
+     - a COMMAND write with ``MUTE`` or ``UNMUTE``
+     - ``dp_wdata[3]`` and ``dp_wdata[4]`` (QN), and the inverted COMMAND write that feeds ``P_REINIT``
+   * - ``spare_20_invx1_0``, ``spare_20_aoi22x1_0``
+     - the next state inverted: not ``UNMUTE`` on such a write, else the state
+     - the write, ``dp_wdata[4]`` (QN) and ``DAC_MUTED``
+   * - ``spare_20_invx1_1``
+     - ``DAC_MUTED`` at the register file
+     - the flop's QN
+   * - ``spare_20_nor2x1_0``, ``spare_20_nand2x1_0``
+     - a read of ``STATUS`` while muted, inverted
+     - the inverted read request (out of reset), the inverted ``STATUS`` decode and ``DAC_MUTED``
+   * - ``spare_20_nand2x1_1``
+     - the read data of ``STATUS[9]`` into ``pending_data[9]``
+     - the AND-OR of the other registers' bit 9, and the read of ``STATUS`` while muted
+
+Cluster 3 stands 7.5 um from the valid branch and the DAC leaf, and cluster 20 beside the register file's decode and
+``pending_data[9]``, so two nets (the flop's output and its next state) cross the 40 um between them. The flop takes
+the free-running leaf of the DAC output registers, because a gated or trainer leaf would miss the one-cycle write. The
+gate stands on the valid ahead of the OR that drives the 33 DAC output registers and their rebuffer, so the OR's drive
+and its branch are kept. The change reads only nets whose wiring stays at M4 or below, since the route would redraw a
+net with wire above its top layer: the reset at the valid branch serves in place of the register file's, which runs
+up to M7.
+
+The mix lacked three things. A cluster has one tie net for all its inputs, so every use of a spare reroutes that tie
+net (two of the 23 nets). A spare flop has only an inverted output and no reset, so it needs an inverter for its state
+and a gate for its reset. There is no OR cell, so the valid gate is an AO22 with its inputs paired. A later mix would
+give each spare input its own tie and add a flop with a true output.

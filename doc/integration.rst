@@ -720,13 +720,14 @@ Results and estimates
 Hold TNS is 0 in every mode and corner. Hold buffers take 2.23% of the 9,740.9 um2 of standard cells (3,482 buffers),
 against the limit of 8%: scan 1.80%, macro pins 0.25%, cross-domain 0.03% and other 0.16%. The sign-off figures of the
 same run agree within 0.1 ps at SS and TT in function mode and at TT in shift mode. In shift mode at SS sign-off reads
-+28.8 ps at the same band A input register. At FF sign-off reads +6.9 ps in both modes, at a write-data pin of the
-covariance file of trainer lane 0, 0.7 ps below the worst of the hold report.
++28.8 ps at the same band A input register. At FF sign-off's own report names
+``u_trainer.u_lane0.u_covariance.u_macro/wdata_in[63]`` at +6.9 ps in both modes, 0.7 ps below the worst of the hold
+report, which names ``u_capture.u_ref_ram.u_macro/wd_in[43]``.
 
 The SRAMs have a typical-only model, derated by 10% in the SDC. These figures rest on it and are estimates:
 
-* the worst hold slack of both modes, +7.6 ps at FF on a write-data pin of the reference capture macro, and sign-off's
-  +6.9 ps on a write-data pin of a covariance file;
+* the worst hold slack of both modes, sign-off's +6.9 ps at FF on ``u_trainer.u_lane0.u_covariance.u_macro/wdata_in[63]``,
+  and the hold report's +7.6 ps on ``u_capture.u_ref_ram.u_macro/wd_in[43]``;
 * every timing figure of a path that starts or ends at a macro pin, in the timing models too;
 * the 314 hold buffers on macro pins, which repair the macros' 50 ps hold requirement;
 * the clock arrival at the SRAM clock pins;
@@ -756,7 +757,7 @@ The following remain:
 * ``signoff run --release`` and ``make signoff`` from a clean checkout of the release commit itself are recorded in
   the run record "Release 1.2" as far as they were run. The verdict runs were made at acd348c, which differs from the
   release commit in documents only.
-* Hold at FF has 6.9 ps of margin by sign-off at a write-data pin of a covariance file, and 7.5 ps on
+* Hold at FF has 6.9 ps of margin by sign-off at ``u_trainer.u_lane0.u_covariance.u_macro/wdata_in[63]``, and 7.5 ps on
   ``spurwing_dpd_m3`` at a write-data pin of the reference capture macro, both estimates. Any hold that the chip's
   clock tree or flat timing takes from the block's paths comes out of these margins.
 * The block takes 1.68 points of the 3% IR drop budget, which leaves 1.32 points a rail to the chip.
@@ -837,3 +838,48 @@ At FF the hold report reads the worst hold of ``spurwing_dpd`` 0.7 ps above sign
 ``spurwing_dpd_m3`` it reads 0.5 ps above sign-off in function mode, and 0.1 ps below it in shift mode at a scan input
 of the second band's mixer. Sign-off's figure is the one that binds, and the hold report's lower figure is met as
 well.
+
+DAC mute (release 1.3)
+----------------------
+
+``spurwing_dpd_eco1`` is ``spurwing_dpd`` with the DAC mute, made in the metal and via layers alone on release 1.2's
+layout. It keeps the top module ``spurwing_dpd``, every port, pin, pin order, outline, supply strap, clock, mode, port
+budget and scan port, so it replaces release 1.2's views of ``spurwing_dpd`` in the chip as they stand. Its views are
+written by ``make handoff LEVEL=spurwing_dpd_eco1`` under ``build/spurwing_dpd_eco1/handoff/``. The GDS top cell, the
+LEF macro and the Liberty cell are all named ``spurwing_dpd``, as in release 1.2, while the files carry the level's
+name.
+
+The host mutes with a write of ``COMMAND[3]`` (``MUTE``) and unmutes with ``COMMAND[4]`` (``UNMUTE``), and reads the
+state in ``STATUS[9]`` (``DAC_MUTED``). While it is set, ``dac_valid`` and ``dac_data`` are 0, and the converter
+interface, the clocks and the engine run on. The interface document, section "DAC mute of spurwing_dpd_eco1", gives the
+cycle at which the output changes over and the outcome with frame starts, swaps, captures, training and resets.
+``rst_dp_n`` clears the mute.
+
+.. list-table:: What differs from release 1.2's views of ``spurwing_dpd``
+   :header-rows: 1
+
+   * - view
+     - difference
+   * - GDS, DEF
+     - wiring of 23 nets on M1 to M4 and the cuts V1 to V3; every cell, the fill, the pins and the layers from V4 up
+       are those of release 1.2
+   * - netlist
+     - 11 spare cells connected and 11 new nets (``eco_*``); no cell added, removed or resized
+   * - LEF
+     - the same pins and outline
+   * - Liberty, SDC
+     - the same ports, arcs and constraints, from the changed layout's parasitics
+   * - SPEF
+     - the 23 changed nets
+   * - spare list
+     - ``spurwing_dpd_eco1_spares.txt`` lists every spare with the net on its inputs, and
+       ``spurwing_dpd_eco1_spares_used.txt`` the 11 that the change uses; 907 are left
+
+The change's own paths run through the eleven spare cells. On sign-off's parasitics the worst of them has +198.5 ps of
+setup at SS (into ``pending_data[9]``) and +31.4 ps of hold at FF in both modes (the same register), against the
+block's worst of +33.8 ps and +6.9 ps, which the change leaves as they were. The mute register is clocked by the
+free-running leaf ``clknet_leaf_16__012617_``, which also clocks ``dac_data[11]``.
+
+The mute register is a plain flop outside the scan chains, which keep their lengths. In shift mode it is clocked like
+every register, so its state after a shift is unknown until ``rst_dp_n`` or an ``UNMUTE``. A test that shifts and then
+captures must reset the clk_dp domain or write ``UNMUTE`` before it reads ``dac_data``.

@@ -134,8 +134,10 @@ The worst setup and hold of the clock gating checks, at the enable pins of the 1
 
 The clock tree check, now with every macro clock pin, gave an insertion of 341.2 and 339.7 ps (match 4.7 and 6.9 ps)
 and a clk_dp skew at SS of 35.1 and 47.5 ps. The loopback write clocks stand at 333.7 ps at SS on the released level
-(flow's extraction). The worst hold at FF on the released level is an SRAM write-data pin
-(``u_capture.u_ref_ram.u_macro/wd_in[43]``), an estimate, read +6.9 ps by sign-off and +7.6 ps by the hold report.
+(flow's extraction). The worst hold at FF on the released level is an SRAM write-data pin, an estimate. Sign-off's
+own report (``hold/func/FF`` and ``hold/shift/FF``) names ``u_trainer.u_lane0.u_covariance.u_macro/wdata_in[63]`` at
++6.9 ps, and the hold report names its own worst, ``u_capture.u_ref_ram.u_macro/wd_in[43]``, at +7.6 ps. (This
+sentence named the reference capture's pin with sign-off's figure until release 1.3.)
 
 Used memory, sampled every 5 s, rose from 0.9 GB to 27.7 GB during the derivative's run, with nothing else on the
 machine, so a whole run of one level needs about 27 GB. The released level's run shared the machine with CI and rose
@@ -342,3 +344,20 @@ the released level's layout of this run it fails::
 The clock tree stage now leaves a gate of several macros on the tree as release 1.1 had it, and takes off only the
 gates of one macro, whose pins arrived 6 to 13 ps (released level) and 15 to 26 ps (derivative) before the mean of the
 clk_dp registers at SS. A ``signoff run --release`` that had started on the released level's layout was stopped.
+
+Rebuild of the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 was rebuilt from a clean checkout of its release commit f18acb7, with ``make signoff`` and then ``make
+signoff LEVEL=spurwing_dpd_m3``, one at a time (31.5 and 29.7 minutes with their layouts). Both runs gave every figure
+of the release 1.2 README (setup +33.8 and +33.6 ps, hold at FF +6.9 and +7.5 ps, power 57.98 and 68.54 mW), the
+project's own checks 7 of 7, XCHECK PASS, check views PASS, and hold reports equal to the committed
+``runs/hold_report.txt`` and ``runs/hold_report_m3.txt``. Sign-off failed one item on each level, the lock, because the
+limits of ``spurwing_dpd_eco1`` joined the locked files after release 1.2; copying them into the project mends it
+(commit 5bdadcb, after which ``signoff lock`` passes).
+
+The layouts of both levels were also laid out again from a clean clone of f18acb7, side by side on 4 threads each
+(``make finish``). ``scripts/layout_digest.py`` gives each of them exactly the digest of the verdict layout at acd348c
+(cells, fill, pins, blockages, vias, supply and signal wiring), so the layout repeats from the release commit. The
+released level's digest is committed as ``eco/spurwing_dpd_release_1_2.digest``, the start of release 1.3's
+metal-only change.
