@@ -16,6 +16,23 @@ spurwing_dpd,setup_slack_ns,0.033761
 spurwing_dpd,synth_cells,60841
 spurwing_dpd,timed_endpoints,36416
 spurwing_dpd,wire_length_um,377415
+spurwing_dpd_eco1,bench_latency_cycles,16
+spurwing_dpd_eco1,bench_output_samples_per_cycle,1
+spurwing_dpd_eco1,bench_rls_update_cycles,76
+spurwing_dpd_eco1,cell_area_um2,9740.87
+spurwing_dpd_eco1,core_area_um2,20697.9
+spurwing_dpd_eco1,die_area_um2,21341.4
+spurwing_dpd_eco1,excepted_endpoints,200
+spurwing_dpd_eco1,exceptions,17
+spurwing_dpd_eco1,hold_slack_ns,0.006907
+spurwing_dpd_eco1,latency_spread_cycles,0
+spurwing_dpd_eco1,max_delays_ns,2.823
+spurwing_dpd_eco1,period_ns,0.941
+spurwing_dpd_eco1,power_mw,57.9828
+spurwing_dpd_eco1,setup_slack_ns,0.033761
+spurwing_dpd_eco1,synth_cells,60949
+spurwing_dpd_eco1,timed_endpoints,36418
+spurwing_dpd_eco1,wire_length_um,377667
 spurwing_dpd_m3,bench_latency_cycles,16
 spurwing_dpd_m3,bench_output_samples_per_cycle,1
 spurwing_dpd_m3,bench_rls_update_cycles,120
