@@ -107,9 +107,11 @@ eco-paths: $(LAYOUT_DIR)/12_finish.odb
 ECO_SPARES = build/$(DESIGN)/handoff/$(DESIGN)_spares.txt
 
 spares-used: $(ECO_SPARES)
+	@test -s $< || { echo "spares: no hand-off list $<"; exit 1; }
 	@awk '!/^#/ && $$7 != "-" && $$7 !~ /^spare_[0-9]+_low$$/' $< > build/$(DESIGN)/handoff/$(DESIGN)_spares_used.txt
 	@echo "spares: $$(wc -l < build/$(DESIGN)/handoff/$(DESIGN)_spares_used.txt) cells in use, \
 	  $$(awk '!/^#/ && ($$7 == "-" || $$7 ~ /^spare_[0-9]+_low$$/)' $< | wc -l) left (build/$(DESIGN)/handoff/$(DESIGN)_spares_used.txt)"
+	@test -s build/$(DESIGN)/handoff/$(DESIGN)_spares_used.txt || { echo "spares: none in use"; exit 1; }
 
 # the change's own checks in a whole sign-off: the start check on a moved cell, the change's paths, the spares in
 # use, and the locked bench on the changed netlist

@@ -213,3 +213,36 @@ layout and a partial sign-off shared the machine. The three levels run side by s
 
 The unit tests took 20 to 339 s each. The aim of 20 minutes was missed on a shared machine. The mutants of the three
 levels, which run at once, are the longest part.
+
+Worst paths
+~~~~~~~~~~~
+
+``make worst-paths LEVEL=spurwing_dpd_eco1`` on the verdict layout, with the flow's timer on sign-off's parasitics, one
+session a mode and corner (slack in ps, unit of the endpoint):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and check
+     - five worst
+   * - func SS setup
+     - 33.7 u_trainer, 34.9 u_trainer, 35.3 u_trainer, 36.0 u_mixer_a, 36.4 u_predistorter
+   * - func FF hold
+     - 7.6 u_trainer, 7.9 u_capture, 8.1 u_capture, 8.5 u_capture, 9.1 u_capture
+   * - shift SS setup
+     - 902.6 u_lb_reset_sync, 902.8 u_dp_reset_sync, 902.9 u_ring_reset_sync, 4465.5 u_ring_node, 4471.2 u_reg_bridge
+   * - shift FF hold
+     - 7.6 u_trainer, 7.9 u_capture, 8.1 u_capture, 8.5 u_capture, 9.1 u_capture
+
+The worst setup is the trainer's scalar unit (``product[36]``), as in release 1.2, and the worst hold at FF is the
+write data of covariance lane 0, read +7.6 ps by this timer and +6.9 ps by sign-off, an estimate. No path of the change
+is among them.
+
+Used memory, sampled every 5 s, peaked at 35.2 GB while the release run of this layout shared the machine with the
+verdict run's own checks and hand-off; a whole sign-off alone needs about 27 GB.
+
+``make spares-used`` was run again after the verdict run, at commit ee0e535, because the rule of 9f2f0e1 read the
+hand-off list through a variable that was not yet set and wrote an empty list (it printed "0 cells in use, 0 left"
+and did not fail). The rule now fails on a missing list and on an empty result. Again it gives::
+
+    spares: 11 cells in use,   907 left (build/spurwing_dpd_eco1/handoff/spurwing_dpd_eco1_spares_used.txt)
