@@ -754,9 +754,9 @@ gates").
 
 The following remain:
 
-* ``signoff run --release`` and ``make signoff`` from a clean checkout of the release commit itself are recorded in
-  the run record "Release 1.2" as far as they were run. The verdict runs were made at acd348c, which differs from the
-  release commit in documents only.
+* ``signoff run --release`` passed on both levels (on the derivative at release 1.3, run record "Release 1.3"), and
+  ``make signoff`` of both levels from a clean checkout of the release commit f18acb7 repeated every figure (run record
+  "Release 1.2", section "Rebuild of the release commit").
 * Hold at FF has 6.9 ps of margin by sign-off at ``u_trainer.u_lane0.u_covariance.u_macro/wdata_in[63]``, and 7.5 ps on
   ``spurwing_dpd_m3`` at a write-data pin of the reference capture macro, both estimates. Any hold that the chip's
   clock tree or flat timing takes from the block's paths comes out of these margins.
