@@ -31,3 +31,4 @@ signoff_m3_verdict_1_2_clean,sign-off,3,5499bac,65442,,9854,10716.8,33.6,0,7.5,0
 signoff_release_1_2,sign-off,2,5499bac,60841,,8819,9740.9,33.8,0,6.9,0,0,15.2,signoff run --release on the clean-clone verdict layout of acd348c: SIGNOFF PASS 29 passed
 signoff_m3_release_1_3,sign-off,3,5499bac,65442,,9854,10716.8,33.6,0,7.5,0,0,16.6,signoff run --release of spurwing_dpd_m3 at ed7470c on its layout rebuilt from a clean clone of f18acb7 (digest equal to the verdict layout of acd348c): SIGNOFF PASS 29 passed
 signoff_eco1_verdict_1_3_clean,sign-off,2,9f2f0e1,60949,,8820,9740.9,33.8,0,6.9,0,0,15.2,make signoff LEVEL=spurwing_dpd_eco1 from a clean clone at 9f2f0e1 (release 1.2's layout rebuilt and held to its digest; 11 spare cells and 23 nets changed): SIGNOFF PASS 30 passed; frozen 0 cells added/removed/moved/resized and 23 nets rerouted; own checks 7 of 7; power 57.98 mW
+signoff_eco1_release_1_3,sign-off,2,9f2f0e1,60949,,8820,9740.9,33.8,0,6.9,0,0,15.2,signoff run --release of spurwing_dpd_eco1 on the verdict layout of the clean clone at 9f2f0e1: SIGNOFF PASS 31 passed; record 19 of 19

@@ -173,6 +173,23 @@ where release 1.2's report named ``u_capture.u_ref_ram.u_macro/wd_in[43]`` at th
 ports read 1.2 to 1.6 ps more than the committed release 1.2 report (band A +32.5, band B +43.8, loopback +29.0 ps);
 the mean arrival of scan_clk moved by 0.1 ps, and the rest of the cause was not traced.
 
+Release run of spurwing_dpd_eco1
+--------------------------------
+
+In the same clone, on the verdict run's layout and with the figures that it recorded, ``signoff run
+signoff/spurwing_dpd_eco1.toml --release`` gave::
+
+    PASS  frozen       14 of 14 items passed, 685 s
+    PASS  rtl          7 of 7 items passed, 2051 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS spurwing_dpd_eco1: 31 passed; not applicable: antenna, levels, faults
+
+At a release the extra benches (the locked bench and the clock gate check) do not count for coverage and mutants,
+which the patched bench met alone: lines 98.9%, branches 97.4%, mutants 29 of 30 and 17 of 20. Mutant 25 (the test
+enable of a clock gate inverted) survives the patched bench alone and is caught by the clock gate check, as on the
+released level.
+
 Release run of the derivative
 -----------------------------
 

@@ -7,103 +7,124 @@ compares captured DAC samples with the loopback from the power amplifier, refill
 at a frame boundary. A byte-wide register ring configures the engine. Clocks are clk_dp, clk_lb and clk_ring plus
 scan, signed off in a functional and a scan-shift mode at SS, TT and FF.
 
-The engine is built as two flat levels from one RTL. `spurwing_dpd` has a memory depth of two taps and 9 SRAM macros.
-`spurwing_dpd_m3` is the planned configuration, three taps and 11 macros, a wrapper that instantiates the same engine
-(the plan, section "Levels"). Release 1.2 gates every SRAM clock pin to its macro's access cycles and adds spare cells
-for metal-only fixes (the plan, section "Power and spare cells").
+The engine is built as three flat levels from one RTL. `spurwing_dpd` has a memory depth of two taps and 9 SRAM
+macros. `spurwing_dpd_m3` is the planned configuration, three taps and 11 macros, a wrapper that instantiates the same
+engine (the plan, section "Levels"). Release 1.2 gates every SRAM clock pin to its macro's access cycles and adds spare
+cells for metal-only fixes (the plan, section "Power and spare cells"). Release 1.3 adds a DAC mute to `spurwing_dpd`
+as a change of its metal layers alone, the level `spurwing_dpd_eco1`, built from spare cells on release 1.2's routed
+layout (the plan, section "DAC mute, a metal-only change").
 
-| `spurwing_dpd`, 184.248 x 115.830 um | `spurwing_dpd_m3`, 192.672 x 121.230 um |
-|---|---|
-| ![spurwing_dpd](doc/layout.png) | ![spurwing_dpd_m3](doc/layout_m3.png) |
+| `spurwing_dpd`, 184.248 x 115.830 um | `spurwing_dpd_m3`, 192.672 x 121.230 um | `spurwing_dpd_eco1`, 184.248 x 115.830 um |
+|---|---|---|
+| ![spurwing_dpd](doc/layout.png) | ![spurwing_dpd_m3](doc/layout_m3.png) | ![spurwing_dpd_eco1](doc/layout_eco1.png) |
 
-Routed layouts of the release 1.2 verdict runs (`make final-picture`, scaled to 1000 pixels): table macros in the
-centre above the tap multipliers, capture and covariance macros flush with the north edge, converter pins on the
-south edge.
+Routed layouts (`make final-picture`, scaled to 1000 pixels) of the release 1.2 verdict runs and of the release 1.3
+verdict run of `spurwing_dpd_eco1`: table macros in the centre above the tap multipliers, capture and covariance macros
+flush with the north edge, converter pins on the south edge. The change of `spurwing_dpd_eco1` is 346 um of new wire on
+M2 to M4 between the DAC valid branch in the south centre and the register file west of centre, too small to see at
+this scale.
 
 ## Status
 
-**Release 1.2.** Both levels are signed off. A clean clone of commit acd348c with an empty `build/` laid out both
-levels side by side (`make finish`) and then ran `make signoff` and `make signoff LEVEL=spurwing_dpd_m3`, one at a time.
-Each ended in `SIGNOFF PASS` (28 passed), and the project's own checks (7 of 7), the four-state reset check, the view
-check and the hold report passed on the same layouts. The commits after acd348c change only documents, run records and
-the layout pictures. The run record "Release 1.2" gives the verdict lines, and also the first verdict run, whose
-loopback write clocks were found over the insertion limit.
+**Release 1.3.** `spurwing_dpd_eco1` is signed off. A clean clone of commit 9f2f0e1 with an empty `build/` ran
+`make signoff LEVEL=spurwing_dpd_eco1`, which rebuilt release 1.2's layout of `spurwing_dpd`, checked it against the
+committed digest and made the change on it: "SIGNOFF PASS spurwing_dpd_eco1: 30 passed; not applicable: antenna, levels, faults, record" (record had no row of the level yet and wrote one). The project's own checks (7 of 7), the four-state reset check, the view check, the hold report, the start check on a moved cell, the change's paths and the locked bench on the changed netlist passed in the same run. Then `signoff run --release` on the same layout gave
+"SIGNOFF PASS spurwing_dpd_eco1: 31 passed; not applicable: antenna, levels, faults" (record 19 of 19). `signoff run --release` of `spurwing_dpd_m3` on its release 1.2 verdict layout, rebuilt from the release
+commit f18acb7 and checked from commit ed7470c, gave "SIGNOFF PASS spurwing_dpd_m3: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults". `spurwing_dpd` and `spurwing_dpd_m3` stay at release 1.2, whose figures below come
+from its verdict runs at acd348c; a rebuild of its release commit f18acb7 repeated every one of them. The run record
+"Release 1.3" gives the verdict lines, the worst paths and the frozen check.
 
-| target (specification) | limit | `spurwing_dpd` | `spurwing_dpd_m3` |
-|---|---|---|---|
-| latency, band pins to DAC pins | at most 18 cycles, spread 0 | 16, spread 0 | 16, spread 0 |
-| throughput | 1 sample a clk_dp cycle | 1.0 | 1.0 |
-| RLS update interval | at most 128 cycles at three taps | 76 at two taps (bench) | 120 (bench) |
-| setup at SS with OCV | met | +33.8 ps | +33.6 ps |
-| hold at SS / TT / FF, func | met | +29.6 / +19.7 / +6.9 ps | +18.2 / +16.5 / +7.5 ps |
-| hold at SS / TT / FF, shift | met | +28.8 / +19.7 / +6.9 ps | +23.6 / +16.5 / +7.5 ps |
-| hold buffers, by cause | under 8% of cell area | 2.23%: scan 1.80, macro pins 0.25, cross-domain 0.03, other 0.16 | 2.24%: scan 1.87, macro pins 0.18, cross-domain 0.02, other 0.17 |
-| scan chains | 8 within 10%, lockups | 1,101 to 1,104 flops (0.27%) | 1,230 to 1,233 flops (0.24%) |
-| skew, clk_dp at SS / TT / FF, macro pins included | 80 ps | 35.1 / 22.3 / 18.8 ps | 47.5 / 36.2 / 29.2 ps |
-| insertion of clk_dp and clk_lb, match | 350 ps, 40 ps | 341.2 ps, 4.7 ps | 339.7 ps, 6.9 ps |
-| SLVT share | at most 25% | 15.2% | 16.6% |
-| starting utilization | 53% | 52.78% (55.88% at the end) | 52.74% (56.09% at the end) |
-| routing layers | M1 to M7 | M2 to M7, 0 DRC | M2 to M7, 0 DRC |
-| static IR drop | 3% a rail | 1.68% | 1.81% |
-| port hold at FF (func / shift, worst interface) | met | DAC output +15.2 / +12.8 ps | DAC output +16.7 / +13.6 ps |
-| coverage, lines / branches | 90% | 98.9% / 97.4% | 98.9% / 97.4% |
-| mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 28 of 30, 16 of 20 |
-| size | about 65,500 cells at three taps (corrected plan) | 60,669 logic cells | 65,274 logic cells |
+| target (specification) | limit | `spurwing_dpd` | `spurwing_dpd_m3` | `spurwing_dpd_eco1` |
+|---|---|---|---|---|
+| latency, band pins to DAC pins | at most 18 cycles, spread 0 | 16, spread 0 | 16, spread 0 | 16, spread 0 |
+| throughput | 1 sample a clk_dp cycle | 1.0 | 1.0 | 1.0 |
+| RLS update interval | at most 128 cycles at three taps | 76 at two taps (bench) | 120 (bench) | 76 at two taps (bench) |
+| setup at SS with OCV | met | +33.8 ps | +33.6 ps | +33.8 ps |
+| hold at SS / TT / FF, func | met | +29.6 / +19.7 / +6.9 ps | +18.2 / +16.5 / +7.5 ps | +29.6 / +19.8 / +6.9 ps |
+| hold at SS / TT / FF, shift | met | +28.8 / +19.7 / +6.9 ps | +23.6 / +16.5 / +7.5 ps | +28.9 / +19.8 / +6.9 ps |
+| hold buffers, by cause | under 8% of cell area | 2.23%: scan 1.80, macro pins 0.25, cross-domain 0.03, other 0.16 | 2.24%: scan 1.87, macro pins 0.18, cross-domain 0.02, other 0.17 | 2.23%: scan 1.80, macro pins 0.25, cross-domain 0.03, other 0.16 |
+| scan chains | 8 within 10%, lockups | 1,101 to 1,104 flops (0.27%) | 1,230 to 1,233 flops (0.24%) | 1,101 to 1,104 flops (0.27%) |
+| skew, clk_dp at SS / TT / FF, macro pins included | 80 ps | 35.1 / 22.3 / 18.8 ps | 47.5 / 36.2 / 29.2 ps | 35.1 / 22.3 / 18.8 ps |
+| insertion of clk_dp and clk_lb, match | 350 ps, 40 ps | 341.2 ps, 4.7 ps | 339.7 ps, 6.9 ps | 341.2 ps, 4.7 ps |
+| SLVT share | at most 25% | 15.2% | 16.6% | 15.2% |
+| starting utilization | 53% | 52.78% (55.88% at the end) | 52.74% (56.09% at the end) | 52.78% (55.88% at the end) |
+| routing layers | M1 to M7 | M2 to M7, 0 DRC | M2 to M7, 0 DRC | M2 to M7, 0 DRC |
+| static IR drop | 3% a rail | 1.68% | 1.81% | 1.68% |
+| port hold at FF (func / shift, worst interface) | met | DAC output +15.2 / +12.8 ps | DAC output +16.7 / +13.6 ps | DAC output +15.2 / +12.8 ps |
+| coverage, lines / branches | 90% | 98.9% / 97.4% | 98.9% / 97.4% | 98.9% / 97.4% |
+| mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 28 of 30, 16 of 20 | 30 of 30, 17 of 20 |
+| size | about 65,500 cells at three taps (corrected plan) | 60,669 logic cells | 65,274 logic cells | 60,775 cells of the reference netlist, 11 spare cells in use |
 
 Power at the workload (`test=workload`, TT, sign-off's power check), against the project's own goal of 15% under
 release 1.1 (mW):
 
-| figure | `spurwing_dpd` 1.1 | `spurwing_dpd` 1.2 | `spurwing_dpd_m3` 1.1 | `spurwing_dpd_m3` 1.2 |
-|---|---|---|---|---|
-| total (goal) | 82.25 | 57.98 (69.9) | 95.96 | 68.54 (81.5) |
-| internal / switching / leakage | 48.56 / 11.39 / 1.30 | 24.50 / 11.18 / 1.31 | 57.35 / 13.00 / 1.61 | 30.09 / 12.85 / 1.59 |
-| clock / sequential / combinational | 5.08 / 13.38 / 11.60 | 4.63 / 13.40 / 11.56 | 5.69 / 15.31 / 13.28 | 5.58 / 15.28 / 13.10 |
-| macro, with the fixed 21 and 24 mW of the configuration | 52.19 | 28.39 | 61.68 | 34.58 |
+| figure | `spurwing_dpd` 1.1 | `spurwing_dpd` 1.2 | `spurwing_dpd_m3` 1.1 | `spurwing_dpd_m3` 1.2 | `spurwing_dpd_eco1` 1.3 |
+|---|---|---|---|---|---|
+| total (goal) | 82.25 | 57.98 (69.9) | 95.96 | 68.54 (81.5) | 57.98 (69.9) |
+| internal / switching / leakage | 48.56 / 11.39 / 1.30 | 24.50 / 11.18 / 1.31 | 57.35 / 13.00 / 1.61 | 30.09 / 12.85 / 1.59 | 24.50 / 11.18 / 1.31 |
+| clock / sequential / combinational | 5.08 / 13.38 / 11.60 | 4.63 / 13.40 / 11.56 | 5.69 / 15.31 / 13.28 | 5.58 / 15.28 / 13.10 | 4.63 / 13.41 / 11.56 |
+| macro, with the fixed 21 and 24 mW of the configuration | 52.19 | 28.39 | 61.68 | 34.58 | 28.39 |
 
-Every figure of release 1.2 comes from its verdict runs at acd348c (`runs/signoff.csv`, `runs/hold_report.txt`,
-`runs/hold_report_m3.txt`, `make own-checks` in the same runs); those of release 1.1 from the run record "Power at the
+Figures of release 1.2 come from its verdict runs at acd348c (`runs/signoff.csv`, `runs/hold_report.txt`,
+`runs/hold_report_m3.txt`, `make own-checks` in the same runs), those of `spurwing_dpd_eco1` from its verdict run at
+9f2f0e1 (`runs/signoff.csv`, `runs/hold_report_eco1.txt`), and those of release 1.1 from the run record "Power at the
 workload, release 1.1". Figures that `signoff` marks as estimates rest on typical-only SRAM models: every path, power
-and IR figure that touches a macro, the macro power and its saving above, and the worst hold at FF of the released
-level (an SRAM write-data pin) among them.
+and IR figure that touches a macro, the macro power, and the worst hold at FF (an SRAM write-data pin) among them.
 
-A whole `make signoff` of one level takes 35 to 45 minutes on 4 threads a tool and needs about 27 GB: used memory rose
-from 0.9 to 27.7 GB during the derivative's run, sampled every 5 s with nothing else on the machine. Two whole
-sign-offs side by side do not fit in 47 GB, so run one level at a time.
+The metal-only change, by sign-off's frozen check against release 1.2's final layout:
 
-Closed since release 1.1:
+| figure | goal | `spurwing_dpd_eco1` |
+|---|---|---|
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 |
+| nets rerouted | at most the change's 23 | 23 (11 new, 8 that gained a pin, 4 that lost one) |
+| base layers, placement, ports, pins, pin order, outline | unchanged | unchanged |
+| clock tree | unchanged but the one sink added | the mute register's clock pin on `clknet_leaf_16__012617_` |
+| layers V4, M5, V5, M6, V6, M7 | unchanged | unchanged; the change draws on M1 to M4 and V1 to V3 |
+| spare cells | | 11 used, 907 left |
 
-- Macro clock gates: every SRAM clock pin runs only in its macro's access cycles, which lowered power at the workload
-  by 29% on both levels with every target kept. Register gating is left as the next lever (about 7 mW at depth two).
-- Spare cells: 51 and 56 clusters of 18 cells, every point of the core within 16 um of one, listed as a hand-off view.
-- A round of the ECO ends with its hold repair, so a resized hold buffer can no longer undo it, and its margin and
-  floor are 8 and 7 ps.
-- DAC output hold is counted from the mean clock arrival, as the neighbour sees it, in the hold report and the flow
-  (run record "DAC output hold"); sign-off reads those ports 14 to 16 ps higher at FF.
-- The frame rule while the loopback toggle stands still is in the interface document, and a unit test of the frame
-  timer catches mutant 21.
+A whole `make signoff` of one level takes 35 to 45 minutes on 4 threads a tool and needs about 27 GB. Two whole
+sign-offs side by side do not fit in 47 GB, so run one level at a time. `make signoff LEVEL=spurwing_dpd_eco1` also
+lays out `spurwing_dpd` when its layout is not built yet.
+
+Closed since release 1.2:
+
+- The DAC mute on `spurwing_dpd_eco1`: `COMMAND[3]` and `COMMAND[4]` mute and unmute, `STATUS[9]` reads the state,
+  built from 11 spare cells with only 23 nets routed, signed off with the locked bench passing unchanged on the
+  patched RTL and on the changed netlist.
+- A digest of release 1.2's final layout is committed, the change stops on a rebuilt start that differs from it (seen
+  on a copy with one cell moved), and the layout tools' thread count is fixed in the flow's settings.
+- `signoff run --release` passed on the derivative, and release 1.2 repeated every figure when rebuilt from a clean
+  checkout of its release commit.
+- The documents name sign-off's own worst hold endpoint of the released level,
+  `u_trainer.u_lane0.u_covariance.u_macro/wdata_in[63]` at +6.9 ps, apart from the hold report's own.
 
 Open, and noticed:
 
-- `signoff run --release` passed on the released level (29 passed, record within 2%) and was not run on the
-  derivative, and `make signoff` from a clean checkout of the release commit itself was not run, for lack of time.
-  The verdict runs were made from a clean checkout of acd348c.
-- The ECO's floor of 7 ps keeps only 0.2 ps over the largest loss between the flow and sign-off now measured (6.8 ps
-  at a covariance write-data pin of the derivative's first release 1.2 layout, run record "Hold repair at its
-  cause"); 2 ps would need a floor of 9 ps and new layouts of both levels. The released level's verdict layout reads
-  +6.9 ps at sign-off against the flow's +8.3 ps.
-- The derivative's draw leaves 21 (caught by the frame timer's unit test), 22 and 105 (too-wide gate enables, caught
-  by the trainer unit test's covariance clock check), 96, 97 and 103; the released level's 94, 96 and 97 (run record
-  "Surviving mutants and a loop delay of zero"). Only the covariance files' gates have a check of their own that
-  sees an enable that is too wide.
-- Equivalence of the gated RTL with release 1.1 is refused at exactly the gated macro clock pins, as it must be, and a
-  check at the ports with the SRAMs modelled was not decided (run record "Equivalence of release 1.2 against release
-  1.1"); the function at the ports rests on the locked bench at both depths.
-- Skew of clk_dp rose to 35.1 and 47.5 ps at SS, within 80 ps. The clock tree check now counts the macro clock pins,
-  which the gated macros reach 4 to 16 ps before the registers' mean; the rest was not traced.
-- The bench's CPU time at three taps was 39.4 to 44 s in runs that shared the machine, against the 40 s above which
-  sign-off notes that gate-level runs and mutants slow down.
-- CI passed `.ci/run` on a clean clone at 8a7632b in 21 min 6 s while a sign-off run shared the machine, just over the
-  aim of 20 minutes.
+- `make signoff LEVEL=spurwing_dpd_eco1` from a clean checkout of the release 1.3 commit itself was started after
+  that commit; its comparison with this README is recorded in the run record "Release 1.3" once it has ended, and
+  until then it is not run.
+- The change's reference netlist was not proved against the patched RTL by the project's equivalence checker, which
+  decided no point within its budget of an hour (run record "Release 1.3"). Sign-off's `rtl` check compares the
+  changed layout with the patched RTL and passed, with its random runs for the points that it does not prove.
+- The patched bench knows the cycle in which a mute write takes effect only to within the bridge's write window
+  (about 46 cycles); it checks one clean change-over in that window, so a mute that acted a few cycles late within
+  it would pass. The draw put one mutant in the mute logic (caught); six mutants of the mute made by hand were each
+  caught by one of the two mute runs.
+- The locked bench's `workload` run counts 3,999 valid samples in its 4,000-cycle window in the simulator's
+  event-driven form, on the RTL too, and passes in its Verilator form, which sign-off also uses; the locked bench is
+  left as it is.
+- The spare mix lacks a tie per input (each use of a spare reroutes its cluster's tie net), a flop with a true
+  output and an OR cell (doc/floorplan.rst, section "Metal-only change").
+- The ECO's floor of 7 ps in the layout flow of both released levels keeps only 0.2 ps over the largest loss between
+  the flow and sign-off measured so far (6.8 ps); 9 ps would need new layouts. The change's own paths are judged on
+  sign-off's parasitics and have +31.4 ps of hold at FF.
+- Surviving mutants of the released levels and of `spurwing_dpd_eco1` (94, 96 and 97, none in the mute logic) are as
+  in the run record "Surviving mutants and a loop delay of zero".
+- Skew of clk_dp at 35.1 and 47.5 ps at SS (within 80 ps) was not traced, and sign-off's DAC output hold in shift mode
+  fell by 1.2 ps with the change (+29.8 ps), also not traced.
+- CI passed `.ci/run` on a clean clone at 9f2f0e1 in 26 min 32 s, over the aim of 20 minutes, while a layout and a
+  partial sign-off shared the machine; each level's sources' checks took 15.5 to 17 minutes, most of it the mutants.
 
 ## Hand-off
 
@@ -121,6 +142,7 @@ the use of each view and the known weaknesses. None of the views is committed; m
 | `doc/` | the plan (specification, floorplan and clocking), interface, trainer specification, design review, floorplan, integration notes |
 | `rtl/` | SystemVerilog, one module per file, with the derivative's top |
 | `designs/` | the derivative's design description (the released level's is `design.json`) |
+| `eco/` | the metal-only change's patch of the RTL, model and bench, its design description, its make include and the committed digest of release 1.2's layout |
 | `tb/` | the self-checking top-level testbench, the clock gate check and the SRAM models |
 | `model/` | the bit-exact Python reference model and the vector generator |
 | `tests/` | unit tests, generated vectors (`tests/cases/`), bad inputs for the project's own checks |
@@ -136,12 +158,13 @@ the use of each view and the known weaknesses. None of the views is committed; m
 The project needs the `signoff` command (the sign-off), Verilator, OpenROAD, KLayout, ImageMagick for the picture,
 Python 3.11 or newer with NumPy, and the four tools listed in `tools/README.rst`. `build/` holds every generated file.
 
-Every target builds the released level `spurwing_dpd` by default, and the derivative with `LEVEL=spurwing_dpd_m3`
-(for instance `make signoff LEVEL=spurwing_dpd_m3`). Each level has its own folder under `build/`.
+Every target builds the released level `spurwing_dpd` by default, the derivative with `LEVEL=spurwing_dpd_m3` (for
+instance `make signoff LEVEL=spurwing_dpd_m3`) and the metal-only change with `LEVEL=spurwing_dpd_eco1`. Each level
+has its own folder under `build/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test (`.ci/run` calls it): for both levels side by side, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, equivalence of the placed netlist, `signoff run --early` and the floorplan check, with the unit tests beside them |
+| `make ci` | the landing test (`.ci/run` calls it): for `spurwing_dpd` and `spurwing_dpd_m3` side by side, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, equivalence of the placed netlist, `signoff run --early` and the floorplan check, and for `spurwing_dpd_eco1`, which has no placement of its own, the same sources' checks on the patched copy with the locked bench as a second bench, all beside the unit tests |
 | `make unit-tests` | the reference model's self-test, the data path and the ring node in two and four states, the trainer at three taps (prints `FIGURE rls_update_cycles_3taps`, fails above 128), the capture, the register file and the frame timer; logs in `build/unit/` |
 | `make synth`, `make place`, `make finish` | synthesis, the layout through detailed placement, and every stage to GDS; a stage is redone when the content of its inputs changes |
 | `make signoff` | every stage to GDS, the whole sign-off with its figures recorded, the project's own checks, the four-state reset check, the hand-off views, their check and the hold report |
@@ -149,3 +172,7 @@ Every target builds the released level `spurwing_dpd` by default, and the deriva
 | `make handoff`, `make check-views`, `make hold-report`, `make worst-paths`, `make check-pin-order` | the views, their check against the layout, the hold report, the worst paths by unit, the pin order against the DEF |
 | `make test-floorplan`, `make test-own-checks`, `make test-views`, `make test-hold-report`, `make test-pin-order`, `make test-xcheck` | each check of the project's own on its bad inputs, where it must fail |
 | `make final-picture` | the picture of the routed layout |
+| `make eco-sources LEVEL=spurwing_dpd_eco1`, `make synth LEVEL=spurwing_dpd_eco1` | the mute's patch applied to a copy of the RTL, model and bench, and the change's reference netlist |
+| `make check-eco-start LEVEL=spurwing_dpd_eco1`, `make test-eco-start LEVEL=spurwing_dpd_eco1` | the rebuilt start against the committed digest of release 1.2, and the same check on a copy with one cell moved, where it must stop |
+| `make eco-checks LEVEL=spurwing_dpd_eco1` | the start check's test, the change's paths on sign-off's parasitics (`make eco-paths`), the spares in use (`make spares-used`) and the locked bench on the changed netlist (`make eco-netlist-bench`), all part of its `make signoff` |
+| `make eco-equivalence LEVEL=spurwing_dpd_eco1` | the change's reference netlist against the patched RTL by the project's equivalence checker (not decided within its budget, run record "Release 1.3") |
