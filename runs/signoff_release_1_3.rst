@@ -228,8 +228,12 @@ layout and a partial sign-off shared the machine. The three levels run side by s
      - 1,009 s (bench 254 s, both benches), after the patch is applied to a copy
      - nothing: the level has no placement of its own
 
-The unit tests took 20 to 339 s each. The aim of 20 minutes was missed on a shared machine. The mutants of the three
-levels, which run at once, are the longest part.
+The unit tests took 20 to 339 s each. The aim of 20 minutes was missed on that shared machine. The mutants of the
+three levels, which run at once, are the longest part.
+
+A clean clone of the release commit cf4a27e passed ``.ci/run`` in 1,156 s (19 min 16 s), with the layout of the
+release commit's own rebuild running beside it: the sources' checks took 652 s (``spurwing_dpd``), 693 s
+(``spurwing_dpd_m3``) and 704 s (``spurwing_dpd_eco1``), and the unit tests 1 to 183 s each.
 
 Worst paths
 ~~~~~~~~~~~

@@ -123,8 +123,9 @@ Open, and noticed:
   in the run record "Surviving mutants and a loop delay of zero".
 - Skew of clk_dp at 35.1 and 47.5 ps at SS (within 80 ps) was not traced, and sign-off's DAC output hold in shift mode
   fell by 1.2 ps with the change (+29.8 ps), also not traced.
-- CI passed `.ci/run` on a clean clone at 9f2f0e1 in 26 min 32 s, over the aim of 20 minutes, while a layout and a
-  partial sign-off shared the machine; each level's sources' checks took 15.5 to 17 minutes, most of it the mutants.
+- CI passed `.ci/run` on a clean clone of the release commit cf4a27e in 19 min 16 s, within the aim of 20 minutes,
+  while a layout ran beside it; each level's sources' checks took 11 to 12 minutes, most of it the mutants. At
+  9f2f0e1, with a layout and a partial sign-off beside it, it took 26 min 32 s.
 
 ## Hand-off
 
