@@ -267,3 +267,49 @@ hand-off list through a variable that was not yet set and wrote an empty list (i
 and did not fail). The rule now fails on a missing list and on an empty result. Again it gives::
 
     spares: 11 cells in use,   907 left (build/spurwing_dpd_eco1/handoff/spurwing_dpd_eco1_spares_used.txt)
+
+Rebuild of the release commit
+-----------------------------
+
+After the release commit cf4a27e, a clean clone of that commit with an empty ``build/`` ran ``make signoff
+LEVEL=spurwing_dpd_eco1`` alone on the machine but for CI in its first 19 minutes. It took 4,877 s (81 minutes) with
+the synthesis and layout of ``spurwing_dpd``, the change and every check. Against the README of cf4a27e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - README
+     - rebuild
+   * - start against the digest
+     - equal
+     - ``PASS layout digest: build/spurwing_dpd/layout/final.def equals eco/spurwing_dpd_release_1_2.digest``
+   * - sign-off
+     - SIGNOFF PASS, 30 passed
+     - ``SIGNOFF PASS spurwing_dpd_eco1: 30 passed; not applicable: antenna, levels, faults, record``; every item's
+       text equal to the verdict run's but the benches' times, and ``runs/signoff.csv`` rewritten unchanged
+   * - setup at SS; hold at FF, func and shift
+     - +33.8 ps; +6.9 / +6.9 ps
+     - +33.8 ps; +6.9 / +6.9 ps
+   * - power, IR drop
+     - 57.98 mW, 1.68%
+     - 57.98 mW, 1.68%
+   * - frozen check, goals
+     - 0 cells changed, 23 nets rerouted
+     - the same, 12 of 12 goals
+   * - own checks, four-state check, view check
+     - 7 of 7, PASS, PASS
+     - 7 of 7 with figures equal to the verdict run's, XCHECK PASS, check views PASS
+   * - hold report
+     - ``runs/hold_report_eco1.txt``
+     - equal to it
+   * - start check on a moved cell, spares in use, locked bench on the changed netlist
+     - PASS, 11 and 907, 8 of 8
+     - PASS, 11 and 907, 8 of 8
+   * - changed layout
+     - 
+     - ``final.def`` with the digest of the verdict run's
+
+The list of the change's paths (``build/spurwing_dpd_eco1/eco_paths/change_paths.txt``) of the verdict run had been
+cut short at its 31st line, because its rule wrote it through ``tee`` into ``head``, which closes the pipe; the
+figures above come from the per-scene files, which were whole. The rebuild's list is whole and agrees with them.
