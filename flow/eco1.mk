@@ -100,7 +100,8 @@ eco-paths: $(LAYOUT_DIR)/12_finish.odb
 	    PATH_SDC=constraints/$$mode.sdc PATH_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef $(PNR) scripts/eco_paths.tcl \
 	    > $(ECO_PATH_DIR)/$${mode}_$$corner.txt 2>&1 || { tail -5 $(ECO_PATH_DIR)/$${mode}_$$corner.txt; exit 1; }; \
 	done; done
-	@grep -h '^change path:' $(ECO_PATH_DIR)/*.txt | sort -t' ' -k6,6g | tee $(ECO_PATH_DIR)/change_paths.txt | head -12
+	@grep -h '^change path:' $(ECO_PATH_DIR)/*_*.txt | sort -t' ' -k6,6g > $(ECO_PATH_DIR)/change_paths.list
+	@head -12 $(ECO_PATH_DIR)/change_paths.list
 
 # the spare cells in use and those left, from the hand-off list
 # the hand-off list is named here, because flow/handoff.mk is read after this file

@@ -33,7 +33,9 @@ committed digest and made the change on it: "SIGNOFF PASS spurwing_dpd_eco1: 30 
 commit f18acb7 and checked from commit ed7470c, gave "SIGNOFF PASS spurwing_dpd_m3: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults". `spurwing_dpd` and `spurwing_dpd_m3` stay at release 1.2, whose figures below come
 from its verdict runs at acd348c; a rebuild of its release commit f18acb7 repeated every one of them. The run record
-"Release 1.3" gives the verdict lines, the worst paths and the frozen check.
+"Release 1.3" gives the verdict lines, the worst paths and the frozen check. `make signoff LEVEL=spurwing_dpd_eco1`
+from a clean checkout of the release commit cf4a27e itself repeated every figure below (run record "Release 1.3",
+section "Rebuild of the release commit").
 
 | target (specification) | limit | `spurwing_dpd` | `spurwing_dpd_m3` | `spurwing_dpd_eco1` |
 |---|---|---|---|---|
@@ -101,9 +103,6 @@ Closed since release 1.2:
 
 Open, and noticed:
 
-- `make signoff LEVEL=spurwing_dpd_eco1` from a clean checkout of the release 1.3 commit itself was started after
-  that commit; its comparison with this README is recorded in the run record "Release 1.3" once it has ended, and
-  until then it is not run.
 - The change's reference netlist was not proved against the patched RTL by the project's equivalence checker, which
   decided no point within its budget of an hour (run record "Release 1.3"). Sign-off's `rtl` check compares the
   changed layout with the patched RTL and passed, with its random runs for the points that it does not prove.
