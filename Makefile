@@ -1,5 +1,5 @@
-# LEVEL=spurwing_dpd_m3 builds and signs off the derivative at memory depth three, and LEVEL=spurwing_dpd_eco1 the
-# mute as a metal-only change of spurwing_dpd
+# LEVEL=spurwing_dpd_m3 builds and signs off the derivative at memory depth three, LEVEL=spurwing_dpd_eco1 the
+# mute as a metal-only change of spurwing_dpd, and LEVEL=spurwing_dpd_1g2 the 1.2 GHz speed grade
 LEVEL = spurwing_dpd
 DESIGN = $(LEVEL)
 TOP = $(DESIGN)
@@ -21,8 +21,15 @@ DESIGN_JSON = eco/spurwing_dpd_eco1.json
 TOP = spurwing_dpd
 SYNTH_PARAMETERS = MEMORY_DEPTH=2
 SYNTH_SEED = 2
+else ifeq ($(LEVEL),spurwing_dpd_1g2)
+# the speed grade's engine top, memory depth two by its default; its bench is the mute's patched copy
+DESIGN_JSON = designs/spurwing_dpd_1g2.json
+SYNTH_PARAMETERS =
+SYNTH_SEED = 0
+# the functional and shift constraints that its own files source
+SPEED_SDC = constraints/func.sdc constraints/shift.sdc
 else
-$(error LEVEL is spurwing_dpd, spurwing_dpd_m3 or spurwing_dpd_eco1)
+$(error LEVEL is spurwing_dpd, spurwing_dpd_m3, spurwing_dpd_eco1 or spurwing_dpd_1g2)
 endif
 
 include tools/tools.mk
@@ -46,7 +53,10 @@ endef
 SYNTH_DIR = build/$(DESIGN)/synth
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC = constraints/func.sdc
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk $(wildcard tools/choices/$(TOP).txt)
+ifeq ($(LEVEL),spurwing_dpd_1g2)
+SYNTH_SDC = constraints/func_1g2.sdc
+endif
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(SPEED_SDC) tools/synth.tcl tools/tools.mk $(wildcard tools/choices/$(TOP).txt)
 
 # the metal-only change takes its netlist from eco/sources.mk
 ifneq ($(LEVEL),spurwing_dpd_eco1)
@@ -70,6 +80,10 @@ equivalence: $(SYNTH_DIR)/equivalence.pass
 LAYOUT_DIR = build/$(DESIGN)/layout
 LAYOUT_NETLIST = $(NETLIST)
 LAYOUT_SDC = constraints/func.sdc
+ifeq ($(LEVEL),spurwing_dpd_1g2)
+LAYOUT_SDC = constraints/func_1g2.sdc
+LAYOUT_SHIFT_SDC = constraints/shift_1g2.sdc
+endif
 ifeq ($(LEVEL),spurwing_dpd_eco1)
 include flow/eco1.mk
 else

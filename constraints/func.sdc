@@ -1,8 +1,14 @@
 # times in ps, loads in fF
 
-# converter clocks
-create_clock -name clk_dp -period 941 [get_ports clk_dp]
-create_clock -name clk_lb -period 1882 [get_ports clk_lb]
+# converter clocks, at the periods of a speed grade's own constraints where it sets them first
+if {![info exists clk_dp_period]} {
+  set clk_dp_period 941
+  set clk_lb_period 1882
+  set clk_dp_setup_uncertainty 28.3
+  set clk_lb_setup_uncertainty 56.5
+}
+create_clock -name clk_dp -period $clk_dp_period [get_ports clk_dp]
+create_clock -name clk_lb -period $clk_lb_period [get_ports clk_lb]
 
 # ring clock
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
@@ -20,14 +26,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # uncertainty
-set_clock_uncertainty -setup 28.3 [get_clocks clk_dp]
-set_clock_uncertainty -setup 56.5 [get_clocks clk_lb]
+set_clock_uncertainty -setup $clk_dp_setup_uncertainty [get_clocks clk_dp]
+set_clock_uncertainty -setup $clk_lb_setup_uncertainty [get_clocks clk_lb]
 set_clock_uncertainty -setup 300 [get_clocks clk_ring]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # clk_dp and clk_lb edges meet at the ports only within 40 ps, so 40 ps is added to the capture clock's figure
-set_clock_uncertainty -setup 68.3 -from [get_clocks clk_lb] -to [get_clocks clk_dp]
-set_clock_uncertainty -setup 96.5 -from [get_clocks clk_dp] -to [get_clocks clk_lb]
+set_clock_uncertainty -setup [expr {$clk_dp_setup_uncertainty + 40}] -from [get_clocks clk_lb] -to [get_clocks clk_dp]
+set_clock_uncertainty -setup [expr {$clk_lb_setup_uncertainty + 40}] -from [get_clocks clk_dp] -to [get_clocks clk_lb]
 set_clock_uncertainty -hold 50 -from [get_clocks clk_lb] -to [get_clocks clk_dp]
 set_clock_uncertainty -hold 50 -from [get_clocks clk_dp] -to [get_clocks clk_lb]
 
@@ -72,17 +78,17 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # The register bridge holds its words stable while its request is up, and the request and acknowledge pass
 # two-stage synchronizers. A bound of one clk_dp period keeps every bit well inside the synchronizer latency.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_dp]
+set_max_delay $clk_dp_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_dp]
 # no hold check between asynchronous clocks, since the handshake never samples a word as it changes
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_dp]
 # the same bound for the acknowledge, the read data and the reset status going back to the ring
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_dp] -to [get_clocks clk_ring]
+set_max_delay $clk_dp_period -ignore_clock_latency -from [get_clocks clk_dp] -to [get_clocks clk_ring]
 # no hold check between asynchronous clocks, since the ring side reads the data only after the acknowledge
 set_false_path -hold -from [get_clocks clk_dp] -to [get_clocks clk_ring]
 
 # clk_lb and clk_ring meet only at the scan lockup latches, whose SI pins are not selected in functional mode. One
 # clk_lb period bounds them, so that the lockups hold nothing longer than their own clock does.
-set_max_delay 1882 -ignore_clock_latency -from [get_clocks clk_lb] -to [get_clocks clk_ring]
+set_max_delay $clk_lb_period -ignore_clock_latency -from [get_clocks clk_lb] -to [get_clocks clk_ring]
 # no hold check between asynchronous clocks, for the same lockups
 set_false_path -hold -from [get_clocks clk_lb] -to [get_clocks clk_ring]
 
@@ -92,7 +98,7 @@ set_input_delay 0 -clock clk_lb [get_ports rst_lb_n]
 set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 # The reset pins are asynchronous and feed only the first stage of their reset synchronizers. Each is bounded by one
 # clk_dp period, as the ring crossing is, so that a reset edge reaches its synchronizer within a cycle.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_dp_n rst_lb_n rst_ring_n}]
+set_max_delay $clk_dp_period -ignore_clock_latency -from [get_ports {rst_dp_n rst_lb_n rst_ring_n}]
 # no hold check on asynchronous pins that meet synchronizers
 set_false_path -hold -from [get_ports {rst_dp_n rst_lb_n rst_ring_n}]
 

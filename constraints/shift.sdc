@@ -1,5 +1,10 @@
 # times in ps, loads in fF
 
+# the functional clk_dp period bounds the reset pins, as in functional mode
+if {![info exists clk_dp_period]} {
+  set clk_dp_period 941
+}
+
 # scan clock
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
@@ -60,6 +65,6 @@ set_output_delay {*}$scan_outside -min 0 [get_ports ring_out_*]
 set_input_delay 0 -clock scan_clk [get_ports {rst_dp_n rst_lb_n rst_ring_n}]
 # The reset pins are asynchronous and feed only the first stage of their reset synchronizers. They keep the bound of
 # functional mode, one clk_dp period, because the tester may pulse them between shifts.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_dp_n rst_lb_n rst_ring_n}]
+set_max_delay $clk_dp_period -ignore_clock_latency -from [get_ports {rst_dp_n rst_lb_n rst_ring_n}]
 # no hold check on asynchronous pins that meet synchronizers
 set_false_path -hold -from [get_ports {rst_dp_n rst_lb_n rst_ring_n}]

@@ -7,7 +7,7 @@ OPENROAD ?= openroad
 LAYOUT_ENV = DESIGN_NAME=$(DESIGN) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) PIN_ORDER=$(LAYOUT_PINS)
 # Each stage reads the database of the one before. Its stamp holds the hashes of its script, settings and inputs,
 # and the stamp of the stage before, so make restarts from the first stage whose inputs changed in content.
-LAYOUT_COMMON = flow/settings.tcl flow/open.tcl flow/level_$(DESIGN).tcl
+LAYOUT_COMMON = flow/settings.tcl flow/open.tcl flow/level_$(DESIGN).tcl $(SPEED_SDC)
 
 define layout_stage
 $(LAYOUT_DIR)/$(1).inputs: FORCE $(3)
