@@ -94,6 +94,34 @@ add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# Where a core M6 strap passes just outside a macro grid, pdngen can put a partial M6-M7 via array of the macro grid
+# over the core grid's full one at the same crossing, and the two break the V6 cut spacing. The partial one goes.
+set vias_removed 0
+foreach net_name {VDD VSS} {
+  set crossings [dict create]
+  foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via6_7_* [[$box getBlockVia] getName]]} {
+        dict lappend crossings [list [$box xMin] [$box xMax]] [list $box [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  dict for {key vias} $crossings {
+    foreach inner $vias {
+      lassign $inner box y0 y1
+      foreach outer $vias {
+        lassign $outer other outer_y0 outer_y1
+        if {$other ne $box && $outer_y0 <= $y0 && $outer_y1 >= $y1 && $outer_y1 - $outer_y0 > $y1 - $y0} {
+          odb::dbSBox_destroy $box
+          incr vias_removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $vias_removed partial M6-M7 via arrays removed under full ones"
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

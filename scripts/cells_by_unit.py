@@ -12,12 +12,17 @@ SEQUENTIAL = ("DFF", "SDF", "DHL", "DLL", "ICG")
 LEFT_OUT = ("BUF", "TIE", "TAPCELL", "FILLER", "DECAP")
 
 
-def unit_of(name, wrapper):
+def unit_of(name, wrapper, depth=1):
     name = name.lstrip("\\")
     if wrapper and name.startswith(wrapper + "."):
         name = name[len(wrapper) + 1:]
-    first = re.split(r"[.\[]", name, maxsplit=1)[0]
-    return first if first.startswith("u_") else "top"
+    parts = []
+    for part in re.split(r"\.", name)[:-1]:
+        part = part.split("[")[0]
+        if not part.startswith(("u_", "g_")) or len(parts) == depth:
+            break
+        parts.append(part)
+    return ".".join(parts) if parts else "top"
 
 
 def main():
@@ -25,6 +30,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--wrapper", default="", help="instance of the engine under a level's wrapper")
+    parser.add_argument("--depth", type=int, default=1, help="levels of instance names that make a unit")
     arguments = parser.parse_args()
 
     try:
@@ -44,7 +50,7 @@ def main():
     owner = {}
     for name, (master, _) in netlist.instances.items():
         if master.startswith(SEQUENTIAL) or not master.endswith(STANDARD):
-            owner[name] = unit_of(name, arguments.wrapper)
+            owner[name] = unit_of(name, arguments.wrapper, arguments.depth)
 
     def owner_of(start):
         stack = [start]
@@ -64,6 +70,7 @@ def main():
 
     cells = Counter()
     registers = Counter()
+    slvt = Counter()
     for name, (master, _) in netlist.instances.items():
         if not master.endswith(STANDARD) or master.startswith(LEFT_OUT):
             continue
@@ -71,14 +78,18 @@ def main():
         cells[unit] += 1
         if master.startswith(SEQUENTIAL[:4]):
             registers[unit] += 1
+        if master.endswith("_ASAP7_75t_SL"):
+            slvt[unit] += 1
     if not cells:
         print("cells by unit: no logic cells found")
         return 2
 
-    print(f"{'unit':24} {'cells':>8} {'registers':>10}")
+    print(f"{'unit':32} {'cells':>8} {'registers':>10} {'SLVT':>8} {'SLVT %':>7}")
     for unit, count in sorted(cells.items(), key=lambda item: -item[1]):
-        print(f"{unit:24} {count:8d} {registers[unit]:10d}")
-    print(f"{'total':24} {sum(cells.values()):8d} {sum(registers.values()):10d}")
+        print(f"{unit:32} {count:8d} {registers[unit]:10d} {slvt[unit]:8d} {100.0 * slvt[unit] / count:7.1f}")
+    total = sum(cells.values())
+    print(f"{'total':32} {total:8d} {sum(registers.values()):10d} {sum(slvt.values()):8d} "
+          f"{100.0 * sum(slvt.values()) / total:7.1f}")
     return 0
 
 
