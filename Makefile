@@ -94,6 +94,7 @@ include tests/unit.mk
 include flow/handoff.mk
 include scripts/hold_report.mk
 include eco/sources.mk
+include releases/digests.mk
 
 PLACED_DEF = $(LAYOUT_DIR)/6_detail_place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/6_detail_place.v
@@ -130,15 +131,24 @@ ci:
 	echo "==== unit tests"; cat $(UNIT_DIR)/unit-tests.log; \
 	exit $$status
 
-# one level: the sources' checks, the flow through detailed placement with equivalence, the early sign-off and the
-# floorplan check; the metal-only change has no placement of its own, so its part is the sources' checks on the
-# patched copy, with the locked bench beside its own
+# one level: the sources' checks, the synthesized netlist of a released level against its digest, the flow through
+# detailed placement with equivalence, the early sign-off and the floorplan check; the metal-only change has no
+# placement of its own, so its part is its netlist's digest and the sources' checks on the patched copy, with the
+# locked bench beside its own
 ifeq ($(LEVEL),spurwing_dpd_eco1)
+# The change's netlist is built first, because its rules synthesize spurwing_dpd as well. That level's own CI
+# synthesizes only after its sources' checks, so the two do not write the same netlist at once.
 ci-level: eco-sources
+	$(MAKE) synth
+	$(MAKE) check-netlist-digest
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
 else
 ci-level:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
+ifneq ($(filter $(LEVEL),$(RELEASED_LEVELS)),)
+	$(MAKE) synth
+	$(MAKE) check-netlist-digest
+endif
 	$(MAKE) place
 	$(MAKE) equivalence-placed
 	$(MAKE) early
