@@ -28,6 +28,32 @@ foreach {master_name count} $spare_mix {
   }
 }
 lappend members [list $spare_tie_low tie_low] [list $spare_tie_high tie_high]
+
+# With a tie for each input, every spare input gets a TIELO of its own beside its cell, so that a fix that takes one
+# input reroutes no other pin's tie. The cluster's TIELO and TIEHI are then both left free for a fix that needs a
+# constant.
+set tie_each_input [expr {[info exists spare_tie_each_input] && $spare_tie_each_input}]
+if {$tie_each_input} {
+  set ties 0
+  set cells $members
+  set members {}
+  foreach member [lrange $cells 0 end-2] {
+    lassign $member master_name label
+    lappend members $member
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL" || $master eq ""} {
+      error "spare cells: no master $master_name"
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+        set pin ${label}_[string tolower [$mterm getName]]
+        lappend members [list $spare_tie_low ${pin}_tie $pin]
+        incr ties
+      }
+    }
+  }
+  lappend members {*}[lrange $cells end-1 end]
+}
 set offsets {}
 set x 0.0
 set row 0
@@ -117,16 +143,33 @@ foreach centre $centres {
   set bottom [expr {($centre_y - $footprint_height / 2 - $core_y0) * $dbu}]
   set origin_x [expr {[$core xMin] + $site_step * round($left / $site_step)}]
   set origin_y [expr {[$core yMin] + $row_step * round($bottom / $row_step)}]
-  set low [odb::dbNet_create $block spare_${cluster}_low]
+  if {!$tie_each_input} {
+    set low [odb::dbNet_create $block spare_${cluster}_low]
+  }
+  set tie_nets {}
   foreach member $members offset $offsets {
-    lassign $member master_name label
+    lassign $member master_name label tied_pin
     set master [$db findMaster $master_name]
     set inst [odb::dbInst_create $block $master spare_${cluster}_$label]
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] in {POWER GROUND}} {
         continue
       }
-      if {[$mterm getIoType] eq "INPUT" || $label eq "tie_low"} {
+      if {$tie_each_input} {
+        if {[$mterm getIoType] eq "INPUT"} {
+          set net_name spare_${cluster}_${label}_[string tolower [$mterm getName]]_low
+        } elseif {$tied_pin ne ""} {
+          set net_name spare_${cluster}_${tied_pin}_low
+        } else {
+          continue
+        }
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || $net eq ""} {
+          set net [odb::dbNet_create $block $net_name]
+          lappend tie_nets $net
+        }
+        [$inst findITerm [$mterm getName]] connect $net
+      } elseif {[$mterm getIoType] eq "INPUT" || $label eq "tie_low"} {
         [$inst findITerm [$mterm getName]] connect $low
       }
     }
@@ -139,7 +182,12 @@ foreach centre $centres {
     lappend spares $inst
     set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  $low setDoNotTouch 1
+  if {!$tie_each_input} {
+    $low setDoNotTouch 1
+  }
+  foreach net $tie_nets {
+    $net setDoNotTouch 1
+  }
   incr cluster
 }
 global_connect
@@ -151,3 +199,6 @@ foreach inst $spares {
 }
 puts [format "spare cells: %d clusters of %d cells on a %d x %d grid of %.2f x %.2f um, %.2f um2" $cluster \
   [llength $members] $columns $grid_rows $pitch_x $pitch_y $spare_area]
+if {$tie_each_input} {
+  puts [format "spare cells: %d ties, one on each spare input, %d a cluster" [expr {$ties * $cluster}] $ties]
+}

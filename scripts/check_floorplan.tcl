@@ -39,6 +39,7 @@ set target_top_layer M7
 set target_outlines {
   spurwing_dpd    {die {184.248 115.830} core {182.088 113.670}}
   spurwing_dpd_m3 {die {192.672 121.230} core {190.512 119.070}}
+  spurwing_dpd_1g2 {die {185.760 116.910} core {183.600 114.750}}
 }
 set target_die [dict get $target_outlines $design die]
 set target_core [dict get $target_outlines $design core]
@@ -508,6 +509,10 @@ if {$check_stage eq "placed"} {
   set target_spare_reach 16.0
   set target_spare_share {0.8 1.5}
   set target_cluster_size 5.0
+  # levels whose mix gains a tie on every spare input and these cells
+  set target_spare_gains {
+    spurwing_dpd_1g2 {DFFHQx4_ASAP7_75t_L OR2x2_ASAP7_75t_L}
+  }
 
   set clusters [dict create]
   set stray {}
@@ -533,9 +538,35 @@ if {$check_stage eq "placed"} {
   }
   dict incr expected $spare_tie_low
   dict incr expected $spare_tie_high
+
+  # with a tie on every input, one more TIELO for each input of the mix
+  set tie_each_input [expr {[info exists spare_tie_each_input] && $spare_tie_each_input}]
+  set gains [expr {[dict exists $target_spare_gains $design] ? [dict get $target_spare_gains $design] : {}}]
+  set gains_missing {}
+  foreach master_name $gains {
+    if {![dict exists $expected $master_name]} {
+      lappend gains_missing $master_name
+    }
+  }
+  verdict [expr {$tie_each_input == ([llength $gains] > 0) && [llength $gains_missing] == 0}] \
+    "setting: spare mix [expr {$tie_each_input ? "with a tie on every input" : "on one tie net a cluster"}] $gains_missing"
+  if {$tie_each_input} {
+    foreach {master_name count} $spare_mix {
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL" || $master eq ""} {
+        continue
+      }
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+          dict incr expected $spare_tie_low $count
+        }
+      }
+    }
+  }
   set wrong_mix {}
   set spare_count 0
   set spare_area 0.0
+  set tie_area 0.0
   set centres {}
   set widest 0.0
   dict for {cluster insts} $clusters {
@@ -546,6 +577,9 @@ if {$check_stage eq "placed"} {
       set master [$inst getMaster]
       dict incr found [$master getName]
       set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      if {[string match "TIE*" [$master getName]]} {
+        set tie_area [expr {$tie_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      }
       lassign [box_um [$inst getBBox]] x0 y0 x1 y1
       set sum_x [expr {$sum_x + ($x0 + $x1) / 2}]
       set sum_y [expr {$sum_y + ($y0 + $y1) / 2}]
@@ -567,14 +601,26 @@ if {$check_stage eq "placed"} {
     "$clusters_found spare clusters of the settings' mix [lrange $wrong_mix 0 4] [lrange $stray 0 4]"
   set share [expr {$cell_area > 0 ? 100 * $spare_area / $cell_area : 0}]
   lassign $target_spare_share share_low share_high
-  verdict [expr {$share >= $share_low && $share <= $share_high}] [format \
-    "%d spare cells, %.2f um2, %.2f%% of the other standard cells' %.1f um2, against %.1f to %.1f%%" \
-    $spare_count $spare_area $share $cell_area $share_low $share_high]
+  set share_figure [format "%d spare cells, %.2f um2, %.2f%% of the other standard cells' %.1f um2" $spare_count \
+    $spare_area $share $cell_area]
+  if {$tie_each_input} {
+    append share_figure [format " (ties %.2f um2, %.2f%%)" $tie_area \
+      [expr {$cell_area > 0 ? 100 * $tie_area / $cell_area : 0}]]
+  }
+  # With a tie on every input the ties are wiring, not spare logic, so the window holds the gates and flops alone.
+  set held_share $share
+  if {$tie_each_input} {
+    set held_share [expr {$cell_area > 0 ? 100 * ($spare_area - $tie_area) / $cell_area : 0}]
+    append share_figure [format ", gates and flops %.2f%%" $held_share]
+  }
+  verdict [expr {$held_share >= $share_low && $held_share <= $share_high}] \
+    [format "%s, against %.1f to %.1f%%" $share_figure $share_low $share_high]
   verdict [expr {$clusters_found > 0 && $widest <= $target_cluster_size}] \
     [format "spare cells within %.2f um of their cluster's centre, against %.1f um" $widest $target_cluster_size]
 
   # inputs on a tie of their own cluster, outputs unloaded; gates and ties dont_touch, flops free for the tree
   set untied {}
+  set shared {}
   set loaded {}
   set touchable {}
   set fixed_flops {}
@@ -605,6 +651,8 @@ if {$check_stage eq "placed"} {
               || ![string match "TIE*" [[[lindex $drivers 0] getMaster] getName]]
               || ![string match "spare_${cluster}_*" [[lindex $drivers 0] getName]]} {
             lappend untied $name
+          } elseif {$tie_each_input && [llength [$net getITerms]] != 2} {
+            lappend shared $name
           }
         } elseif {!$tie && $net ne "NULL" && $net ne ""
                   && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -622,6 +670,9 @@ if {$check_stage eq "placed"} {
   }
   verdict [expr {[llength $untied] == 0 && [llength $loaded] == 0}] \
     "spare inputs tied in their own cluster, outputs unloaded [lrange $untied 0 4] [lrange $loaded 0 4]"
+  if {$tie_each_input} {
+    verdict [expr {[llength $shared] == 0}] "spare inputs each on a tie net of their own [lrange $shared 0 4]"
+  }
   verdict [expr {[llength $touchable] == 0 && [llength $fixed_flops] == 0}] \
     "spare gates and ties dont_touch, spare flops free [lrange $touchable 0 4] [lrange $fixed_flops 0 4]"
 

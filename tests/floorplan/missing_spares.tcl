@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. .. flow open.tcl]
 read_db $::env(SOURCE_DB)
 set block [ord::get_db_block]
 
-# remove the spare cluster nearest the core's south-west corner, with its tie net
+# remove the spare cluster nearest the core's south-west corner, with its tie nets
 set core [$block getCoreArea]
 set corner_x [$core xMin]
 set corner_y [$core yMin]
@@ -20,8 +20,13 @@ foreach inst [$block getInsts] {
     set nearest_distance $distance
   }
 }
-set net [$block findNet spare_${nearest}_low]
-$net setDoNotTouch 0
+set nets {}
+foreach net [$block getNets] {
+  if {[string match "spare_${nearest}_*" [$net getName]]} {
+    $net setDoNotTouch 0
+    lappend nets $net
+  }
+}
 set removed 0
 foreach inst [$block getInsts] {
   if {[string match "spare_${nearest}_*" [$inst getName]]} {
@@ -30,7 +35,9 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
-odb::dbNet_destroy $net
+foreach net $nets {
+  odb::dbNet_destroy $net
+}
 puts "removed spare cluster $nearest, $removed cells"
 
 write_db $::env(BAD_DB)

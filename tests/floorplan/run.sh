@@ -1,6 +1,7 @@
 #!/bin/sh
 # The floorplan check must pass on the placed design, and fail on a copy whose table channel is narrowed, on one
-# whose die is a site wider than the frozen outline and on one that lacks a spare cluster.
+# whose die is a site wider than the frozen outline, on one that lacks a spare cluster and, where every spare input
+# has a tie of its own, on one with two spare inputs on one tie net.
 set -u
 placed=$1
 work=$(dirname "$placed")/test_floorplan
@@ -72,4 +73,29 @@ if ! grep -q "^FAIL .*within .* um of a spare cluster" "$work/bad_spares.log"; t
   exit 1
 fi
 grep "^FAIL" "$work/bad_spares.log"
-echo "3 passed, 0 failed"
+
+if ! SOURCE_DB=$placed BAD_DB=$work/shared_tie.odb $PNR tests/floorplan/shared_tie.tcl \
+    > "$work/shared_tie.log" 2>&1; then
+  tail -5 "$work/shared_tie.log"
+  echo "floorplan test: the copy with a shared spare tie could not be made"
+  echo "3 passed, 1 failed"
+  exit 1
+fi
+if grep -q "^no tie on each spare input" "$work/shared_tie.log"; then
+  echo "floorplan test: the spares of this level share one tie net a cluster, so the shared tie case does not apply"
+  echo "3 passed, 0 failed"
+  exit 0
+fi
+if CHECK_DB=$work/shared_tie.odb $PNR scripts/check_floorplan.tcl > "$work/bad_tie.log" 2>&1; then
+  echo "floorplan test: the check passes a cluster with two spare inputs on one tie net"
+  echo "3 passed, 1 failed"
+  exit 1
+fi
+if ! grep -q "^FAIL spare inputs each on a tie net of their own" "$work/bad_tie.log"; then
+  tail -5 "$work/bad_tie.log"
+  echo "floorplan test: the check fails, but not on the shared tie net"
+  echo "3 passed, 1 failed"
+  exit 1
+fi
+grep "^FAIL" "$work/bad_tie.log"
+echo "4 passed, 0 failed"
