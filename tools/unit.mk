@@ -3,3 +3,4 @@ DATAPATH_UNIT_TEST = sh tools/datapath_unit_test.sh
 TRAINER_UNIT_TEST = sh tools/trainer_unit.sh
 RING_FOUR_STATE_TEST = sh tools/ring_test_poppy.sh
 FRAME_UNIT_TEST = sh tools/frame_unit_test.sh
+PRODUCT_UNIT_TEST = sh tools/product_unit_test.sh
