@@ -12,21 +12,21 @@
     "rtl/dpd_sine_rom.sv",
     "rtl/dpd_band_in.sv",
     "rtl/dpd_nco.sv",
-    "rtl/dpd_mixer.sv",
+    "rtl/dpd_product_1g2.sv",
+    "rtl/dpd_mixer_1g2.sv",
     "rtl/dpd_combine.sv",
     "rtl/dpd_table_bank.sv",
-    "rtl/dpd_predistorter.sv",
+    "rtl/dpd_predistorter_1g2.sv",
     "rtl/dpd_dac_out_1g2.sv",
     "rtl/dpd_frame.sv",
     "rtl/dpd_capture.sv",
-    "rtl/dpd_complex_multiplier.sv",
-    "rtl/dpd_scaler.sv",
+    "rtl/dpd_complex_multiplier_1g2.sv",
     "rtl/dpd_reciprocal.sv",
-    "rtl/dpd_scalar_unit.sv",
-    "rtl/dpd_mac_lane.sv",
+    "rtl/dpd_scalar_unit_1g2.sv",
+    "rtl/dpd_mac_lane_1g2.sv",
     "rtl/dpd_regressor.sv",
     "rtl/dpd_refill.sv",
-    "rtl/dpd_trainer.sv",
+    "rtl/dpd_trainer_1g2.sv",
     "rtl/dpd_ring_node.sv",
     "rtl/dpd_reg_bridge.sv",
     "rtl/dpd_reg_file_1g2.sv",

@@ -163,7 +163,7 @@ module spurwing_dpd_1g2 #(
     .sin_value    (band_a_sin)
   );
 
-  dpd_mixer u_mixer_a (
+  dpd_mixer_1g2 u_mixer_a (
     .clk          (dp_clk),
     .rst          (dp_rst),
     .sample_data  (band_a_sample),
@@ -205,7 +205,7 @@ module spurwing_dpd_1g2 #(
     .sin_value    (band_b_sin)
   );
 
-  dpd_mixer u_mixer_b (
+  dpd_mixer_1g2 u_mixer_b (
     .clk          (dp_clk),
     .rst          (dp_rst),
     .sample_data  (band_b_sample),
@@ -235,7 +235,7 @@ module spurwing_dpd_1g2 #(
     .sum_valid    (sum_valid)
   );
 
-  dpd_predistorter #(
+  dpd_predistorter_1g2 #(
     .MEMORY_DEPTH (MEMORY_DEPTH)
   ) u_predistorter (
     .clk          (dp_clk),
@@ -322,7 +322,7 @@ module spurwing_dpd_1g2 #(
   logic [15:0] train_count;
   logic [15:0] update_interval_max;
 
-  dpd_trainer #(
+  dpd_trainer_1g2 #(
     .MEMORY_DEPTH (MEMORY_DEPTH)
   ) u_trainer (
     .clk                 (dp_clk),

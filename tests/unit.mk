@@ -1,7 +1,7 @@
 include tools/unit.mk
 
 UNIT_DIR ?= build/unit
-UNIT_TESTS = model datapath trainer ring ring_four_state capture regfile frame
+UNIT_TESTS = model datapath datapath_1g2 trainer ring ring_four_state capture regfile frame product
 
 # the specification's limit on the update interval, as the locked limits give it
 RLS_UPDATE_LIMIT ?= $(shell python3 -c 'import tomllib; \
@@ -36,8 +36,15 @@ unit-test-model:
 unit-test-datapath:
 	@$(call unit_test,datapath,OUT=$(UNIT_DIR)/datapath $(DATAPATH_UNIT_TEST),^four-state run: DATAPATH PASS$$)
 
+# the same testbench on the speed grade's mixer and predistorter
+unit-test-datapath_1g2:
+	@$(call unit_test,datapath_1g2,OUT=$(UNIT_DIR)/datapath_1g2 DATAPATH_UNITS=1g2 $(DATAPATH_UNIT_TEST),^four-state run: DATAPATH PASS$$)
+
+# TRAINER=dpd_trainer_1g2 runs the speed grade's trainer in place of the released one
+TRAINER ?= dpd_trainer
+
 unit-test-trainer:
-	@$(call unit_test,trainer,OUT=$(UNIT_DIR)/trainer RLS_UPDATE_LIMIT=$(RLS_UPDATE_LIMIT) \
+	@$(call unit_test,trainer,OUT=$(UNIT_DIR)/trainer RLS_UPDATE_LIMIT=$(RLS_UPDATE_LIMIT) TRAINER=$(TRAINER) \
 	  $(TRAINER_UNIT_TEST),^TRAINER UNIT PASS$$)
 
 unit-test-ring:
@@ -57,3 +64,9 @@ FRAME_RTL ?= rtl/dpd_frame.sv
 
 unit-test-frame:
 	@$(call unit_test,frame,OUT=$(UNIT_DIR)/frame FRAME_RTL=$(FRAME_RTL) $(FRAME_UNIT_TEST),^BENCH PASS$$)
+
+# PRODUCT_RTL can name a scratch copy of the speed grade's recoded product, to show the test failing on a mutant
+PRODUCT_RTL ?= rtl/dpd_product_1g2.sv
+
+unit-test-product:
+	@$(call unit_test,product,OUT=$(UNIT_DIR)/product PRODUCT_RTL=$(PRODUCT_RTL) $(PRODUCT_UNIT_TEST),^four-state run: PRODUCT PASS$$)

@@ -1,3 +1,11 @@
+// the released mixer and predistorter unless the run names the speed grade's
+`ifndef DATAPATH_MIXER
+`define DATAPATH_MIXER dpd_mixer
+`endif
+`ifndef DATAPATH_PREDISTORTER
+`define DATAPATH_PREDISTORTER dpd_predistorter
+`endif
+
 module dpd_datapath_tb;
 
   localparam int MEMORY_DEPTH = 3;
@@ -127,7 +135,7 @@ module dpd_datapath_tb;
     .sin_value    (sin_b)
   );
 
-  dpd_mixer u_mixer_a (
+  `DATAPATH_MIXER u_mixer_a (
     .clk          (clk),
     .rst          (rst),
     .sample_data  (align_a_data),
@@ -138,7 +146,7 @@ module dpd_datapath_tb;
     .mixed_valid  (mixed_a_valid)
   );
 
-  dpd_mixer u_mixer_b (
+  `DATAPATH_MIXER u_mixer_b (
     .clk          (clk),
     .rst          (rst),
     .sample_data  (align_b_data),
@@ -160,7 +168,7 @@ module dpd_datapath_tb;
     .sum_valid    (composite_valid)
   );
 
-  dpd_predistorter #(
+  `DATAPATH_PREDISTORTER #(
     .MEMORY_DEPTH (MEMORY_DEPTH)
   ) u_predistorter (
     .clk          (clk),

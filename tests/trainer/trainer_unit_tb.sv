@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// the trainer under test, the released one unless the run names another
+`ifndef TRAINER
+`define TRAINER dpd_trainer
+`endif
+
 module trainer_unit_tb;
 
   localparam int MEMORY_DEPTH = 3;
@@ -63,7 +68,7 @@ module trainer_unit_tb;
 
   always #0.5 clk = ~clk;
 
-  dpd_trainer #(
+  `TRAINER #(
     .MEMORY_DEPTH (MEMORY_DEPTH)
   ) dut (
     .clk                 (clk),
