@@ -24,6 +24,13 @@ module dpd_product_1g2 #(
   // the sum of those back, so that no row is sign-extended.
   localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
 
+  // Bits of sum and carry that no input can change are driven by their constants, so that no register holds a
+  // constant. They are found by the same rows and compressor levels as the generate loops below.
+  localparam logic [WIDTH-1:0] SUM_ONES = known_bits(1'b0, 1'b1);
+  localparam logic [WIDTH-1:0] SUM_ZEROS = known_bits(1'b0, 1'b0);
+  localparam logic [WIDTH-1:0] CARRY_ONES = known_bits(1'b1, 1'b1);
+  localparam logic [WIDTH-1:0] CARRY_ZEROS = known_bits(1'b1, 1'b0);
+
   logic [2*DIGITS:0]  recoded;
   logic [DIGITS-1:0]  negative;
   logic [WIDTH-1:0]   rows [ROWS];
@@ -107,9 +114,34 @@ module dpd_product_1g2 #(
     assign last = g_level[LEVELS-1].reduced;
   end
 
-  always_ff @(posedge clk) begin
-    sum <= last[0];
-    carry <= last[1];
+  // sum bits, registered or constant
+  for (genvar position = 0; position < WIDTH; position++) begin : g_sum
+    if (SUM_ONES[position] || SUM_ZEROS[position]) begin : g_constant
+      assign sum[position] = SUM_ONES[position];
+    end else begin : g_register
+      logic held;
+
+      always_ff @(posedge clk) begin
+        held <= last[0][position];
+      end
+
+      assign sum[position] = held;
+    end
+  end
+
+  // carry bits, registered or constant
+  for (genvar position = 0; position < WIDTH; position++) begin : g_carry
+    if (CARRY_ONES[position] || CARRY_ZEROS[position]) begin : g_constant
+      assign carry[position] = CARRY_ONES[position];
+    end else begin : g_register
+      logic held;
+
+      always_ff @(posedge clk) begin
+        held <= last[1][position];
+      end
+
+      assign carry[position] = held;
+    end
   end
 
   function automatic int rows_at(input int first, input int level);
@@ -140,6 +172,79 @@ module dpd_product_1g2 #(
       constant = constant - (WIDTH'(1) << (ROW_WIDTH - 1 + 2 * digit));
     end
     return constant;
+  endfunction
+
+  // Each row is followed as the bits known to be one and those known to be zero. The rest are data.
+  function automatic logic [WIDTH-1:0] known_bits(input bit carry_word, input bit value);
+    logic [WIDTH-1:0] ones [ROWS];
+    logic [WIDTH-1:0] zeros [ROWS];
+    logic [WIDTH-1:0] reduced_ones [ROWS];
+    logic [WIDTH-1:0] reduced_zeros [ROWS];
+    logic [WIDTH-1:0] known;
+    logic [WIDTH-1:0] parity;
+    logic [WIDTH-1:0] correction;
+    int               count;
+    int               groups;
+
+    // partial products and corrections are data, the rest of a row is zero
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      ones[digit] = '0;
+      zeros[digit] = ~(WIDTH'({ROW_WIDTH{1'b1}}) << (2 * digit));
+      if (digit > 0) begin
+        zeros[digit] = zeros[digit] & ~(WIDTH'(1) << (2 * digit - 2));
+      end
+    end
+
+    // constant row and the last digit's correction
+    correction = WIDTH'(1) << (2 * DIGITS - 2);
+    ones[DIGITS] = SIGN_CONSTANT;
+    zeros[DIGITS] = ~SIGN_CONSTANT;
+    if (SHARED_CORRECTION) begin
+      ones[DIGITS] = ones[DIGITS] & ~correction;
+      zeros[DIGITS] = zeros[DIGITS] & ~correction;
+    end else begin
+      ones[DIGITS+1] = '0;
+      zeros[DIGITS+1] = ~correction;
+    end
+
+    // compressor levels
+    for (int level = 0; level < LEVELS; level++) begin
+      count = rows_at(ROWS, level);
+      groups = count / 3;
+      for (int row = 0; row < ROWS; row++) begin
+        reduced_ones[row] = '0;
+        reduced_zeros[row] = '1;
+      end
+
+      // x ^ y ^ z is known where all three are known. The majority is known where two inputs are known and equal,
+      // which is where two are known ones or two are known zeros.
+      for (int group = 0; group < groups; group++) begin
+        known = (ones[3*group] | zeros[3*group]) & (ones[3*group+1] | zeros[3*group+1])
+              & (ones[3*group+2] | zeros[3*group+2]);
+        parity = ones[3*group] ^ ones[3*group+1] ^ ones[3*group+2];
+        reduced_ones[2*group] = known & parity;
+        reduced_zeros[2*group] = known & ~parity;
+        reduced_ones[2*group+1] = majority(ones[3*group], ones[3*group+1], ones[3*group+2]) << 1;
+        reduced_zeros[2*group+1] = (majority(zeros[3*group], zeros[3*group+1], zeros[3*group+2]) << 1) | WIDTH'(1);
+      end
+
+      for (int rest = 3 * groups; rest < count; rest++) begin
+        reduced_ones[rest-groups] = ones[rest];
+        reduced_zeros[rest-groups] = zeros[rest];
+      end
+      ones = reduced_ones;
+      zeros = reduced_zeros;
+    end
+
+    if (carry_word) begin
+      return value ? ones[1] : zeros[1];
+    end
+    return value ? ones[0] : zeros[0];
+  endfunction
+
+  function automatic logic [WIDTH-1:0] majority(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y,
+                                                input logic [WIDTH-1:0] z);
+    return (x & y) | (x & z) | (y & z);
   endfunction
 
 endmodule
