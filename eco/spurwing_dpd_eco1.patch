@@ -355,10 +355,10 @@ index 94d12f0..97b2135 100644
      end
 diff --git a/tb/spurwing_dpd_tb_mute.svh b/tb/spurwing_dpd_tb_mute.svh
 new file mode 100644
-index 0000000..644de35
+index 0000000..a44e955
 --- /dev/null
 +++ b/tb/spurwing_dpd_tb_mute.svh
-@@ -0,0 +1,248 @@
+@@ -0,0 +1,263 @@
 +  // DAC mute: COMMAND.MUTE and COMMAND.UNMUTE, the state in STATUS.DAC_MUTED
 +
 +  // Every copy of a wait on a task's own variable is evaluated in every time step of every run, so these runs wait
@@ -451,8 +451,13 @@ index 0000000..644de35
 +    '{16'h0, 32'h0, 32'h0, 32'h0, MUTE, 1'b1, 32'h0, 32'h0, 16'd0}
 +  };
 +
-+  // clk_dp cycles from a packet's first byte to the start of rst_dp_n, three times, then to its end
-+  localparam int RESET_LEADS[7] = '{135, 110, 85, 105, 95, 90, 80};
++  // Leads in clk_ring periods from queueing a MUTE to the start of rst_dp_n, three times, then to its end. The ring
++  // side takes a write about 9.2 periods after it is queued, so of the last four two are refused and two done.
++  localparam real RESET_LEADS[7] = '{12.7, 10.4, 8.0, 11.0, 9.9, 8.5, 7.5};
++
++  function automatic int ring_to_dp_cycles(input real periods);
++    return $rtoi(periods * ring_period_ns / period_ns);
++  endfunction
 +
 +  task automatic run_mute();
 +    logic [31:0] entries[256];
@@ -504,7 +509,7 @@ index 0000000..644de35
 +      reset_end = i >= 3;
 +      start = cycle + 200;
 +      push_reset(DP_RESET_MIN, 0, 0, start, -1);
-+      mute_wait((reset_end ? start + DP_RESET_MIN : start) - RESET_LEADS[i]);
++      mute_wait((reset_end ? start + DP_RESET_MIN : start) - ring_to_dp_cycles(RESET_LEADS[i]));
 +      untracked_command(MUTE, ANY_STATUS, answer);
 +      forget_settings();
 +      if (answer != DONE && answer != REFUSED) fail($sformatf("MUTE against rst_dp_n gave status %h", answer));
@@ -536,6 +541,7 @@ index 0000000..644de35
 +    int          last_valid;
 +    logic [31:0] value;
 +    logic [7:0]  answer;
++    ring_op_t    unmute;
 +
 +    board.data_known = 0;
 +    set_loop(0.10, 0.0, 0.0, 1.0, 0.0, 0);
@@ -559,8 +565,17 @@ index 0000000..644de35
 +    // The next capture starts at the next frame start. It is unmuted after its start and muted again before its
 +    // end, and a longer frame keeps the trainer's swap waiting well after its refill.
 +    second = next_frame(cycle);
-+    mute_wait(second - 90);
-+    write(COMMAND, UNMUTE);
++    mute_wait(second - ring_to_dp_cycles(9.5));
++
++    // The MUTE follows the UNMUTE without waiting for its answer, because two answered writes are 20 ring periods
++    // apart, 240 cycles of the 256-sample capture at 0.833 ns. Six idle bytes start the MUTE after the UNMUTE's
++    // effect window has closed, as the scoreboard holds one pending mute change.
++    unmute = packet(8'h00, WRITE, COMMAND, UNMUTE);
++    unmute.expect_status = DONE;
++    unmute.timed = 1'b1;
++    unmute.wait_response = 1'b0;
++    unmute.gap = 8'd6;
++    push(unmute);
 +    write(COMMAND, MUTE);
 +    write(FRAME_LENGTH, 16400);
 +    check(STATUS, DAC_MUTED | TRAIN_BUSY, DAC_MUTED | TRAIN_BUSY);
@@ -607,6 +622,19 @@ index 0000000..644de35
 +    if (board.muted_outputs < 1000) fail("mute: fewer than 1000 valid samples were muted");
 +    finish_run();
 +  end
+diff --git a/tb/spurwing_dpd_tb_training.svh b/tb/spurwing_dpd_tb_training.svh
+--- a/tb/spurwing_dpd_tb_training.svh
++++ b/tb/spurwing_dpd_tb_training.svh
+@@ -516,6 +516,9 @@
+     control_at_frame(PD_ENABLE | TRAIN_ENABLE | TRAIN_CONTINUOUS, frame);
+ 
+     // output rate over a window of continuous input
++    // the answer that ends control_at_frame comes at a clk_ring edge in either phase of clk_dp, and the scoreboard
++    // counts at falling edges, so the window starts at a rising edge to hold 4,000 of them at any period
++    @(posedge clk_dp);
+     window_start = board.valid_outputs;
+     wait_cycle(cycle + 4000);
+     window_valid = board.valid_outputs - window_start;
 diff --git a/tb/tb_scoreboard.sv b/tb/tb_scoreboard.sv
 index 69f882c..11e5038 100644
 --- a/tb/tb_scoreboard.sv
