@@ -268,6 +268,10 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || $driver eq "" || [is_clock_buffer $driver]} {
     continue
   }
+  # a spare flop's clock pin on a tie of its own is no clock
+  if {[string match TIE* [[$driver getMaster] getName]]} {
+    continue
+  }
   set sinks 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
@@ -304,23 +308,107 @@ set leading_latency [mean_clock_arrival $leading $slow_scene]
 set following_latency [mean_clock_arrival $following $slow_scene]
 puts [format "clock tree: mean insertion %s %.1f ps, %s %.1f ps" $leading $leading_latency $following \
   $following_latency]
-set added 0
-while {abs($leading_latency - $following_latency) > $clock_pair_aim && $added < $clock_delay_buffers_max} {
-  set early [expr {$following_latency < $leading_latency ? $following : $leading}]
-  set net [root_net $early]
-  insert_buffer -net [$net getName] -buffer_cell $clock_delay_buffer \
-    -buffer_name clock_delay_${early}_$added -net_name clock_delay_${early}_${added}_net
-  incr added
-  estimate_parasitics -placement
-  if {$early eq $following} {
-    set following_latency [mean_clock_arrival $following $slow_scene]
-  } else {
-    set leading_latency [mean_clock_arrival $leading $slow_scene]
+if {![info exists clock_mean_aims]} {
+  set added 0
+  while {abs($leading_latency - $following_latency) > $clock_pair_aim && $added < $clock_delay_buffers_max} {
+    set early [expr {$following_latency < $leading_latency ? $following : $leading}]
+    set net [root_net $early]
+    insert_buffer -net [$net getName] -buffer_cell $clock_delay_buffer \
+      -buffer_name clock_delay_${early}_$added -net_name clock_delay_${early}_${added}_net
+    incr added
+    estimate_parasitics -placement
+    if {$early eq $following} {
+      set following_latency [mean_clock_arrival $following $slow_scene]
+    } else {
+      set leading_latency [mean_clock_arrival $leading $slow_scene]
+    }
+    puts [format "clock tree: %d delay buffers, %s %.1f ps, %s %.1f ps" $added $leading $leading_latency \
+      $following $following_latency]
   }
-  puts [format "clock tree: %d delay buffers, %s %.1f ps, %s %.1f ps" $added $leading $leading_latency \
-    $following $following_latency]
-}
+} else {
+  # Each clock's mean arrival at the slow corner is brought to its aim by the delay at its root. The buffers of the
+  # root take the size whose mean lies nearest the aim: those from the mux to the first branch of a functional
+  # clock, and all of scan_clk's ahead of the muxes. Whole delay buffers follow while the mean is still early, the
+  # last one sized for the nearest mean. A tree that still lands late is reported.
+  foreach {clock aim} $clock_mean_aims {
+    set mode [expr {$clock eq "scan_clk" ? "shift" : "func"}]
+    set scene ${mode}_[lindex $repair_corners 0]
+    set_mode [expr {$mode_per_corner ? $scene : $mode}]
+    set net [expr {$clock eq "scan_clk" ? [[$block findBTerm scan_clk] getNet] : [root_net $clock]}]
+    set mean [mean_clock_arrival $clock $scene]
+    puts [format "clock tree: %s mean %.1f ps against its aim of %.1f ps" $clock $mean $aim]
 
+    set root_cells {}
+    set front [list [[$block findBTerm $clock] getNet]]
+    while {[llength $front]} {
+      set front_net [lindex $front 0]
+      set front [lrange $front 1 end]
+      set loads [lmap iterm [$front_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+      if {$clock ne "scan_clk" && [llength $loads] != 1} {
+        continue
+      }
+      foreach inst $loads {
+        set output [$inst findITerm Y]
+        if {[is_clock_buffer $inst]} {
+          lappend root_cells [$inst getName]
+          lappend front [$output getNet]
+        } elseif {$clock ne "scan_clk" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+          # through the clock mux to the root of the tree behind it
+          lappend front [$output getNet]
+        }
+      }
+    }
+    if {[llength $root_cells]} {
+      set best [list [expr {abs($mean - $aim)}] [get_property [get_cells [lindex $root_cells 0]] ref_name]]
+      foreach master $clock_root_sizes {
+        foreach name $root_cells {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        }
+        estimate_parasitics -placement
+        set trial [mean_clock_arrival $clock $scene]
+        if {abs($trial - $aim) < [lindex $best 0]} {
+          set best [list [expr {abs($trial - $aim)}] $master]
+        }
+      }
+      foreach name $root_cells {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $best 1]] 0]
+      }
+      estimate_parasitics -placement
+      set mean [mean_clock_arrival $clock $scene]
+      puts [format "clock tree: %s root of %d buffers as %s, mean %.1f ps" $clock [llength $root_cells] \
+        [lindex $best 1] $mean]
+    }
+
+    set added 0
+    while {$aim - $mean > $clock_aim_tolerance && $added < $clock_delay_buffers_max} {
+      set name [get_full_name [insert_buffer -net [$net getName] -buffer_cell $clock_delay_buffer \
+        -buffer_name clock_delay_${clock}_$added -net_name clock_delay_${clock}_${added}_net]]
+      incr added
+      estimate_parasitics -placement
+      set mean [mean_clock_arrival $clock $scene]
+      if {$mean - $aim > $clock_aim_tolerance} {
+        set best [list [expr {abs($mean - $aim)}] $clock_delay_buffer]
+        foreach master $clock_delay_sizes {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+          estimate_parasitics -placement
+          set trial [mean_clock_arrival $clock $scene]
+          if {abs($trial - $aim) < [lindex $best 0]} {
+            set best [list [expr {abs($trial - $aim)}] $master]
+          }
+        }
+        replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $best 1]] 0]
+        estimate_parasitics -placement
+        set mean [mean_clock_arrival $clock $scene]
+      }
+      puts [format "clock tree: %s delay buffer %d (%s), mean %.1f ps" $clock $added \
+        [get_property [get_cells $name] ref_name] $mean]
+    }
+    if {$mean - $aim > $clock_aim_tolerance} {
+      puts [format "clock tree: %s lands %.1f ps after its aim" $clock [expr {$mean - $aim}]]
+    }
+  }
+  set_mode [lindex [dict keys $constraint_modes] 0]
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -1,8 +1,42 @@
-# memory depth two, nine macros, at 0.833 ns; the outline is 53% of this level's first scan-swapped netlist at 1.6:1
-set core_width 183.600
-set core_height 114.750
+# memory depth two, nine macros, at 0.833 ns
+set core_width 189.216
+set core_height 118.260
 
 # The ECO repairs hold to 10 ps and starts another round while an end is under 9 ps: 2 ps over the largest loss
 # between the flow's timer and sign-off seen so far, 6.8 ps at a covariance write-data pin.
 set eco_hold_margin 10
 set eco_hold_floor 9
+
+# spare cells: release 1.2's mix with a flop that has a true output and an OR2, and a tie on every spare input
+# DFFHQx4 is the kit's only rising-edge LVT flop with Q. Synthesis bars it only because its scan twin has QN alone,
+# and spare flops are never scanned.
+set spare_mix {
+  INVx1_ASAP7_75t_L    4
+  NAND2x1_ASAP7_75t_L  2
+  NOR2x1_ASAP7_75t_L   2
+  AOI21x1_ASAP7_75t_L  1
+  AOI22x1_ASAP7_75t_L  1
+  OAI21x1_ASAP7_75t_L  1
+  OAI22x1_ASAP7_75t_L  1
+  XOR2x1_ASAP7_75t_L   1
+  AO22x1_ASAP7_75t_L   1
+  OR2x2_ASAP7_75t_L    1
+  DFFHQNx1_ASAP7_75t_L 2
+  DFFHQx4_ASAP7_75t_L  1
+}
+set spare_tie_each_input 1
+
+# Synthesis and the repairs choose SLVT for many cells with setup slack to spare, and the tree repair left 31.4% of
+# the cells SLVT against the limit of 25%. The ECO therefore ends by swapping such cells back to LVT, down to two
+# points under the limit. This is done after the last repair only, because the global route's repair sizes every
+# cell again and took a share brought to 23.0% after the tree repair back to 31.6%.
+set slvt_share_max 23.0
+
+# The converter neighbour takes the port budgets from release 1.2's mean clock arrivals, so each clock's mean at SS
+# is aimed at release 1.2's at this stage (its tree's placement estimate), which its routed layout then gave within
+# 1.5 ps of the hold report's 308.3, 311.0 and 355.9 ps plus a fixed offset.
+set clock_mean_aims {clk_dp 319.5 clk_lb 319.5 scan_clk 375.0}
+set clock_aim_tolerance 2.0
+set clock_root_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L}
+set clock_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}

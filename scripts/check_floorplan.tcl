@@ -39,7 +39,7 @@ set target_top_layer M7
 set target_outlines {
   spurwing_dpd    {die {184.248 115.830} core {182.088 113.670}}
   spurwing_dpd_m3 {die {192.672 121.230} core {190.512 119.070}}
-  spurwing_dpd_1g2 {die {185.760 116.910} core {183.600 114.750}}
+  spurwing_dpd_1g2 {die {191.376 120.420} core {189.216 118.260}}
 }
 set target_die [dict get $target_outlines $design die]
 set target_core [dict get $target_outlines $design core]
