@@ -68,6 +68,10 @@ if {[llength $failing] == 0} {
 } else {
   puts "eco: still failing in [join $failing {, }] after $round rounds"
 }
+if {[info exists slvt_share_max]} {
+  source [file join [file dirname [info script]] vt_recovery.tcl]
+  recover_vt $slvt_share_max $setup_margin $eco_hold_margin
+}
 
 report_scenes eco
 puts "eco: [sta::max_slew_violation_count] pins over their slew limit"
