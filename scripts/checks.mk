@@ -7,7 +7,7 @@ CHECK_LAYOUT = $(LAYOUT_DIR)/$(CHECK_STAGE).def
 CHECK_NETLIST = $(LAYOUT_DIR)/$(CHECK_STAGE).v
 CHECK_START ?= $(LAYOUT_DIR)/3_scan_swap.odb
 CHECK_CORNERS = SS TT FF
-CHECK_SDCS = constraints/func.sdc constraints/shift.sdc
+CHECK_SDCS = $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
 PENDING_FILE ?= signoff/pending
 SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 

@@ -5,7 +5,8 @@ HOLD_LAYOUT ?= $(LAYOUT_DIR)/12_finish.odb
 HOLD_MODES = func shift
 HOLD_CORNERS = SS TT FF
 HOLD_FAST_CORNER = FF
-HOLD_SDC_DIR ?= constraints
+# each mode's constraints, as the level's layout reads them
+hold_sdc = $(if $(filter shift,$(1)),$(LAYOUT_SHIFT_SDC),$(LAYOUT_SDC))
 # sign-off's extraction of each corner; empty to extract with the kit's rules instead
 HOLD_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 HOLD_TABLES = $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(HOLD_WORK_DIR)/$(mode)_$(corner).txt))
@@ -32,7 +33,7 @@ $(HOLD_REPORT_DIR) $(HOLD_WORK_DIR):
 $(HOLD_WORK_DIR)/%.txt: HOLD_ALWAYS | $(HOLD_WORK_DIR)
 	@rm -f $@ $(HOLD_REPORT_DIR)/hold_report.txt
 	@CHECK_LAYOUT=$(HOLD_LAYOUT) CHECK_CORNER=$(lastword $(subst _, ,$*)) HOLD_MODE=$(firstword $(subst _, ,$*)) \
-	  HOLD_SDC=$(HOLD_SDC_DIR)/$(firstword $(subst _, ,$*)).sdc \
+	  HOLD_SDC=$(call hold_sdc,$(firstword $(subst _, ,$*))) \
 	  HOLD_SPEF=$(if $(HOLD_PARASITICS),$(HOLD_PARASITICS)/$(lastword $(subst _, ,$*)).spef) HOLD_TABLE=$@ \
 	  $(PNR) scripts/hold_slack.tcl > $(HOLD_WORK_DIR)/$*.log 2>&1 || (tail -3 $(HOLD_WORK_DIR)/$*.log; exit 1)
 	@tail -1 $(HOLD_WORK_DIR)/$*.log
@@ -65,6 +66,6 @@ worst-paths: $(WORST_PATHS)
 
 $(HOLD_WORK_DIR)/worst_%.txt: HOLD_ALWAYS | $(HOLD_WORK_DIR)
 	@CHECK_LAYOUT=$(HOLD_LAYOUT) CHECK_CORNER=$(lastword $(subst _, ,$*)) PATH_MODE=$(firstword $(subst _, ,$*)) \
-	  PATH_SDC=$(HOLD_SDC_DIR)/$(firstword $(subst _, ,$*)).sdc \
+	  PATH_SDC=$(call hold_sdc,$(firstword $(subst _, ,$*))) \
 	  PATH_SPEF=$(HOLD_PARASITICS)/$(lastword $(subst _, ,$*)).spef \
 	  $(PNR) scripts/worst_paths.tcl > $@ 2>&1 || (tail -3 $@; exit 1)
