@@ -114,10 +114,13 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
 
 # The levels run side by side, with the unit tests beside them; their logs are printed once all have ended.
-CI_LEVELS = spurwing_dpd spurwing_dpd_m3 spurwing_dpd_eco1
+CI_LEVELS = spurwing_dpd spurwing_dpd_m3 spurwing_dpd_eco1 spurwing_dpd_1g2
 
+# The mute's patched copy is made before the levels start. Two of them use it, and each would otherwise rebuild it
+# in the same folder at the same time.
 ci:
 	@mkdir -p $(UNIT_DIR) build
+	$(MAKE) eco-sources
 	$(MAKE) unit-tests > $(UNIT_DIR)/unit-tests.log 2>&1 & unit_tests=$$!; \
 	for level in $(CI_LEVELS); do \
 	  $(MAKE) ci-level LEVEL=$$level > build/ci_$$level.log 2>&1 & echo $$! > build/ci_$$level.pid; \
@@ -143,6 +146,10 @@ ci-level: eco-sources
 	$(MAKE) check-netlist-digest
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
 else
+# the speed grade's bench and model come from the mute's patched copy
+ifeq ($(LEVEL),spurwing_dpd_1g2)
+ci-level: eco-sources
+endif
 ci-level:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
 ifneq ($(filter $(LEVEL),$(RELEASED_LEVELS)),)

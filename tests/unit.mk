@@ -1,7 +1,7 @@
 include tools/unit.mk
 
 UNIT_DIR ?= build/unit
-UNIT_TESTS = model datapath datapath_1g2 trainer ring ring_four_state capture regfile frame product
+UNIT_TESTS = model datapath datapath_1g2 trainer depth3_1g2 ring ring_four_state capture regfile frame product
 
 # the specification's limit on the update interval, as the locked limits give it
 RLS_UPDATE_LIMIT ?= $(shell python3 -c 'import tomllib; \
@@ -46,6 +46,16 @@ TRAINER ?= dpd_trainer
 unit-test-trainer:
 	@$(call unit_test,trainer,OUT=$(UNIT_DIR)/trainer RLS_UPDATE_LIMIT=$(RLS_UPDATE_LIMIT) TRAINER=$(TRAINER) \
 	  $(TRAINER_UNIT_TEST),^TRAINER UNIT PASS$$)
+
+# The locked testbench on the speed grade's engine at memory depth three, at the level's own clk_dp period. Its
+# trainer may take a deeper pipeline only while an update at three taps stays within the level's limit.
+RLS_UPDATE_LIMIT_1G2 ?= $(shell python3 -c 'import tomllib; \
+  goals = tomllib.load(open("signoff/spurwing_dpd_1g2.limits.toml", "rb"))["goal"]; \
+  print(*[goal["max"] for goal in goals if goal["figure"] == "bench_max_rls_update_cycles"])')
+
+unit-test-depth3_1g2:
+	@$(call unit_test,depth3_1g2,OUT=$(UNIT_DIR)/depth3_1g2 RLS_UPDATE_LIMIT=$(RLS_UPDATE_LIMIT_1G2) \
+	  $(SPEED_GRADE_DEPTH3_TEST),^FIGURE rls_update_cycles_3taps [0-9]+$$)
 
 unit-test-ring:
 	@$(call unit_test,ring,OUT=$(UNIT_DIR)/ring sh tests/ring/run.sh,^BENCH PASS$$)
