@@ -32,3 +32,5 @@ signoff_release_1_2,sign-off,2,5499bac,60841,,8819,9740.9,33.8,0,6.9,0,0,15.2,si
 signoff_m3_release_1_3,sign-off,3,5499bac,65442,,9854,10716.8,33.6,0,7.5,0,0,16.6,signoff run --release of spurwing_dpd_m3 at ed7470c on its layout rebuilt from a clean clone of f18acb7 (digest equal to the verdict layout of acd348c): SIGNOFF PASS 29 passed
 signoff_eco1_verdict_1_3_clean,sign-off,2,9f2f0e1,60949,,8820,9740.9,33.8,0,6.9,0,0,15.2,make signoff LEVEL=spurwing_dpd_eco1 from a clean clone at 9f2f0e1 (release 1.2's layout rebuilt and held to its digest; 11 spare cells and 23 nets changed): SIGNOFF PASS 30 passed; frozen 0 cells added/removed/moved/resized and 23 nets rerouted; own checks 7 of 7; power 57.98 mW
 signoff_eco1_release_1_3,sign-off,2,9f2f0e1,60949,,8820,9740.9,33.8,0,6.9,0,0,15.2,signoff run --release of spurwing_dpd_eco1 on the verdict layout of the clean clone at 9f2f0e1: SIGNOFF PASS 31 passed; record 19 of 19
+speed_grade_first,detail_route,2,9f8a98c,62400,,8820,10297.9,20.3,0,6.6,13,8,31.4,the released depth-two engine with the mute at 0.833 ns on the released outline: placed +25.1 ps with ideal clocks; tree before repair +0.4 ps at SS; after repair +20.4 ps with 31.4% SLVT; detailed route stopped on 8 V6 cut-spacing faults of the power grid (run record "Speed grade at 1.2 GHz: the released paths at 0.833 ns")
+speed_grade_second,finish,2,0ea9f1a,65286,,9756,10957.2,40.0,0,10.2,5,0,5.3,recoded carry-save products and the level's outline (core 189.216 x 118.260 um; 53.11% at the floorplan): tree repair +37.9 ps with 5.2% SLVT; route clean; ECO +40.0 ps setup at SS and +10.2 ps hold at FF on the flow's extraction in one round; mean insertion clk_dp 309.4 / 230.2 / 185.4 ps and clk_lb 307.2 / 229.4 / 184.8 ps at SS / TT / FF (working tree)
