@@ -9,6 +9,9 @@ HOLD_FAST_CORNER = FF
 hold_sdc = $(if $(filter shift,$(1)),$(LAYOUT_SHIFT_SDC),$(LAYOUT_SDC))
 # sign-off's extraction of each corner; empty to extract with the kit's rules instead
 HOLD_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+# The converter neighbour of the speed grade balances its clocks to release 1.2's mean arrivals, so its report
+# compares its own means with them and counts the port hold from them too. Released levels compare with nothing.
+HOLD_REFERENCE_MEANS ?= $(if $(filter spurwing_dpd_1g2,$(LEVEL)),releases/clock_means_release_1_2.txt)
 HOLD_TABLES = $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(HOLD_WORK_DIR)/$(mode)_$(corner).txt))
 
 HOLD_TEST_DIR ?= build/$(DESIGN)/hold_report_tests
@@ -23,7 +26,8 @@ HOLD_ALWAYS:
 hold-report: $(HOLD_TABLES) $(HOLD_WORK_DIR)/hold_buffers.log | $(HOLD_REPORT_DIR)
 	python3 scripts/hold_report.py --sessions $(HOLD_TABLES) --hold-buffers $(HOLD_WORK_DIR)/hold_buffers.log \
 	  --hold-buffers-status $(HOLD_WORK_DIR)/hold_buffers.status --fast-corner $(HOLD_FAST_CORNER) \
-	  --design $(DESIGN) -o $(HOLD_REPORT_DIR)/hold_report.txt
+	  --design $(DESIGN) $(if $(HOLD_REFERENCE_MEANS),--reference-means $(HOLD_REFERENCE_MEANS)) \
+	  -o $(HOLD_REPORT_DIR)/hold_report.txt
 
 $(HOLD_REPORT_DIR) $(HOLD_WORK_DIR):
 	@mkdir -p $@
@@ -46,7 +50,39 @@ $(HOLD_WORK_DIR)/hold_buffers.log: HOLD_ALWAYS | $(HOLD_WORK_DIR)
 
 test-hold-report:
 	@PNR="$(PNR)" HOLD_LAYOUT=$(HOLD_LAYOUT) HOLD_PARASITICS=$(HOLD_PARASITICS) \
-	  sh tests/hold_report/run.sh $(HOLD_TEST_DIR)
+	  HOLD_FUNC_SDC=$(call hold_sdc,func) HOLD_SHIFT_SDC=$(call hold_sdc,shift) sh tests/hold_report/run.sh $(HOLD_TEST_DIR)
+
+# hold at FF in the flow's timing that the ECO's last round saw, against sign-off's at every end under 20 ps; the
+# ECO's floor must stand 2 ps over the largest loss. The metal-only change has no ECO stage, and its finish is timed.
+HOLD_LOSS_DIR ?= build/$(DESIGN)/hold_loss
+HOLD_LOSS_STAGE ?= $(if $(filter spurwing_dpd_eco1,$(LEVEL)),12_finish,11_eco)
+HOLD_LOSS_SPEF ?= $(LAYOUT_DIR)/12_finish.spef
+HOLD_LOSS_SIGNOFF ?= build/signoff/$(DESIGN)/timing
+HOLD_LOSS_CEILING = 40
+# empty to take the floor from the level's flow settings
+HOLD_LOSS_FLOOR ?=
+HOLD_LOSS_TEST_DIR ?= build/$(DESIGN)/hold_loss_tests
+
+.PHONY: hold-loss test-hold-loss
+hold-loss: | $(HOLD_LOSS_DIR)
+	@rm -f $(HOLD_LOSS_DIR)/flow.slack $(HOLD_LOSS_DIR)/hold_loss.txt
+	@test ! $(HOLD_LOSS_SPEF) -ot $(LAYOUT_DIR)/$(HOLD_LOSS_STAGE).odb \
+	  || { echo "hold loss: $(HOLD_LOSS_SPEF) is older than $(LAYOUT_DIR)/$(HOLD_LOSS_STAGE).odb"; exit 1; }
+	@$(ROUTE_ENV) SLACK_STAGE=$(HOLD_LOSS_STAGE) SLACK_PARASITICS=extracted SLACK_SPEF=$(HOLD_LOSS_SPEF) \
+	  SLACK_CEILING=$(HOLD_LOSS_CEILING) SLACK_TABLE=$(HOLD_LOSS_DIR)/flow.slack \
+	  $(PNR) scripts/endpoint_slack.tcl > $(HOLD_LOSS_DIR)/flow.log 2>&1 || (tail -3 $(HOLD_LOSS_DIR)/flow.log; exit 1)
+	@grep -h '^endpoint slack: ' $(HOLD_LOSS_DIR)/flow.log
+	python3 scripts/hold_loss.py --flow $(HOLD_LOSS_DIR)/flow.slack --flow-ceiling $(HOLD_LOSS_CEILING) \
+	  --signoff $(HOLD_LOSS_SIGNOFF) --layout $(LAYOUT_DIR)/final.def --level $(DESIGN) \
+	  $(if $(HOLD_LOSS_FLOOR),--floor $(HOLD_LOSS_FLOOR)) -o $(HOLD_LOSS_DIR)/hold_loss.txt
+
+$(HOLD_LOSS_DIR):
+	@mkdir -p $@
+
+# the comparison on bad inputs, from the flow's table of the last hold-loss
+test-hold-loss:
+	@sh tests/hold_loss/run.sh $(HOLD_LOSS_DIR)/flow.slack $(HOLD_LOSS_SIGNOFF) $(LAYOUT_DIR)/final.def $(DESIGN) \
+	  $(HOLD_LOSS_TEST_DIR)
 
 # converter edge pin order against the placed or routed DEF
 check-pin-order:

@@ -11,6 +11,7 @@ INTERFACES = [
     ("loopback", "loopback input", "lb_*"),
     ("dac", "DAC output", "dac_*"),
 ]
+OUTPUT_INTERFACES = {"dac"}
 NUMBER = r"-?\d+(?:\.\d+)?"
 
 
@@ -20,7 +21,7 @@ class ReportError(Exception):
 
 def read_session(path):
     """One table of scripts/hold_slack.tcl: a mode at a corner."""
-    session = {"ports": {}, "insertion": {}, "output_budgets": {}}
+    session = {"ports": {}, "port_clocks": {}, "insertion": {}, "output_budgets": {}}
     ended = False
     try:
         lines = open(path).read().splitlines()
@@ -47,6 +48,8 @@ def read_session(path):
             session["output_budgets"][words[1]] = (int(words[2]), float(words[3]))
         elif key == "port" and len(words) == 6 and words[2].isdigit() and re.fullmatch(NUMBER, words[3]):
             session["ports"][words[1]] = (int(words[2]), float(words[3]), words[4], words[5])
+        elif key == "port_clock" and len(words) == 3:
+            session["port_clocks"][words[1]] = words[2]
         elif (key == "insertion" and len(words) == 6 and words[2].isdigit()
               and all(re.fullmatch(NUMBER, word) for word in words[3:])):
             session["insertion"][words[1]] = (int(words[2]), *map(float, words[3:]))
@@ -127,6 +130,35 @@ def read_hold_buffers(log_path, status_path):
     return causes, cell_area, layout, figures, parasitics
 
 
+def read_reference_means(path):
+    """Mean clock arrivals of an earlier release: a mode, a clock, one mean a corner and a limit or none."""
+    reference = None
+    corners = None
+    means = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise ReportError(f"no reference means: {error}")
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split()
+        if words[0] == "reference" and len(words) >= 2 and reference is None:
+            reference = line.split(" ", 1)[1].strip()
+        elif words[0] == "corners" and len(words) >= 2 and corners is None:
+            corners = words[1:]
+        elif (corners and len(words) == len(corners) + 3 and (words[0], words[1]) not in means
+              and all(re.fullmatch(NUMBER, word) for word in words[2:-1])
+              and (words[-1] == "none" or re.fullmatch(NUMBER, words[-1]))):
+            limit = None if words[-1] == "none" else float(words[-1])
+            means[(words[0], words[1])] = (dict(zip(corners, map(float, words[2:-1]))), limit)
+        else:
+            raise ReportError(f"{path}:{number}: unparsed line: {line}")
+    if reference is None or not means:
+        raise ReportError(f"{path}: incomplete, without {'reference' if reference is None else 'means'}")
+    return reference, means
+
+
 def ps(value):
     return f"{value:+.1f}"
 
@@ -146,6 +178,7 @@ def main():
     parser.add_argument("--hold-buffers-status", required=True)
     parser.add_argument("--fast-corner", default="FF")
     parser.add_argument("--design", default="spurwing_dpd")
+    parser.add_argument("--reference-means", help="mean clock arrivals of an earlier release to compare with")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -153,6 +186,13 @@ def main():
         sessions = [read_session(path) for path in arguments.sessions]
         causes, cell_area, buffer_layout, shares, buffer_parasitics = read_hold_buffers(
             arguments.hold_buffers, arguments.hold_buffers_status)
+        reference = None
+        if arguments.reference_means:
+            reference, reference_means = read_reference_means(arguments.reference_means)
+            for session in sessions:
+                absent = [name for name, _, _ in INTERFACES if name not in session["port_clocks"]]
+                if absent:
+                    raise ReportError(f"{session['mode']} at {session['corner']}: no clock of port {', '.join(absent)}")
     except ReportError as error:
         print(f"hold report: {error}")
         return 1
@@ -226,6 +266,22 @@ def main():
         misses.append(f"hold buffers {share:.2f}% of standard-cell area")
 
     fast = arguments.fast_corner
+    reference_misses = []
+    if reference:
+        # a port's own mean: an output's is the mean that its hold was counted from, an input's the arrival table's
+        def port_shift(mode, name):
+            session = by_key[(mode, fast)]
+            clock = session["port_clocks"][name]
+            if name in OUTPUT_INTERFACES:
+                own = session["output_budgets"].get(clock, (None, None))[1]
+            else:
+                own = session["insertion"].get(clock, (None, None, None))[2]
+            earlier = reference_means.get((mode, clock), ({}, None))[0].get(fast)
+            if own is None or earlier is None:
+                raise ReportError(f"no mean of {clock} in {mode} at {fast} to count {name} from")
+            difference = earlier - own
+            return -difference if name in OUTPUT_INTERFACES else difference
+
     out += ["", "", f"Port hold slack at {fast}, worst port of each converter interface (ps)", ""]
     rows = []
     for name, label, pattern in INTERFACES:
@@ -235,10 +291,23 @@ def main():
             row.append(ps(slack))
             if slack < 0:
                 misses.append(f"{label} hold slack {slack:.1f} ps in {mode} at {fast}")
+        if reference:
+            for mode in modes:
+                slack = by_key[(mode, fast)]["ports"][name][1]
+                try:
+                    counted = slack + port_shift(mode, name)
+                except ReportError as error:
+                    print(f"hold report: {error}")
+                    return 1
+                row.append(ps(counted))
+                if counted < 0:
+                    reference_misses.append(f"{label} hold slack {counted:.1f} ps in {mode} at {fast}, "
+                                            f"counted from the mean of {reference}")
         start, end = by_key[(modes[0], fast)]["ports"][name][2:]
         row.append(f"{start} to {end}")
         rows.append(row)
-    out += table(["interface", "ports", "count"] + modes + [f"worst path in {modes[0]}"], rows)
+    from_reference = [f"{mode} from {reference}" for mode in modes] if reference else []
+    out += table(["interface", "ports", "count"] + modes + from_reference + [f"worst path in {modes[0]}"], rows)
     out.append("")
     out.append("The port budgets count from the mean clock arrival at the registers, below. An output's hold")
     out.append("is counted from that mean itself, as the neighbour sees it, and not from the SDC's reference register:")
@@ -246,6 +315,13 @@ def main():
         budgets = by_key[(mode, fast)]["output_budgets"]
         out.append(f"{mode} at {fast}: " + ", ".join(f"{count} outputs on {clock} from {mean:.1f} ps"
                                                      for clock, (count, mean) in budgets.items()))
+    if reference:
+        out.append("")
+        out.append(f"The columns from {reference} count each port from the mean arrival of its clock at {fast} in")
+        out.append(f"{reference}, to which the neighbour balances. With d the mean of {reference} less this layout's, a later mean")
+        out.append("launches an input later and captures an output later, so an input's hold is its own plus d and an")
+        out.append("output's its own less d. This layout's mean is the one that an output's hold was counted from, above,")
+        out.append("and for an input the arrival table's, near the SDC's reference register that its budget counts from.")
 
     out += ["", "", "Clock arrival at the registers, midway between early and late (ps)", ""]
     rows = []
@@ -262,6 +338,39 @@ def main():
     out.append("")
     out.append("The SDC's derates are applied. Macros and clock gates are left out, as the port budgets leave them out.")
 
+    if reference:
+        out += ["", "", f"Mean clock arrival against {reference} (ps)", ""]
+        rows = []
+        compared = set()
+        for mode in modes:
+            for clock in by_key[(mode, corners[0])]["insertion"]:
+                if (mode, clock) not in reference_means:
+                    print(f"hold report: {arguments.reference_means} has no mean of {clock} in {mode}")
+                    return 1
+                compared.add((mode, clock))
+                earlier, limit = reference_means[(mode, clock)]
+                for corner in corners:
+                    if corner not in earlier:
+                        print(f"hold report: {arguments.reference_means} has no mean of {clock} at {corner}")
+                        return 1
+                    mean = by_key[(mode, corner)]["insertion"][clock][2]
+                    difference = mean - earlier[corner]
+                    within = limit is None or abs(difference) <= limit
+                    rows.append([mode, clock, corner, f"{mean:.1f}", f"{earlier[corner]:.1f}",
+                                 ps(round(difference, 1) + 0.0), "none" if limit is None else f"{limit:.1f}",
+                                 "" if limit is None else "met" if within else "MISSED"])
+                    if not within:
+                        reference_misses.append(f"mean arrival of {clock} in {mode} at {corner} {difference:+.1f} ps "
+                                                f"from {reference} ({earlier[corner]:.1f} ps), over {limit:.1f} ps")
+        unused = sorted(set(reference_means) - compared)
+        if unused:
+            print(f"hold report: no arrival of {', '.join(f'{clock} in {mode}' for mode, clock in unused)} to compare")
+            return 1
+        out += table(["mode", "clock", "corner", "this layout", reference, "difference", "limit", "result"], rows)
+        out.append("")
+        out.append(f"The means of {reference} from {arguments.reference_means}. A limit holds at every corner.")
+        misses += reference_misses
+
     out += ["", ""]
     out += [f"MISS {miss}" for miss in misses] or ["every hold figure above is met"]
 
@@ -270,7 +379,8 @@ def main():
     for miss in misses:
         print(f"MISS {miss}")
     print(f"hold report: {arguments.output}, worst hold slack {worst:+.1f} ps, hold buffers {share:.2f}%")
-    return 0
+    # only the comparison with an earlier release fails the report; the other misses stand in it as before
+    return 1 if reference_misses else 0
 
 
 if __name__ == "__main__":

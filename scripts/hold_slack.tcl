@@ -176,6 +176,12 @@ foreach {name pattern direction} $interfaces {
   }
   puts $table [format "port %s %d %.2f %s %s" $name [llength $ports] [get_property $worst slack] \
     [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  # the clock of the port's budget, the launching clock of an input and the capturing clock of an output
+  set port_clock [get_property $worst [expr {$direction eq "in" ? "startpoint_clock" : "endpoint_clock"}]]
+  if {$port_clock eq ""} {
+    error "the worst hold path of $pattern has no clock at the port"
+  }
+  puts $table "port_clock $name [get_name $port_clock]"
 }
 
 # clock arrival at the registers, midway between early and late with the SDC's derates, as the port budgets take it;

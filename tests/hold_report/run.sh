@@ -1,8 +1,10 @@
 #!/bin/sh
 # The hold report is written from the final layout, and refuses a missing, stale or incomplete parasitics file, a
 # hold buffer class that it cannot read, a share figure that does not match its class, a hold buffer check that
-# stopped early and a missing session.
-# usage: run.sh WORK_DIR, with PNR, HOLD_LAYOUT and HOLD_PARASITICS set
+# stopped early and a missing session. Against an earlier release's means it fails on a mean moved by 10 ps, and
+# refuses a reference that it cannot read or that lacks a clock.
+# usage: run.sh WORK_DIR, with PNR, HOLD_LAYOUT and HOLD_PARASITICS set, and HOLD_FUNC_SDC and HOLD_SHIFT_SDC where
+# the level's constraints are not constraints/func.sdc and shift.sdc
 set -u
 work=$1
 mkdir -p "$work"
@@ -29,7 +31,8 @@ expect() {
 
 # session MODE CORNER SPEF TABLE
 session() {
-  env CHECK_LAYOUT="$HOLD_LAYOUT" CHECK_CORNER="$2" HOLD_MODE="$1" HOLD_SDC="constraints/$1.sdc" HOLD_SPEF="$3" \
+  if [ "$1" = shift ]; then sdc=${HOLD_SHIFT_SDC:-constraints/shift.sdc}; else sdc=${HOLD_FUNC_SDC:-constraints/func.sdc}; fi
+  env CHECK_LAYOUT="$HOLD_LAYOUT" CHECK_CORNER="$2" HOLD_MODE="$1" HOLD_SDC="$sdc" HOLD_SPEF="$3" \
     HOLD_TABLE="$4" $PNR scripts/hold_slack.tcl
 }
 
@@ -83,6 +86,65 @@ sed 's/^hold_tns .*/hold_tns n\/a/' "$work/func_SS.txt" > "$work/input_func_SS_u
 expect fail session_unparsed 'unparsed line: hold_tns' \
   report "$(echo $tables | sed "s|$work/func_SS.txt|$work/input_func_SS_unparsed.txt|")" "$work/input_hold_buffers.log" \
   "$work/input_hold_buffers.status"
+
+# means of an earlier release: the sessions' own means pass, clk_dp 10 ps later at FF fails on the mean and moves
+# every port on clk_dp by 10 ps, a line that does not parse, a clock without a reference mean, and sessions without
+# the clock of each port
+# reference_means OFFSET CLOCKS: the sessions' own means of CLOCKS, with OFFSET ps added to clk_dp at FF
+reference_means() {
+  echo "reference the sessions"
+  echo "corners SS TT FF"
+  for mode in func shift; do
+    for clock in $(awk '$1 == "insertion" {print $2}' "$work/${mode}_SS.txt"); do
+      case " $2 " in *" $clock "*) ;; *) continue ;; esac
+      line="$mode $clock"
+      for corner in SS TT FF; do
+        mean=$(awk -v clock=$clock '$1 == "insertion" && $2 == clock {print $5}' "$work/${mode}_$corner.txt")
+        if [ "$clock $corner" = "clk_dp FF" ]; then
+          mean=$(awk -v mean=$mean -v offset=$1 'BEGIN { printf "%.2f", mean + offset }')
+        fi
+        line="$line $mean"
+      done
+      echo "$line 5.0"
+    done
+  done
+}
+all_clocks="clk_dp clk_lb clk_ring scan_clk"
+reference_means 0 "$all_clocks" > "$work/input_means_own.txt"
+reference_means 10 "$all_clocks" > "$work/input_means_late.txt"
+sed 's/^corners .*/corners SS TT FF\nfunc clk_dp 1.0 2.0 three 5.0/' "$work/input_means_own.txt" > "$work/input_means_unparsed.txt"
+reference_means 0 "clk_dp clk_lb clk_ring" > "$work/input_means_no_scan.txt"
+with_means() {
+  python3 scripts/hold_report.py --sessions $1 --hold-buffers "$work/input_hold_buffers.log" \
+    --hold-buffers-status "$work/input_hold_buffers.status" --reference-means "$2" -o "$3"
+}
+expect pass means_own '^hold report: .*worst hold slack' with_means "$tables" "$work/input_means_own.txt" \
+  "$work/hold_report_means_own.txt"
+expect fail means_late '^MISS mean arrival of clk_dp in func at FF -10.0 ps from the sessions' with_means "$tables" \
+  "$work/input_means_late.txt" "$work/hold_report_means_late.txt"
+# counted from a mean 10 ps later, the band inputs gain 10 ps and the DAC outputs lose 10 ps in function mode
+port_moved() {
+  for row in "band A input" "band B input" "DAC output"; do
+    awk -v row="$row" -v sign=$([ "$row" = "DAC output" ] && echo -1 || echo 1) '
+      index($0, row) == 1 { n = split($0, words, / +/); func_own = words[n - 6]; func_late = words[n - 4];
+        moved = func_late - func_own; if (moved * sign < 9.85 || moved * sign > 10.15) exit 1; found = 1 }
+      END { exit !found }' "$work/hold_report_means_late.txt" || { echo "$row not moved by 10 ps"; return 1; }
+  done
+  echo "ports counted from the later mean: inputs +10 ps, outputs -10 ps"
+}
+expect pass means_ports_moved '^ports counted from the later mean' port_moved
+reference_means 100 "$all_clocks" > "$work/input_means_far.txt"
+expect fail means_port_miss '^MISS DAC output hold slack -[0-9.]+ ps in func at FF, counted from the mean of the sessions' \
+  with_means "$tables" "$work/input_means_far.txt" "$work/hold_report_means_far.txt"
+expect fail means_unparsed 'input_means_unparsed.txt:[0-9]+: unparsed line: func clk_dp 1.0 2.0 three' with_means \
+  "$tables" "$work/input_means_unparsed.txt" "$work/hold_report_means_unparsed.txt"
+expect fail means_clock_missing 'no mean of scan_clk in shift' with_means "$tables" "$work/input_means_no_scan.txt" \
+  "$work/hold_report_means_no_scan.txt"
+for table in $tables; do
+  grep -v '^port_clock ' "$table" > "${table%.txt}_no_port_clock.txt"
+done
+expect fail means_no_port_clock 'no clock of port band_a' with_means "$(echo $tables | sed 's/\.txt/_no_port_clock.txt/g')" \
+  "$work/input_means_own.txt" "$work/hold_report_means_no_port_clock.txt"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
