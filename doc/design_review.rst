@@ -3,11 +3,18 @@ Design review
 
 The plan was reviewed twice before design work, by readers who had only the requirements and the plan. Each finding
 below is a case that failed on the plan as it stood, with the fix that the specification now carries and the test or
-run that covers it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, and rows T1 to T5 from a
+run that covers it. Rows R1 to R14 come from the first review, rows Q1 to Q6 from the second, rows T1 to T5 from a
 review of release 1.0, rows P1 to P5 from the review of the power recovery plan of release 1.2, rows U1 to U7 from a
 review of release 1.1, row U8 on the clock gating of release 1.2, rows M1 to M5 from the review of the DAC mute plan
-of release 1.3, and rows V1 to V5 from a review of release 1.2. Every row has a test or run. The bench runs and
+of release 1.3, rows V1 to V5 from a review of release 1.2, rows S1 to S4 from the review of the speed grade plan of
+release 1.4, and rows W1 to W4 from a review of release 1.3. Every row has a test or run. The bench runs and
 sign-off's checks are those of every whole sign-off run, and the unit tests run in CI.
+
+The speed grade's plan (plan, section "Speed grade at 1.2 GHz") and its locked limits were reviewed once, by reading,
+against the requirements, the released level's limits, its integration notes, its run records of releases 1.2 and 1.3
+and its functional constraints. No flow was run for that review, so its figures of slack are estimates from release
+1.2's runs. Rows W2 and W3 were answered from the outputs of release 1.3's verdict and release runs, and no layout or
+sign-off was run for them.
 
 .. list-table::
    :header-rows: 1
@@ -104,37 +111,37 @@ sign-off's checks are those of every whole sign-off run, and the unit tests run 
      - medium
      - Every channel that ends rows beside a macro is at least 14 um wide.
      - the floorplan check of taps beside macros; ``signoff run --early``
-   * - S1
+   * - Q1
      - The executing node forwarded the hop count as 0, so every later node on a four-channel ring executed the same
        packet again.
      - high
      - The executing node replaces the hop count with 0xFF, and a ring holds fewer than 255 nodes.
      - the two-node ring unit test; bench run ``ring``
-   * - S2
+   * - Q2
      - A frame start between the writes of band A's and band B's settings retuned the bands one frame apart, 180
        degrees off at fs/4 with a frame of 1,022.
      - medium
      - Settings are held until an ``APPLY`` command and then transferred together at the next frame start.
      - bench run ``retune``
-   * - S3
+   * - Q3
      - Clipping only the diagonal of P on a steady tone left P indefinite, so alpha turned negative and the weights
        moved the wrong way.
      - high
      - No entry is clipped. When a diagonal entry reaches the ceiling, the next update runs with lambda = 1.
      - bench run ``gap`` with a long CW tone; the model's self-test
-   * - S4
+   * - Q4
      - A host swap in the middle of a refill activated a half-written set, and the rest of the refill went into the
        other set.
      - medium
      - The shadow set has one owner from its first write until its swap is taken; the other writer is refused or
        waits.
      - bench run ``ring``
-   * - S5
+   * - Q5
      - After rst_dp_n alone the capture number restarted, and an old complete mark matched the first new capture.
      - medium
      - clk_lb clears its mark while the request is low, and clk_dp raises a request only after the mark is clear.
      - bench run ``resets``; the capture unit test, which checks that each request carries the next capture number
-   * - S6
+   * - Q6
      - Decimation phase 3 needed loopback samples past the end of the capture, and samples before its start or in
        invalid words were used.
      - medium
@@ -333,3 +340,85 @@ sign-off's checks are those of every whole sign-off run, and the unit tests run 
      - The third level's part of CI is its lock, design, both benches, coverage and mutants, with no placement, and
        the time of each level's part is recorded.
      - run record "Release 1.3", section "CI"
+   * - S1
+     - The level was first planned with release 1.2's register map. The instrument mutes before a retune by writing
+       ``COMMAND[3]`` and waits for ``STATUS[9]``, as on release 1.3, so on the faster part the write did nothing,
+       the retune transient reached the RF output and firmware that waits for ``DAC_MUTED`` timed out. The locked
+       bench does not know the mute, so sign-off passed without it.
+     - high
+     - The level carries release 1.3's function, with the mute as ordinary logic in its RTL. Its main bench is
+       ``spurwing_dpd_eco1``'s patched bench on a copy, the locked bench runs unchanged beside it, and the
+       integration notes compare the level with release 1.3.
+     - the patched bench's runs ``mute`` and ``mute_training`` and the locked bench as extra bench, in sign-off's
+       bench and gate-level checks of ``spurwing_dpd_1g2`` (run record "Benches at 0.833 ns")
+   * - S2
+     - The port budgets count from the mean clock arrival at the block's registers, and the integration notes give the
+       neighbour release 1.2's means (clk_dp 184.0 ps at FF). A tree rebuilt on the new outline 16 ps earlier at FF
+       took the DAC output's hold at the neighbour from +15.2 to -0.8 ps in function mode and to -3.2 ps in shift,
+       while sign-off and the hold report, counting from the block's own mean, still passed. A later mean takes the
+       hold at the band and loopback inputs instead.
+     - high
+     - The mean arrival of clk_dp, clk_lb and scan_clk stays within 5 ps of release 1.2's at each corner. The tree
+       stage aims each mean at SS by the size and delay of its root, and the flow uses no useful skew.
+     - the hold report (``make hold-report``), which compares the level's mean arrivals at SS, TT and FF with
+       ``releases/clock_means_release_1_2.txt`` and counts the port hold from release 1.2's means
+   * - S3
+     - The speed grade was first to be chosen by a parameter of the engine. A generate branch in a released unit
+       renames its cells, and the netlist writer's numbered names, among them the clock leaf net that
+       ``spurwing_dpd_eco1``'s frozen check names, can shift with any change of the elaborated design. The rebuilt
+       ``spurwing_dpd`` then differs from its digest and the metal-only change stops at its start check. A new spare
+       mix in the shared flow settings does the same.
+     - high
+     - The changed units stand in files of their own under the level's own top. The released RTL files, the synthesis
+       script and the shared flow settings are unchanged, the level's settings are in its level file, and digests of
+       the released levels' netlists and layouts are committed in ``releases/``.
+     - ``make check-netlist-digest`` on ``spurwing_dpd``, ``spurwing_dpd_m3`` and ``spurwing_dpd_eco1`` in CI, and
+       ``make test-netlist-digest``, in which it fails on one renamed cell and on a missing netlist;
+       ``make check-layout-digest`` on ``spurwing_dpd`` and ``spurwing_dpd_m3`` laid out again at the release
+   * - S4
+     - The hold floor was to stand 2 ps over the loss measured on this level's own layouts. Its first layout has no
+       such measure, and a first loss of 4 ps would allow a floor of 6 ps, under the 6.8 ps already measured at a
+       covariance write-data pin, the pin of the worst hold at FF (+6.9 ps). A pin repaired to +6.0 ps by the flow
+       then reads -0.8 ps at sign-off.
+     - medium
+     - The floor is 9 ps, with a margin of 10 ps, from the first layout, and rises to 2 ps over any larger loss that a
+       layout of this level shows.
+     - ``make hold-loss``, the comparison of the flow's and sign-off's hold at FF at every endpoint under 20 ps, on each
+       layout of the level
+   * - W1
+     - The locked bench's ``workload`` run counted 3,999 valid samples in its window of 4,000 cycles in the
+       simulator's event-driven form at 0.941 ns, on RTL too, and the cause was not known. The window opens at the
+       falling clk_ring edge of the ``CONTROL`` write's answer, and the scoreboard counts at falling clk_dp edges, so
+       a window that opens while clk_dp is low holds 3,999 of them. At 0.833 ns the Verilator form counts 3,999 as
+       well, while ``dac_valid`` is 1 in every cycle.
+     - medium
+     - None in the locked bench, which stays as it is. The patched bench's window starts at a rising clk_dp edge and
+       counts 4,000 at any period. The locked bench's ``workload`` run fails at 0.833 ns and stays a listed miss, with
+       the level's coverage and mutant checks, which stop on it, listed in ``signoff/pending``.
+     - run record "Benches at 0.833 ns"; sign-off's bench of ``spurwing_dpd_1g2`` with the patched bench, and the
+       locked bench's ``workload`` run as its extra bench
+   * - W2
+     - Sign-off's ``rtl`` check of ``spurwing_dpd_eco1`` left 1,127 of 27,323 compare points to 64 random runs of
+       20,000 cycles, and whether a register of the change was among them was not known.
+     - low
+     - None needed. None of the 35 registers of the change is among them, and every output was proved. The undecided
+       points are products, squares and sums of the arithmetic, which the change does not reach.
+     - run record "Release 1.3: points left to random runs, and the port figures in shift mode", section "Points left
+       to random runs"
+   * - W3
+     - Sign-off's DAC output hold in shift mode at FF fell by 1.2 ps on ``spurwing_dpd_eco1`` (+30.98 to +29.80 ps),
+       and the hold report's inputs in shift mode rose by 1.19 ps, although no port path changed.
+     - low
+     - None to the design. The register that sign-off takes as the reference of every scan_clk port budget changed
+       from ``u_trainer.u_scalar.h_re[7]`` to ``u_reg_file.resp[0]``, whose early arrival is 1.18 ps later. Read with
+       either register, each layout gives the other's figures, so port figures of two layouts are compared with the
+       reference register read beside them.
+     - run record "Release 1.3: points left to random runs, and the port figures in shift mode", section "DAC output
+       hold and input ports in shift mode"
+   * - W4
+     - CI passed release 1.3 in 19 min 16 s with three levels, and the speed grade adds a fourth with its own benches,
+       mutants, placement and floorplan check.
+     - low
+     - The four levels run side by side beside the unit tests, the mute's patched copy is made once before they
+       start, and CI aims at 30 minutes alone on the machine. It took [FINAL: CI time with four levels].
+     - [FINAL: title of the CI run record with four levels]

@@ -22,7 +22,8 @@ with ``H`` rounded to whole rows (0.270 um) and ``W`` to whole sites (0.054 um).
 rows and the tap pitch, and the estimate refined twice. The die is the core with a margin of 1.08 um on every side.
 
 Each level's outline was derived once, on the netlist of its first synthesis at the frozen RTL, and is fixed in its
-own settings file (``flow/level_spurwing_dpd.tcl`` and ``flow/level_spurwing_dpd_m3.tcl``). It is no longer
+own settings file (``flow/level_spurwing_dpd.tcl``, ``flow/level_spurwing_dpd_m3.tcl`` and
+``flow/level_spurwing_dpd_1g2.tcl``). It is no longer
 recomputed from the netlist. The floorplan stage prints the starting utilization that the current netlist gives in it,
 and the floorplan check holds that figure to 53% within 0.5 points and the die and core to the fixed figures.
 
@@ -56,11 +57,21 @@ and the floorplan check holds that figure to 53% within 0.5 points and the die a
      - 192.672 x 121.230
      - 23,358
      - 52.99%
+   * - ``spurwing_dpd_1g2``
+     - 10,014.4
+     - 127.7
+     - 1,742.2
+     - 189.216 x 118.260
+     - 438 x 3,504
+     - 191.376 x 120.420
+     - 23,045
+     - 53.11%
 
 The figures are those each level's floorplan stage prints at the frozen RTL. The derivative's come from its first
 synthesis (65,691 cells, 9,854 registers): the rule gives 22,680 um2 of core, ``H`` = 119.06 um, rounded to 441 rows
 (119.070 um), and ``W`` = 190.49 um, rounded to 3,528 sites (190.512 um). Each level's die area is a goal of its
-sign-off configuration.
+sign-off configuration. The speed grade's figures are those of its floorplan stage on the netlist of commit 92012f5
+(section "Speed grade"), and its macros are those of ``spurwing_dpd``.
 
 The macros of each level:
 
@@ -188,7 +199,12 @@ netlist", section "Detailed routing of stacked tables").
 Moving the whole set of M7 straps instead set one beside the macro grid, where its vias and the core grid's met.
 With the straps moved onto the bodies, every macro has M7 straps of both nets over it, so its own grid connects
 there and no macro grid strap runs out over a pin edge to reach one. The M6 to M7 vias use a cut pitch of 0.34 by
-0.08 um, because the default via arrays break the V6 spacing rule. Signals route on M2 to M7, clocks on M4 to M7, and
+0.08 um, because the default via arrays break the V6 spacing rule. Where a core M6 strap passes just outside a macro
+grid, pdngen can put a partial M6-M7 via array of the macro grid over the core grid's full one at the same crossing,
+and the two break the V6 cut spacing. The grid stage removes every such partial array and prints their count. The
+released levels have none, so their grid is unchanged. The first layout at 0.833 ns ended its detailed route with
+eight V6 violations on VSS beside the covariance macro of lane 1 from such a pair (run record "Speed grade at 1.2 GHz:
+the released paths at 0.833 ns"). Signals route on M2 to M7, clocks on M4 to M7, and
 M1 carries only cell pins and rails.
 
 Pins
@@ -571,3 +587,168 @@ The mix lacked three things. A cluster has one tie net for all its inputs, so ev
 net (two of the 23 nets). A spare flop has only an inverted output and no reset, so it needs an inverter for its state
 and a gate for its reset. There is no OR cell, so the valid gate is an AO22 with its inputs paired. A later mix would
 give each spare input its own tie and add a flop with a true output.
+
+Speed grade
+-----------
+
+``spurwing_dpd_1g2`` runs the depth-two engine at 0.833 ns (plan, section "Speed grade at 1.2 GHz"). Its layout is
+built by the scripts of the released levels with the settings of ``flow/level_spurwing_dpd_1g2.tcl``, and starts from
+the released floorplan: the same placement of units and macros, channels, keep-outs, pins and port registers, on its
+own outline.
+
+Speed grade outline
+~~~~~~~~~~~~~~~~~~~
+
+The outline follows the released rule (53% starting utilization at 1.6:1, long edge south) on this level's own
+scan-swapped netlist. It was first taken on the netlist with the released units, at a core of 183.600 x 114.750 um.
+With the speed grade's units (65,286 cells, 9,756 registers and 10,957.2 um2 in synthesis at commit 92012f5) the
+floorplan stage printed 56.39% on that outline, so cells, taps and macros take 11,880 um2. The rule then gives
+
+.. math::
+
+   A_{core} = 11{,}880 / 0.53 = 22{,}416\ \mathrm{um^2}, \qquad
+   H = \sqrt{A_{core} / 1.6} = 118.36\ \mathrm{um}
+
+and ``H`` rounds to 438 rows (118.260 um) and ``W`` = 1.6 ``H`` to 3,504 sites (189.216 um). The die, with the margin of
+1.08 um, is 191.376 x 120.420 um, 23,045 um2 against the die-area goal of 23,475 um2. On this outline the floorplan
+stage printed 53.11% (table in section "Outline").
+
+Speed grade spare cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mix is release 1.2's with what the metal-only change lacked (section "Metal-only change"): an OR cell, a flop
+with a true output, and a tie of its own for every spare input, set by ``spare_tie_each_input``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - a cluster
+     - use
+   * - release 1.2's gates and DFFHQNx1 (section "Spare cells")
+     - 16
+     - as in the released levels
+   * - OR2x2
+     - 1
+     - an OR gate, which the metal-only change had to build from an AO22 with paired inputs
+   * - DFFHQx4
+     - 1
+     - a state bit with a true output, so that no inverter is needed for its state
+   * - TIELOx1
+     - 40
+     - one on each input of the gates and flops above
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - left free for a fix that needs a constant
+
+DFFHQx4 is the kit's only rising-edge LVT flop with a Q output. Synthesis bars it only because its scan twin has QN
+alone, and spare flops are never scanned. A cluster is 60 cells. The level has 56 clusters on a grid of 10 x 6 at
+18.92 x 19.71 um, with 2,240 ties and 236.78 um2 of spare cells in all (detailed placement stage of the run
+``speed_grade_second`` in the run table). Each tie stands beside its cell, so a fix that takes one input reroutes no
+other pin's tie, and every tie net is dont_touch. The floorplan check holds every spare input to a tie net of its own
+(``tests/floorplan/run.sh`` makes a copy with two inputs on one tie, where it must fail) and the share window of 0.8 to
+1.5% to the gates and flops alone, because the ties are wiring and not spare logic. It reports the ties' area apart.
+The clock tree stage no longer takes a spare flop's clock pin on its own tie for a clock net without a tree.
+
+Clock roots
+~~~~~~~~~~~
+
+The converter neighbour takes the port budgets from release 1.2's mean clock arrivals, so each clock's mean arrival
+at the registers must stay within 5 ps of release 1.2's at SS, TT and FF (integration notes, section "Clocks"). The
+clock tree stage aims each mean at SS at release 1.2's at the same stage, on its tree's placement estimate (clk_dp
+319.5, clk_lb 319.5 and scan_clk 375.0 ps). Release 1.2's routed layout gave the hold report's 308.3, 311.0 and
+355.9 ps within 1.5 ps of these plus a fixed offset, so a tree that meets its aim here ends near release 1.2's means.
+In place of the released match of clk_lb to clk_dp, each clock is brought to its aim by the delay at its root. The
+buffers of the root (from the mux to the first branch of a functional clock, and all of scan_clk's ahead of the muxes)
+take the size from BUFx8 to BUFx16f whose mean lies nearest the aim. Whole BUFx4 delay buffers follow while the mean is
+more than 2 ps early, and the last one takes the size from BUFx2 to BUFx6f whose mean lies nearest. A tree that still
+lands late is reported. clk_lb then matches clk_dp through the aims.
+
+.. list-table:: Mean arrival at SS (ps), clock tree stage of the run ``speed_grade_second``
+   :header-rows: 1
+
+   * - clock
+     - aim
+     - tree as built
+     - root
+     - delay buffers
+     - after
+   * - clk_dp
+     - 319.5
+     - 323.9
+     - one BUFx12f
+     - none
+     - 321.0
+   * - clk_lb
+     - 319.5
+     - 250.8
+     - one BUFx8
+     - BUFx4, BUFx4, BUFx3
+     - 320.4
+   * - scan_clk
+     - 375.0
+     - 388.3
+     - nine BUFx12f
+     - none
+     - 377.0
+
+The mean arrivals that count are those of the hold report on the final layout, which compares them at each corner
+with release 1.2's and counts the port hold from release 1.2's means:
+
+.. list-table:: Mean arrival (ps) on the final layout against release 1.2
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - clk_dp (release 1.2: 308.3, 228.7, 184.0)
+     - [FINAL: clk_dp mean at SS]
+     - [FINAL: clk_dp mean at TT]
+     - [FINAL: clk_dp mean at FF]
+   * - clk_lb (release 1.2: 311.0, 234.2, 190.0)
+     - [FINAL: clk_lb mean at SS]
+     - [FINAL: clk_lb mean at TT]
+     - [FINAL: clk_lb mean at FF]
+   * - scan_clk (release 1.2: 355.9, 265.0, 214.0)
+     - [FINAL: scan_clk mean at SS]
+     - [FINAL: scan_clk mean at TT]
+     - [FINAL: scan_clk mean at FF]
+
+Speed grade ECO
+~~~~~~~~~~~~~~~
+
+The ECO repairs hold to 10 ps and starts another round while an end is under 9 ps, 2 ps over the largest loss between
+the flow's timer and sign-off measured so far (6.8 ps at a covariance write-data pin). The floor rises to 2 ps over any
+larger loss that a layout of this level shows.
+
+Synthesis and the repairs choose SLVT for many cells with setup slack to spare, so the ECO stage ends by swapping SLVT
+cells back to LVT (``flow/vt_recovery.tcl``) until at most 23.0% of the cells are SLVT, two points under the limit.
+This runs after the last repair only, because the repair behind the global route sizes every cell again: it took a
+share brought to 23.0% after the tree repair back to 31.6%. The cells go to LVT in bands of slack, most slack first,
+and after each band a swapped cell on a path under the setup margin, or under any scene's floor, goes back to SLVT and
+is not tried again. The clock network keeps its cells, so that the tree's arrivals stay as built. A band that breaks a
+slew limit is put back whole and ends the recovery, and a slack left under its floor stops the stage.
+
+Speed grade results
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Final layout of ``spurwing_dpd_1g2`` ([FINAL: run and commit])
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS (func, SS)
+     - [FINAL: setup WNS]
+   * - hold WNS (FF)
+     - [FINAL: hold WNS]
+   * - cells, and SLVT share
+     - [FINAL: cell count and SLVT share]
+   * - hold buffers, share of standard-cell area
+     - [FINAL: hold buffer share]
+   * - utilization at the end
+     - [FINAL: final utilization]
+   * - skew in each domain, and clk_lb against clk_dp
+     - [FINAL: skew and match at SS, TT and FF]
+   * - router violations
+     - [FINAL: router violation count]

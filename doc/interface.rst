@@ -797,3 +797,29 @@ after the write's answer sees the new value.
    * - scan shift
      - The mute register is not on a scan chain, so its state after shift is unknown until a ``rst_dp_n`` reset or an
        ``UNMUTE``.
+
+Speed grade spurwing_dpd_1g2
+----------------------------
+
+The level ``spurwing_dpd_1g2`` is the engine of ``spurwing_dpd_eco1`` for a DAC data clock of 1.2 GHz. Its ports,
+registers and fields, the DAC mute (section "DAC mute of spurwing_dpd_eco1") and every cycle rule of this document are
+those of ``spurwing_dpd_eco1``, with ``clk_dp`` at 0.833 ns (1.2 GHz) and ``clk_lb`` at 1.666 ns (600 MHz). ``clk_ring``
+and ``scan_clk`` stay at 100 MHz, and the budgets at the pins stay as given in picoseconds (section "Timing at the
+ports"). The latency is 16 ``clk_dp`` stages, as in every level, and an output sample leaves in every ``clk_dp``
+cycle.
+
+Every count of cycles above holds at the new periods, among them the frame length, the reset lengths and the bridge's
+windows. The minimum length of ``rst_dp_n`` stays 64 ``clk_dp`` cycles (53.3 ns), which still covers what it must
+clear: two cycles of synchronizer, one of clock gate, four ``clk_ring`` cycles (48.0 ``clk_dp`` cycles) and two
+``clk_lb`` cycles (4 ``clk_dp`` cycles), 55 cycles in all.
+
+The mute is ordinary logic here, and its register is a scan flop on a chain like the other registers of the
+register file. After a scan shift it holds what the chain left in it until a ``rst_dp_n`` reset or a ``MUTE`` or
+``UNMUTE`` write.
+
+The level is specified by two testbenches, both at its own periods: the mute's patched testbench of
+``spurwing_dpd_eco1``, which is its main testbench, and the locked testbench, unchanged, beside it. The locked
+testbench's ``workload`` run opens its counting window at a ``clk_ring`` edge and counts at falling ``clk_dp`` edges,
+so at 0.833 ns it counts 3,999 valid samples in 4,000 cycles although ``dac_valid`` is 1 in every cycle (run record
+"Benches at 0.833 ns"). That run stays a listed miss, and the patched testbench, whose window starts at a rising
+``clk_dp`` edge, counts 4,000.

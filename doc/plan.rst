@@ -10,9 +10,11 @@ byte-wide register ring configures the engine.
 
 The engine is built as two flat levels on ASAP7 from one frozen RTL. ``spurwing_dpd`` (release 1.0) has a memory
 depth of two taps and 9 SRAM macros, the depth whose synthesized size came nearest the first planned 50,000 cells.
-``spurwing_dpd_m3`` is the derivative at the planned depth of three taps with 11 macros (section "Levels"). Being
-flat, each level's sign-off timing is flat timing of the whole block. The ports, registers and cycle-level behaviour
-are specified in the interface document, and the trainer's arithmetic in the trainer specification.
+``spurwing_dpd_m3`` is the derivative at the planned depth of three taps with 11 macros (section "Levels"). Release
+1.4 adds ``spurwing_dpd_1g2``, the engine of release 1.3 with its DAC mute for a DAC data clock of 1.2 GHz (section
+"Speed grade at 1.2 GHz"). Being flat, each level's sign-off timing is flat timing of the whole block. The ports,
+registers and cycle-level behaviour are specified in the interface document, and the trainer's arithmetic in the
+trainer specification.
 
 Units
 -----
@@ -191,6 +193,11 @@ Levels
      - 2
      - 9
      - top
+   * - ``spurwing_dpd_1g2``
+     - ``spurwing_dpd_1g2``
+     - 2
+     - 9
+     - top
 
 The derivative's top is a wrapper that instantiates ``spurwing_dpd`` with ``MEMORY_DEPTH`` = 3 and passes every port
 through unchanged. A wrapper was chosen over a second default of the parameter, because the frozen RTL then stays as it
@@ -199,7 +206,8 @@ the two levels' GDS cells and views cannot collide at the chip. Instance names i
 ``u_engine.``. Both levels keep every clock, mode, port, port budget and constraint. ``make`` builds the released level
 by default and the derivative with ``LEVEL=spurwing_dpd_m3``. ``spurwing_dpd_eco1`` is the released level with the
 DAC mute, made as a change of its metal layers alone (section "DAC mute, a metal-only change"), and is built with
-``LEVEL=spurwing_dpd_eco1``.
+``LEVEL=spurwing_dpd_eco1``. ``spurwing_dpd_1g2`` is the speed grade, a top of its own over the same units except
+where its arithmetic changed (section "Speed grade at 1.2 GHz"), built with ``LEVEL=spurwing_dpd_1g2``.
 
 Clocks and modes
 ----------------
@@ -235,7 +243,8 @@ Clocks and modes
 
 Hold uncertainty is 10 ps. The 40 ps misalignment of the converter clocks at the ports is added to the uncertainty of
 every path between clk_dp and clk_lb, setup and hold, in both directions. The modes are ``func`` (``test_mode`` = 0,
-``scan_en`` = 0) and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1), with one SDC each in ``constraints/``.
+``scan_en`` = 0) and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1), with one SDC each in ``constraints/``. The
+periods of ``spurwing_dpd_1g2`` are given in section "Speed grade at 1.2 GHz".
 
 Data path and latency
 ---------------------
@@ -503,6 +512,279 @@ free-running clk_dp leaf that clocks the DAC output registers. Its write decode,
 on the predistorter's valid ahead of its branch into the 33 DAC output registers are spare gates. Only the nets of the
 change are routed, on M2 to M4, while every other net keeps its wiring, so the masks from V4 up are those of release
 1.2. doc/floorplan.rst, section "Metal-only change", gives the cells and nets.
+
+Speed grade at 1.2 GHz
+----------------------
+
+A faster converter bin runs the DAC data clock at 1.2 GHz. ``spurwing_dpd_1g2`` (release 1.4) is the engine for it:
+the function of release 1.3's ``spurwing_dpd_eco1``, at memory depth two with nine macros and the DAC mute, with
+clk_dp at 0.833 ns and clk_lb at 1.666 ns. It is a drop-in part for the same converter interface neighbour and the
+same instrument firmware, so all that they see is kept: the clocks and modes, the port names, the converter edge's
+pin order, the port budgets in picoseconds (they are the neighbour's own figures), the registers and their fields
+with the mute, and the latency of 16 clk_dp stages with a spread of 0, because the instrument's calibration holds the
+latency in cycles. The mute is ordinary logic in the level's RTL, built by synthesis like every other register, and
+not a change of the metal layers. The interface document gives the level's ports and cycle rules (section "Speed
+grade spurwing_dpd_1g2").
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - mode
+     - setup uncertainty
+   * - clk_dp
+     - 0.833 ns (1.2 GHz)
+     - func
+     - 25.0 ps
+   * - clk_lb
+     - 1.666 ns (600 MHz)
+     - func
+     - 50.0 ps
+   * - clk_ring
+     - 10 ns
+     - func
+     - 300 ps
+   * - scan_clk
+     - 10 ns
+     - shift
+     - 300 ps
+
+Hold uncertainty is 10 ps, and the 40 ps misalignment of the converter clocks is added as in the released level.
+``constraints/func_1g2.sdc`` and ``constraints/shift_1g2.sdc`` set the periods and uncertainties and then read
+``constraints/func.sdc`` and ``constraints/shift.sdc``, whose own periods stay 0.941 and 1.882 ns by default, so
+that every clock, port budget and exception is written once.
+
+Limits
+~~~~~~
+
+The specification's limits of the level are locked in ``signoff/spurwing_dpd_1g2.limits.toml``. They are those of the
+released level at the new periods, with setup uncertainty at 3% of each. The macro power of the IR drop and power
+figures scales with the clock, to 1.7 mW a 64x28 macro and 3.4 mW each other macro. Power at the workload has a goal
+of at most 72 mW, release 1.2's 57.98 mW scaled to the clock with about 10% for faster cells. The die area has a goal
+of at most 23,475 um2, 10% over the released outline, which the chip's floorplan keeps for this part. At 53% starting
+utilization that leaves about 12% more cell area. A netlist that needs more has its arithmetic reconsidered first, and
+what still does not fit is a listed miss of the utilization target, not a larger outline.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At 0.833 ns less 25 ps of setup uncertainty, the worst register-to-register path at SS with OCV may take 808 ps.
+Release 1.2's worst took about 879 ps at 0.941 ns, so the slowest paths had to lose about 71 ps, 8%. Its five worst
+setup paths lay within 3 ps of one another, because the flow stops sizing at zero margin, so the real spread was
+taken from a synthesis and layout of release 1.3's engine at 0.833 ns before any change (run record "Speed grade at
+1.2 GHz: the released paths at 0.833 ns"). With the clock tree built and before any repair, no endpoint failed in
+function mode at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - worst setup slack (ps)
+     - endpoints under 25 ps
+     - stage of the worst path
+   * - ``u_trainer.u_scalar``
+     - +0.4
+     - 69
+     - scalar products, 33 x 19
+   * - ``u_trainer.u_lane1``, ``u_lane0``
+     - +7.0, +13.2
+     - 12, 20
+     - complex multiplier products
+   * - ``u_predistorter``
+     - +10.3
+     - 25
+     - complex gain products, 16 x 14
+   * - ``u_mixer_a``, ``u_mixer_b``
+     - +15.9, +23.6
+     - 10, 1
+     - mixer products, 16 x 16
+   * - ``u_trainer.u_refill``, ``u_regressor``
+     - +16.6, +19.1
+     - 6, 1
+     - refill polynomial, regressor powers
+   * - every other unit
+     - +28.5 or more
+     - 0
+     -
+
+The near-critical endpoints were the product stages, each of which held a whole multiply with its carry-propagate
+adder, while the complex-sum and rounding stages after them had slack. No path into or out of a macro and no port
+path lay under 100 ps. The paths closed only with low-threshold cells: synthesis chose SLVT for 28.6% of the logic
+cells, and the tree repair took the layout to 31.4% of its cells, against the specification's 25%.
+
+Means
+~~~~~
+
+The means come in this order: the arithmetic within the same stages, then the floorplan, SLVT up to its limit, and
+the sizing of cells. The flow uses no useful skew.
+
+#. Arithmetic. The product stages of the scalar unit, the MAC lanes' complex multiplier, the mixers and the
+   predistorter (envelope squares and gain products) form recoded products kept as carry-save pairs (section
+   "Recoded products"), and each carry-propagate adder is moved into the complex-sum or rounding stage after it. No
+   stage boundary had to move. In the level's synthesis at 0.833 ns every data path stage keeps at least 115 ps of
+   slack with ideal clocks and no wires, so there was nothing to rebalance. The data path keeps its 16 stages, and
+   the table read keeps its place (address register, SRAM address latch, gain register). The trainer's pipeline
+   keeps its depth, so an update at three taps still takes 120 cycles against the limit of 128 (trainer unit test
+   with ``TRAINER=dpd_trainer_1g2``, ``FIGURE rls_update_cycles_3taps``).
+#. Floorplan. The outline is taken again by the released rule on this level's own scan-swapped netlist, with the
+   released floorplan as the start (doc/floorplan.rst, section "Speed grade").
+#. SLVT. Synthesis and the repairs choose SLVT for many cells with setup slack to spare, so the ECO stage ends by
+   swapping SLVT cells back to LVT, down to 23.0%, two points under the limit (``flow/vt_recovery.tcl``). On the
+   level's layout with the recoded products (run ``speed_grade_second`` in the run table) the share stood at 5.3%
+   at the ECO, and the step had nothing to swap.
+#. Sizing. The flow's repairs size cells as in the released levels.
+
+.. list-table:: Synthesis at 0.833 ns (``make synth LEVEL=spurwing_dpd_1g2``)
+   :header-rows: 1
+
+   * - units
+     - commit
+     - cells
+     - registers
+     - area (um2)
+     - SLVT of the logic cells
+   * - released
+     - 9f8a98c
+     - 62,400
+     - 8,820
+     - 10,297.9
+     - 28.6%
+   * - speed grade
+     - 92012f5
+     - 65,286
+     - 9,756
+     - 10,957.2
+     - about 10%
+
+The carry-save pairs add 936 registers and 659 um2 (6.4%) in synthesis, and the outline that follows from them stays
+under the die-area goal (doc/floorplan.rst, section "Speed grade").
+
+Sign-off's bench runs at two taps, so the update interval at three taps comes from the trainer's unit test and from
+the locked bench on a top of this level's RTL at memory depth three (``spurwing_dpd_1g2_m3``, run by
+``make unit-test-depth3_1g2`` at 0.833 ns). At commit f91553d all eight of its runs passed with 120 cycles an update,
+and the test was seen failing at a limit of 100.
+
+Recoded products
+~~~~~~~~~~~~~~~~
+
+Every changed product stage uses ``dpd_product_1g2``, which registers a signed product ``a b`` as two words, a sum and
+a carry, whose sum modulo 2^WIDTH is the product. The multiplier ``b`` is recoded into radix-4 digits from -2 to 2, so
+a 19-bit factor gives ten rows of ``d a``. A negative digit inverts its row, and the +1 that completes the negation is
+placed in an empty column of the next row. Each row's sign bit is stored inverted and one constant row corrects for
+this, so no row is sign-extended. A tree of 3:2 compressors reduces the rows to the two words. Bits of the two words
+that no input can change are found at elaboration, by propagating known bits through the rows and the compressor
+tree, and are driven as constants, not registered.
+
+A product that is subtracted enters the next stage as its inverted sum and carry words plus two. In the mixer and the
+predistorter the two +1 go into the free bit 0 of the compressors' carry words, and in the trainer the two is added
+as a constant.
+
+Data path units
+~~~~~~~~~~~~~~~
+
+The mixer (``dpd_mixer_1g2``) and the predistorter (``dpd_predistorter_1g2``) keep the function, stages, latency,
+saturation and table read of the released units. Only the contents of these stages change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - released unit
+     - speed grade
+   * - mixer, products
+     - the four 16 x 16 products
+     - each product as a sum and a carry word of 32 bits
+   * - mixer, rotation and rounding
+     - ``I cos - Q sin`` and ``I sin + Q cos`` with the rounding constant
+     - three levels of 3:2 compressors and one 32-bit adder for each output, bits 31 to 15 registered
+   * - envelope, t + 6
+     - I^2 and Q^2
+     - I^2 and Q^2 as carry-save pairs of 32 bits
+   * - envelope, t + 7
+     - the sum, saturated into the address register
+     - two levels of 3:2 compressors and one 32-bit adder, bits 31 to 24 saturated to 63 into the address register
+   * - gain multiply, t + 10
+     - the four 16 x 14 products of each tap
+     - each product as a carry-save pair of 31 bits
+   * - gain multiply, t + 11
+     - ``ii - qq`` and ``iq + qi``
+     - two levels of 3:2 compressors and one 31-bit adder for each part, into the same 31-bit register
+
+In the mixer the I output takes ``I cos``, the inverted words of ``Q sin`` and 2^14, and the Q output ``I sin``,
+``Q cos`` and 2^14. The NCO never gives -32768, so each sum is exact in 32 bits and equals ``(P + 2^14) >> 15`` as in
+section "Mixer". The envelope sum is exact in 32 bits because ``I^2 + Q^2 <= 2^31``, and each part of the gain
+multiply fits its 31 bits. The stages t + 8, t + 9 and t + 12 to t + 14 are those of the released unit.
+
+The data path unit test with these units (``make unit-test-datapath_1g2``) runs them against the reference model at
+depths two and three. It was seen failing on a mixer with one +1 of the subtraction dropped, on a predistorter that
+takes an inverted carry word plain, and on an envelope that adds a carry word twice.
+
+The trainer's changed units are given in the trainer specification, section "Speed grade".
+
+Unit files and released levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A generate branch in a released unit renames that unit's cells, and the netlist writer's numbered names, among them
+the clock net that the metal-only change names, can shift with any change of the elaborated design. The speed
+grade's changed units therefore stand in files of their own under its own top, and the released RTL files, the
+synthesis script (``tools/synth.tcl``) and the flow's shared settings (``flow/settings.tcl``) are unchanged. The
+level's settings (outline, spare mix, hold floor, clock aims, SLVT share) are in ``flow/level_spurwing_dpd_1g2.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - module
+     - in place of
+     - change
+   * - ``rtl/spurwing_dpd_1g2.sv``
+     - ``spurwing_dpd_1g2``
+     - ``spurwing_dpd``
+     - the level's top, with the units below and the mute's connection
+   * - ``rtl/dpd_reg_file_1g2.sv``
+     - ``dpd_reg_file_1g2``
+     - ``dpd_reg_file``
+     - ``MUTE``, ``UNMUTE`` and ``DAC_MUTED`` as ordinary logic
+   * - ``rtl/dpd_dac_out_1g2.sv``
+     - ``dpd_dac_out_1g2``
+     - ``dpd_dac_out``
+     - loads as with both bands invalid while muted
+   * - ``rtl/dpd_product_1g2.sv``
+     - ``dpd_product_1g2``
+     -
+     - recoded product as a carry-save pair
+   * - ``rtl/dpd_mixer_1g2.sv``
+     - ``dpd_mixer_1g2``
+     - ``dpd_mixer``
+     - section "Data path units"
+   * - ``rtl/dpd_predistorter_1g2.sv``
+     - ``dpd_predistorter_1g2``
+     - ``dpd_predistorter``
+     - section "Data path units"
+   * - ``rtl/dpd_trainer_1g2.sv``, ``rtl/dpd_mac_lane_1g2.sv``
+     - ``dpd_trainer_1g2``, ``dpd_mac_lane_1g2``
+     - ``dpd_trainer``, ``dpd_mac_lane``
+     - instantiate the changed units below, otherwise the released text
+   * - ``rtl/dpd_scalar_unit_1g2.sv``, ``rtl/dpd_complex_multiplier_1g2.sv``
+     - ``dpd_scalar_unit_1g2``, ``dpd_complex_multiplier_1g2``
+     - ``dpd_scalar_unit``, ``dpd_complex_multiplier``
+     - trainer specification, section "Speed grade"
+   * - ``rtl/spurwing_dpd_1g2_m3.sv``
+     - ``spurwing_dpd_1g2_m3``
+     -
+     - the level's engine at memory depth three, for the unit test of the update interval alone
+
+Every other unit is the released file. The level's main testbench is the mute's patched bench of
+``spurwing_dpd_eco1``, on the copy that ``make eco-sources`` makes, and the locked bench runs unchanged beside it.
+
+Each released level is held to its release by digests in ``releases/``. ``make check-netlist-digest`` compares a
+released level's synthesized netlist with the sha256 of release 1.3 in ``releases/netlists.sha256``, and CI runs it on
+``spurwing_dpd``, ``spurwing_dpd_m3`` and ``spurwing_dpd_eco1``. ``make check-layout-digest`` compares a final layout
+with its committed digest, made by ``scripts/layout_digest.py``: release 1.2's of ``spurwing_dpd``
+(``eco/spurwing_dpd_release_1_2.digest``) and ``spurwing_dpd_m3``, and release 1.3's of ``spurwing_dpd_eco1``. It
+builds nothing, so a missing layout fails. At the release ``spurwing_dpd`` and ``spurwing_dpd_m3`` are laid out again
+and compared, with [FINAL: result of the layout digest checks and the run that made them].
 
 RTL freeze
 ----------

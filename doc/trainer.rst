@@ -281,3 +281,53 @@ free clock.
    * - ``wt_rd_addr[7:0]``, ``wt_rd_data[31:0]``
      - in, out
      - weight readback, address bits [7:0] of 0x0100 to 0x01FF, data two cycles after the address
+
+Speed grade
+-----------
+
+The trainer of ``spurwing_dpd_1g2`` (``dpd_trainer_1g2``) has the function of the released trainer. Every result is
+bit for bit that of the sections above, and the pipeline has the same number of stages, so an update at three taps
+still takes 120 cycles (trainer unit test with ``TRAINER=dpd_trainer_1g2``, ``FIGURE rls_update_cycles_3taps``). Only
+the arithmetic inside two units changes: the scalar unit (``dpd_scalar_unit_1g2``) and the complex multiplier of each
+MAC lane (``dpd_complex_multiplier_1g2``, under ``dpd_mac_lane_1g2``). Every other trainer unit is the released one.
+
+Each product is a recoded product of the plan (section "Recoded products"), registered as a sum and a carry word of 53
+bits. Their sum modulo 2^53 is the product.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - released trainer
+     - speed grade
+   * - products
+     - ``a b`` in one stage, with its carry-propagate adder
+     - recoded rows and carry-save reduction, registered as sum and carry
+   * - complex sum
+     - two or three products and the rounding constant
+     - the sum and carry words of each product and the rounding constant, in one carry-propagate adder
+
+A product that is subtracted enters the complex sum as its inverted sum and carry words plus two. This covers ``k3``
+of the lanes' multiplier for an operand that is not conjugated, and the second product of the real part in the scalar
+unit. In pass 3 the scalar unit's second products drop out of both sums, as in the released unit, and each reaches
+its own result with the rounding constant, so that both lanes' entries are scaled by ``il``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - product
+     - factors (bits)
+   * - scalar unit
+     - four real products
+     - 33 x 19
+   * - lane multiplier
+     - ``k1``, the pre-sum of the 32-bit operand (a difference when it is conjugated) times ``b_re``
+     - 33 x 18
+   * - lane multiplier
+     - ``k2 = a_re (b_im - b_re)`` and ``k3 = a_im (b_re + b_im)``
+     - 32 x 19
+
+The product unit test (``make unit-test-product``) checks ``dpd_product_1g2`` exhaustively at small widths and at
+corner and random values at these three widths, and was seen failing on a copy with one correction bit dropped. The
+trainer's unit test compares the speed grade's trainer with the bit-exact model.
