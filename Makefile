@@ -28,6 +28,8 @@ SYNTH_PARAMETERS =
 SYNTH_SEED = 0
 # the functional and shift constraints that its own files source
 SPEED_SDC = constraints/func.sdc constraints/shift.sdc
+# the bench and model that the design description names are the mute's patched copy
+LEVEL_SOURCES = eco-sources
 else
 $(error LEVEL is spurwing_dpd, spurwing_dpd_m3, spurwing_dpd_eco1 or spurwing_dpd_1g2)
 endif
@@ -107,7 +109,7 @@ $(LAYOUT_DIR)/equivalence.pass: $(PLACED_NETLIST) $(NETLIST) $(EQUIVALENCE_SCRIP
 equivalence-placed: $(LAYOUT_DIR)/equivalence.pass
 
 # sign-off
-bench:
+bench: $(LEVEL_SOURCES)
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out build/signoff/bench
 
 early: $(PLACED_DEF)
@@ -168,7 +170,7 @@ test-xcheck:
 
 # The sign-off command with its figures recorded, then the project's own checks, the four-state reset check and the
 # hand-off views with their check and the hold report, all run whatever one gives.
-signoff:
+signoff: $(LEVEL_SOURCES)
 	$(MAKE) finish
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --record || status=1; \

@@ -1,7 +1,8 @@
 include tools/unit.mk
 
 UNIT_DIR ?= build/unit
-UNIT_TESTS = model datapath datapath_1g2 trainer depth3_1g2 ring ring_four_state capture regfile frame product
+UNIT_TESTS = model datapath datapath_1g2 trainer depth3_1g2 ring ring_four_state capture regfile regfile_1g2 frame \
+  product
 
 # the specification's limit on the update interval, as the locked limits give it
 RLS_UPDATE_LIMIT ?= $(shell python3 -c 'import tomllib; \
@@ -68,6 +69,15 @@ unit-test-capture:
 
 unit-test-regfile:
 	@$(call unit_test,regfile,OUT=$(UNIT_DIR)/regfile sh tests/regfile/run.sh,^BENCH PASS$$)
+
+# The same testbench on the speed grade's register file and DAC output register, with the mute's checks.
+# REG_FILE_RTL and DAC_OUT_RTL can name scratch copies of them, to show the test failing on a mutant.
+REG_FILE_RTL ?= rtl/dpd_reg_file_1g2.sv
+DAC_OUT_RTL ?= rtl/dpd_dac_out_1g2.sv
+
+unit-test-regfile_1g2:
+	@$(call unit_test,regfile_1g2,OUT=$(UNIT_DIR)/regfile_1g2 REG_FILE_RTL=$(REG_FILE_RTL) DAC_OUT_RTL=$(DAC_OUT_RTL) \
+	  $(REGFILE_1G2_UNIT_TEST),^four-state run: BENCH PASS$$)
 
 # FRAME_RTL can name a scratch copy of the frame timer, to show the test failing on a mutant
 FRAME_RTL ?= rtl/dpd_frame.sv

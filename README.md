@@ -165,7 +165,7 @@ has its own folder under `build/`.
 | command | what it does |
 |---|---|
 | `make ci` | the landing test (`.ci/run` calls it): the mute's patched copy once (`make eco-sources`), then the four levels side by side, for `spurwing_dpd`, `spurwing_dpd_m3` and `spurwing_dpd_1g2` `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, equivalence of the placed netlist, `signoff run --early` and the floorplan check, and for `spurwing_dpd_eco1`, which has no placement of its own, the same sources' checks on the patched copy with the locked bench as a second bench, all beside the unit tests |
-| `make unit-tests` | the reference model's self-test, the data path and the ring node in two and four states, the trainer at three taps (prints `FIGURE rls_update_cycles_3taps`, fails above 128), the locked bench on the speed grade's engine at memory depth three at 0.833 ns (`depth3_1g2`, prints the same figure from its `workload` run and fails above the level's limit of 128 or on a failed run), the capture, the register file and the frame timer; logs in `build/unit/` |
+| `make unit-tests` | the reference model's self-test, the data path and the ring node in two and four states, the trainer at three taps (prints `FIGURE rls_update_cycles_3taps`, fails above 128), the locked bench on the speed grade's engine at memory depth three at 0.833 ns (`depth3_1g2`, prints the same figure from its `workload` run and fails above the level's limit of 128 or on a failed run), the capture, the register file, the speed grade's register file and DAC output register with the mute's checks (`regfile_1g2`) and the frame timer; logs in `build/unit/` |
 | `make synth`, `make place`, `make finish` | synthesis, the layout through detailed placement, and every stage to GDS; a stage is redone when the content of its inputs changes |
 | `make signoff` | every stage to GDS, the whole sign-off with its figures recorded, the project's own checks, the four-state reset check, the hand-off views, their check and the hold report |
 | `make own-checks`, `make check-floorplan` | the project's own sign-off checks, and the floorplan and scan check |
