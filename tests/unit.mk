@@ -1,7 +1,7 @@
 include tools/unit.mk
 
 UNIT_DIR ?= build/unit
-UNIT_TESTS = model datapath datapath_1g2 trainer depth3_1g2 ring ring_four_state capture regfile regfile_1g2 frame \
+UNIT_TESTS = model datapath datapath_1g2 trainer trainer_1g2 depth3_1g2 ring ring_four_state capture regfile regfile_1g2 frame \
   product
 
 # the specification's limit on the update interval, as the locked limits give it
@@ -47,6 +47,11 @@ TRAINER ?= dpd_trainer
 unit-test-trainer:
 	@$(call unit_test,trainer,OUT=$(UNIT_DIR)/trainer RLS_UPDATE_LIMIT=$(RLS_UPDATE_LIMIT) TRAINER=$(TRAINER) \
 	  $(TRAINER_UNIT_TEST),^TRAINER UNIT PASS$$)
+
+# the speed grade's trainer, against the speed grade's own limit
+unit-test-trainer_1g2:
+	@$(call unit_test,trainer_1g2,OUT=$(UNIT_DIR)/trainer_1g2 RLS_UPDATE_LIMIT=$(RLS_UPDATE_LIMIT_1G2) \
+	  TRAINER=dpd_trainer_1g2 $(TRAINER_UNIT_TEST),^TRAINER UNIT PASS$$)
 
 # The locked testbench on the speed grade's engine at memory depth three, at the level's own clk_dp period. Its
 # trainer may take a deeper pipeline only while an update at three taps stays within the level's limit.
