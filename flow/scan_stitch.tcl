@@ -242,11 +242,18 @@ set loads {}
 foreach iterm [$scan_enable getITerms] {
   lappend loads $iterm
 }
+# A level that sets an upper fanout groups the buffers above the flops by that count, up to one buffer at the port.
+# scan_en is a constant in both modes, so the timer gives its nets no slew, and only short nets keep the slew that
+# sign-off measures within the limit; the tree is then kept from repair, which sees it untimed.
+set upper_fanout [expr {[info exists scan_enable_upper_fanout] ? $scan_enable_upper_fanout : $scan_enable_fanout}]
+set top_loads [expr {[info exists scan_enable_upper_fanout] ? 1 : $scan_enable_fanout}]
+set tree_objects {}
 set level 0
-while {[llength $loads] > $scan_enable_fanout} {
+while {[llength $loads] > $top_loads} {
   set drivers {}
   set index 0
-  foreach group [cluster_loads $loads $scan_enable_fanout] {
+  set fanout [expr {$level == 0 ? $scan_enable_fanout : $upper_fanout}]
+  foreach group [cluster_loads $loads $fanout] {
     set buffer [odb::dbInst_create $block $enable_buffer "scan_enable_${level}_$index"]
     set net [odb::dbNet_create $block "scan_enable_${level}_${index}_net"]
     set sum_x 0
@@ -263,11 +270,17 @@ while {[llength $loads] > $scan_enable_fanout} {
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
     lappend drivers [$buffer findITerm A]
+    lappend tree_objects $buffer $net
     incr index
   }
   puts "scan stitch: scan_en level $level has $index buffers"
   set loads $drivers
   incr level
+}
+if {[info exists scan_enable_upper_fanout]} {
+  foreach object $tree_objects {
+    $object setDoNotTouch 1
+  }
 }
 
 detailed_placement
