@@ -326,20 +326,54 @@ if {![info exists clock_mean_aims]} {
       $following $following_latency]
   }
 } else {
-  # Each clock's mean arrival at the slow corner is brought to its aim by the delay at its root. The buffers of the
-  # root take the size whose mean lies nearest the aim: those from the mux to the first branch of a functional
-  # clock, and all of scan_clk's ahead of the muxes. Whole delay buffers follow while the mean is still early, the
-  # last one sized for the nearest mean. A tree that still lands late is reported.
+  # Each clock's mean arrival at the slow corner is brought to its aim by the delay at its root. The buffers from
+  # the mux to the first branch of a functional clock take the size whose mean lies nearest the aim. scan_clk's own
+  # tree ahead of the muxes, which the tree builder balances for nothing, becomes one buffer at the muxes' centre,
+  # sized the same way. Delay buffers follow while the mean is early, each kept only if it brings the mean nearer,
+  # and the root is sized again last. A tree that still lands late is reported.
+  proc size_root {clock scene aim cells} {
+    set best [list [expr {abs([mean_clock_arrival $clock $scene] - $aim)}] \
+      [get_property [get_cells [lindex $cells 0]] ref_name]]
+    foreach master $::clock_root_sizes {
+      foreach name $cells {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      }
+      estimate_parasitics -placement
+      set trial [mean_clock_arrival $clock $scene]
+      if {abs($trial - $aim) < [lindex $best 0]} {
+        set best [list [expr {abs($trial - $aim)}] $master]
+      }
+    }
+    foreach name $cells {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $best 1]] 0]
+    }
+    estimate_parasitics -placement
+    return [lindex $best 1]
+  }
+  proc unbuffer {name} {
+    set inst [$::block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+
   foreach {clock aim} $clock_mean_aims {
     set mode [expr {$clock eq "scan_clk" ? "shift" : "func"}]
     set scene ${mode}_[lindex $repair_corners 0]
     set_mode [expr {$mode_per_corner ? $scene : $mode}]
-    set net [expr {$clock eq "scan_clk" ? [[$block findBTerm scan_clk] getNet] : [root_net $clock]}]
+    set port_net [[$block findBTerm $clock] getNet]
     set mean [mean_clock_arrival $clock $scene]
     puts [format "clock tree: %s mean %.1f ps against its aim of %.1f ps" $clock $mean $aim]
 
     set root_cells {}
-    set front [list [[$block findBTerm $clock] getNet]]
+    set front [list $port_net]
     while {[llength $front]} {
       set front_net [lindex $front 0]
       set front [lrange $front 1 end]
@@ -358,36 +392,70 @@ if {![info exists clock_mean_aims]} {
         }
       }
     }
+
+    if {$clock eq "scan_clk" && [llength $root_cells]} {
+      foreach name $root_cells {
+        unbuffer $name
+      }
+      set sum_x 0
+      set sum_y 0
+      set muxes [lmap iterm [$port_net getITerms] {$iterm getInst}]
+      foreach mux $muxes {
+        lassign [centre $mux] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set location [list [expr {double($sum_x) / [llength $muxes] / $dbu}] \
+        [expr {double($sum_y) / [llength $muxes] / $dbu}]]
+      set root_cells [list [get_full_name [insert_buffer -net [$port_net getName] -buffer_cell $clock_root_buffer \
+        -location $location -buffer_name scan_clk_root -net_name scan_clk_root_net]]]
+      estimate_parasitics -placement
+      puts [format "clock tree: scan_clk tree ahead of %d muxes made one buffer, mean %.1f ps" [llength $muxes] \
+        [mean_clock_arrival $clock $scene]]
+    }
     if {[llength $root_cells]} {
-      set best [list [expr {abs($mean - $aim)}] [get_property [get_cells [lindex $root_cells 0]] ref_name]]
-      foreach master $clock_root_sizes {
-        foreach name $root_cells {
-          replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-        }
+      set master [size_root $clock $scene $aim $root_cells]
+      set mean [mean_clock_arrival $clock $scene]
+      puts [format "clock tree: %s root of %d buffers as %s, mean %.1f ps" $clock [llength $root_cells] $master $mean]
+    }
+
+    set net [expr {$clock eq "scan_clk" ? $port_net : [root_net $clock]}]
+    set added 0
+    set delay_cells {}
+    while {$aim - $mean > $clock_aim_tolerance && $added < $clock_delay_buffers_max} {
+      set name [get_full_name [insert_buffer -net [$net getName] -buffer_cell $clock_delay_buffer \
+        -buffer_name clock_delay_${clock}_$added -net_name clock_delay_${clock}_${added}_net]]
+      estimate_parasitics -placement
+      set best [list [expr {abs([mean_clock_arrival $clock $scene] - $aim)}] $clock_delay_buffer]
+      foreach master $clock_delay_sizes {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
         estimate_parasitics -placement
         set trial [mean_clock_arrival $clock $scene]
         if {abs($trial - $aim) < [lindex $best 0]} {
           set best [list [expr {abs($trial - $aim)}] $master]
         }
       }
-      foreach name $root_cells {
-        replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $best 1]] 0]
+      if {[lindex $best 0] >= abs($mean - $aim)} {
+        unbuffer $name
+        estimate_parasitics -placement
+        break
       }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $best 1]] 0]
       estimate_parasitics -placement
-      set mean [mean_clock_arrival $clock $scene]
-      puts [format "clock tree: %s root of %d buffers as %s, mean %.1f ps" $clock [llength $root_cells] \
-        [lindex $best 1] $mean]
-    }
-
-    set added 0
-    while {$aim - $mean > $clock_aim_tolerance && $added < $clock_delay_buffers_max} {
-      set name [get_full_name [insert_buffer -net [$net getName] -buffer_cell $clock_delay_buffer \
-        -buffer_name clock_delay_${clock}_$added -net_name clock_delay_${clock}_${added}_net]]
+      lappend delay_cells $name
       incr added
-      estimate_parasitics -placement
       set mean [mean_clock_arrival $clock $scene]
-      if {$mean - $aim > $clock_aim_tolerance} {
-        set best [list [expr {abs($mean - $aim)}] $clock_delay_buffer]
+      puts [format "clock tree: %s delay buffer %d (%s), mean %.1f ps" $clock $added [lindex $best 1] $mean]
+    }
+    if {$added > 0 && [llength $root_cells]} {
+      set master [size_root $clock $scene $aim $root_cells]
+      set mean [mean_clock_arrival $clock $scene]
+      puts [format "clock tree: %s root sized again as %s, mean %.1f ps" $clock $master $mean]
+    }
+    # each delay buffer sized again in turn, for the steps between whole buffers
+    if {abs($mean - $aim) > $clock_aim_tolerance} {
+      foreach name $delay_cells {
+        set best [list [expr {abs($mean - $aim)}] [get_property [get_cells $name] ref_name]]
         foreach master $clock_delay_sizes {
           replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
           estimate_parasitics -placement
@@ -400,11 +468,10 @@ if {![info exists clock_mean_aims]} {
         estimate_parasitics -placement
         set mean [mean_clock_arrival $clock $scene]
       }
-      puts [format "clock tree: %s delay buffer %d (%s), mean %.1f ps" $clock $added \
-        [get_property [get_cells $name] ref_name] $mean]
+      puts [format "clock tree: %s delay buffers sized again, mean %.1f ps" $clock $mean]
     }
-    if {$mean - $aim > $clock_aim_tolerance} {
-      puts [format "clock tree: %s lands %.1f ps after its aim" $clock [expr {$mean - $aim}]]
+    if {abs($mean - $aim) > $clock_aim_tolerance} {
+      puts [format "clock tree: %s lands %+.1f ps from its aim" $clock [expr {$mean - $aim}]]
     }
   }
   set_mode [lindex [dict keys $constraint_modes] 0]

@@ -38,8 +38,8 @@ set slvt_share_max 23.0
 # layout, tree at 321.0, 320.4 and 377.0 ps, read +2.8, -2.0 and +1.5 ps at SS and +3.3, -3.7 and +2.5 ps at FF.
 set clock_mean_aims {clk_dp 318.0 clk_lb 323.5 scan_clk 373.0}
 set clock_aim_tolerance 2.0
-set clock_root_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-  BUFx16f_ASAP7_75t_L}
+set clock_root_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # scan enable: buffers above the flops' own in groups of five; with one net from the port to twenty buffers across
