@@ -248,6 +248,7 @@ foreach iterm [$scan_enable getITerms] {
 set upper_fanout [expr {[info exists scan_enable_upper_fanout] ? $scan_enable_upper_fanout : $scan_enable_fanout}]
 set top_loads [expr {[info exists scan_enable_upper_fanout] ? 1 : $scan_enable_fanout}]
 set tree_objects {}
+set tree_nets {}
 set level 0
 while {[llength $loads] > $top_loads} {
   set drivers {}
@@ -271,6 +272,7 @@ while {[llength $loads] > $top_loads} {
     $buffer setPlacementStatus PLACED
     lappend drivers [$buffer findITerm A]
     lappend tree_objects $buffer $net
+    lappend tree_nets $net
     incr index
   }
   puts "scan stitch: scan_en level $level has $index buffers"
@@ -278,6 +280,20 @@ while {[llength $loads] > $top_loads} {
   incr level
 }
 if {[info exists scan_enable_upper_fanout]} {
+  # the buffers that placement put ahead of the clock gates' test enables belong to the tree as well
+  set front [concat [list $scan_enable] $tree_nets]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        set output [[$inst findITerm Y] getNet]
+        lappend tree_objects $inst $output
+        lappend front $output
+      }
+    }
+  }
   foreach object $tree_objects {
     $object setDoNotTouch 1
   }
