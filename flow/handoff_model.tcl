@@ -26,17 +26,24 @@ read_db [file join $layout_dir 12_finish.odb]
 # counts it would add its delay to every arc, the clock's included.
 set mode_sdc [expr {$model_mode eq "func" ? $sdc_file : $shift_sdc_file}]
 set model_sdc [file join $work_dir model_${model_mode}_$model_corner.sdc]
-set source [open $mode_sdc]
-set target [open $model_sdc w]
-set removed 0
-foreach line [split [read $source] \n] {
-  if {[regexp {^\s*set_driving_cell\s} $line]} {
-    incr removed
-    continue
+# a speed grade's constraints set its periods and source the mode's own file, which is copied in its place
+proc copy_without_driving_cell {path target} {
+  set removed 0
+  set source [open $path]
+  foreach line [split [read $source] \n] {
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+      incr removed
+    } elseif {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> included]} {
+      incr removed [copy_without_driving_cell $included $target]
+    } else {
+      puts $target $line
+    }
   }
-  puts $target $line
+  close $source
+  return $removed
 }
-close $source
+set target [open $model_sdc w]
+set removed [copy_without_driving_cell $mode_sdc $target]
 close $target
 if {$removed == 0} {
   error "handoff: $mode_sdc sets no driving cell to leave out"
