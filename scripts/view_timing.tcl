@@ -11,18 +11,26 @@ if {$view_mode ni $timing_modes} {
 # The mode's constraints as a model holds them: no driving cell, no port budget and no clock uncertainty. A model
 # keeps the reset pins as plain setup checks on their clocks, so their max-delay bound stays out too.
 set flat_sdc [file join $work_dir flat_${view_mode}_$check_corner.sdc]
-set source [open [expr {$view_mode eq "func" ? $sdc_file : $shift_sdc_file}]]
-set target [open $flat_sdc w]
-foreach line [split [read $source] \n] {
-  if {[regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_clock_uncertainty)\s} $line]} {
-    continue
+# a speed grade's constraints source the mode's own file, which is filtered in its place
+proc copy_as_model {path target} {
+  set source [open $path]
+  foreach line [split [read $source] \n] {
+    if {[regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_clock_uncertainty)\s} $line]} {
+      continue
+    }
+    if {[regexp {^\s*set_max_delay\s.*-from\s+\[get_ports\s} $line]} {
+      continue
+    }
+    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> included]} {
+      copy_as_model $included $target
+      continue
+    }
+    puts $target $line
   }
-  if {[regexp {^\s*set_max_delay\s.*-from\s+\[get_ports\s} $line]} {
-    continue
-  }
-  puts $target $line
+  close $source
 }
-close $source
+set target [open $flat_sdc w]
+copy_as_model [expr {$view_mode eq "func" ? $sdc_file : $shift_sdc_file}] $target
 close $target
 set ::clock_tree_built 1
 read_sdc $flat_sdc
