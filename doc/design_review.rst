@@ -420,5 +420,6 @@ sign-off was run for them.
        mutants, placement and floorplan check.
      - low
      - The four levels run side by side beside the unit tests, the mute's patched copy is made once before they
-       start, and CI aims at 30 minutes alone on the machine. It took [FINAL: CI time with four levels].
-     - [FINAL: title of the CI run record with four levels]
+       start, and CI aims at 30 minutes alone on the machine. A clean clone passed it in 18 min 4 s, its slowest
+       level, the derivative, in 18 min 3 s.
+     - ``.ci/run`` on a clean clone (run record "Release 1.4", section "CI with four levels")

@@ -655,16 +655,14 @@ Clock roots
 
 The converter neighbour takes the port budgets from release 1.2's mean clock arrivals, so each clock's mean arrival
 at the registers must stay within 5 ps of release 1.2's at SS, TT and FF (integration notes, section "Clocks"). The
-clock tree stage aims each mean at SS at release 1.2's at the same stage, on its tree's placement estimate (clk_dp
-319.5, clk_lb 319.5 and scan_clk 375.0 ps). Release 1.2's routed layout gave the hold report's 308.3, 311.0 and
-355.9 ps within 1.5 ps of these plus a fixed offset, so a tree that meets its aim here ends near release 1.2's means.
-In place of the released match of clk_lb to clk_dp, each clock is brought to its aim by the delay at its root. The
-buffers of the root (from the mux to the first branch of a functional clock, and all of scan_clk's ahead of the muxes)
-take the size from BUFx8 to BUFx16f whose mean lies nearest the aim. Whole BUFx4 delay buffers follow while the mean is
-more than 2 ps early, and the last one takes the size from BUFx2 to BUFx6f whose mean lies nearest. A tree that still
-lands late is reported. clk_lb then matches clk_dp through the aims.
+clock tree stage aims each mean at SS at a figure on its tree's placement estimate, and in place of the released match
+of clk_lb to clk_dp each clock is brought to its aim by the delay at its root. The buffer from the port to the mux of
+a functional clock takes the size from BUFx2 to BUFx16f whose mean lies nearest the aim. scan_clk's own tree ahead of
+the three muxes, which the tree builder balances for nothing, is replaced by one buffer at the muxes' centre, sized the
+same way. BUFx4 delay buffers follow while a mean is more than 2 ps early, each sized for the nearest mean and taken
+out again if it does not bring the mean nearer, and the root is sized again last.
 
-.. list-table:: Mean arrival at SS (ps), clock tree stage of the run ``speed_grade_second``
+.. list-table:: Mean arrival at SS (ps), clock tree stage of the release 1.4 verdict run (commit 827f187)
    :header-rows: 1
 
    * - clock
@@ -674,53 +672,62 @@ lands late is reported. clk_lb then matches clk_dp through the aims.
      - delay buffers
      - after
    * - clk_dp
-     - 319.5
-     - 323.9
-     - one BUFx12f
+     - 318.0
+     - 325.1
+     - BUFx6f
      - none
-     - 321.0
+     - 320.9
    * - clk_lb
+     - 323.5
+     - 265.8
+     - BUFx4
+     - BUFx4, BUFx4
      - 319.5
-     - 250.8
-     - one BUFx8
-     - BUFx4, BUFx4, BUFx3
-     - 320.4
    * - scan_clk
-     - 375.0
-     - 388.3
-     - nine BUFx12f
+     - 376.5
+     - 398.4
+     - one BUFx8 in place of nine
      - none
-     - 377.0
+     - 377.3
 
 The mean arrivals that count are those of the hold report on the final layout, which compares them at each corner
-with release 1.2's and counts the port hold from release 1.2's means:
+with release 1.2's and counts the port hold from release 1.2's means. The placement estimate at the tree does not
+predict them within 5 ps. On three layouts of this level the routed means differed from release 1.2's as below, so
+three of the nine figures of the verdict layout are over the limit, a listed miss. A trim of the root delay on the
+routed layout, with extracted parasitics, is the fix that was not built.
 
-.. list-table:: Mean arrival (ps) on the final layout against release 1.2
+.. list-table:: Mean arrival on the final layout against release 1.2 (ps, hold report)
    :header-rows: 1
 
    * - clock
-     - SS
-     - TT
-     - FF
-   * - clk_dp (release 1.2: 308.3, 228.7, 184.0)
-     - [FINAL: clk_dp mean at SS]
-     - [FINAL: clk_dp mean at TT]
-     - [FINAL: clk_dp mean at FF]
-   * - clk_lb (release 1.2: 311.0, 234.2, 190.0)
-     - [FINAL: clk_lb mean at SS]
-     - [FINAL: clk_lb mean at TT]
-     - [FINAL: clk_lb mean at FF]
-   * - scan_clk (release 1.2: 355.9, 265.0, 214.0)
-     - [FINAL: scan_clk mean at SS]
-     - [FINAL: scan_clk mean at TT]
-     - [FINAL: scan_clk mean at FF]
+     - release 1.2 (SS, TT, FF)
+     - first verdict layout (cf957b2)
+     - second (9644390)
+     - release 1.4 verdict (827f187)
+   * - clk_dp
+     - 308.3, 228.7, 184.0
+     - +2.8, +3.3, +3.3
+     - +0.9, +2.5, +3.3
+     - +1.0, +2.6, +3.4
+   * - clk_lb
+     - 311.0, 234.2, 190.0
+     - -2.0, -3.2, -3.7
+     - +0.5, -2.2, -3.5
+     - -3.2, -5.2, -5.9
+   * - scan_clk
+     - 355.9, 265.0, 214.0
+     - +1.5, +2.3, +2.5
+     - -5.8, -4.0, -2.4
+     - -5.9, -4.7, -3.7
 
 Speed grade ECO
 ~~~~~~~~~~~~~~~
 
 The ECO repairs hold to 10 ps and starts another round while an end is under 9 ps, 2 ps over the largest loss between
 the flow's timer and sign-off measured so far (6.8 ps at a covariance write-data pin). The floor rises to 2 ps over any
-larger loss that a layout of this level shows.
+larger loss that a layout of this level shows. The first verdict layout of this level showed 6.89 ps at a reference
+capture write-data pin in shift mode (``make hold-loss``), 2.11 ps under the floor, and the release 1.4 verdict layout
+4.89 ps at a covariance write-data pin, so the floor stays at 9 ps.
 
 Synthesis and the repairs choose SLVT for many cells with setup slack to spare, so the ECO stage ends by swapping SLVT
 cells back to LVT (``flow/vt_recovery.tcl``) until at most 23.0% of the cells are SLVT, two points under the limit.
@@ -733,22 +740,22 @@ slew limit is put back whole and ends the recovery, and a slack left under its f
 Speed grade results
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Final layout of ``spurwing_dpd_1g2`` ([FINAL: run and commit])
+.. list-table:: Final layout of ``spurwing_dpd_1g2`` (release 1.4 verdict run, commit 827f187)
    :header-rows: 1
 
    * - figure
      - value
    * - setup WNS (func, SS)
-     - [FINAL: setup WNS]
+     - +23.4 ps (sign-off)
    * - hold WNS (FF)
-     - [FINAL: hold WNS]
+     - +9.5 ps in both modes (sign-off), +9.7 ps (hold report)
    * - cells, and SLVT share
-     - [FINAL: cell count and SLVT share]
+     - 73,459 cells, 4.4% SLVT (the recovery had nothing to swap)
    * - hold buffers, share of standard-cell area
-     - [FINAL: hold buffer share]
+     - 2.23%
    * - utilization at the end
-     - [FINAL: final utilization]
+     - 56.93% (52.93% at the start)
    * - skew in each domain, and clk_lb against clk_dp
-     - [FINAL: skew and match at SS, TT and FF]
+     - clk_dp 28.8, 24.6 and 23.0 ps, clk_lb 21.5, 17.5 and 15.5 ps; insertion 331.4 ps at SS, matched within 4.8 ps
    * - router violations
-     - [FINAL: router violation count]
+     - 0

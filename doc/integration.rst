@@ -883,3 +883,110 @@ free-running leaf ``clknet_leaf_16__012617_``, which also clocks ``dac_data[11]`
 The mute register is a plain flop outside the scan chains, which keep their lengths. In shift mode it is clocked like
 every register, so its state after a shift is unknown until ``rst_dp_n`` or an ``UNMUTE``. A test that shifts and then
 captures must reset the clk_dp domain or write ``UNMUTE`` before it reads ``dac_data``.
+
+Speed grade at 1.2 GHz (release 1.4)
+------------------------------------
+
+``spurwing_dpd_1g2`` is the engine of release 1.3, with the DAC mute, for a converter bin that runs the DAC data clock
+at 1.2 GHz: clk_dp at 0.833 ns and clk_lb at 1.666 ns. It takes the place of ``spurwing_dpd_eco1`` in a chip built for
+that bin. Its ports, pin names, the converter edge's pin order, the port budgets in picoseconds, the registers with
+the mute, the latency of 16 clk_dp cycles and every rule of the interface document are those of release 1.3, so the
+converter neighbour and the instrument firmware stay as they are. Its views are written by ``make handoff
+LEVEL=spurwing_dpd_1g2`` under ``build/spurwing_dpd_1g2/handoff/``. The GDS top cell, the LEF macro and the Liberty
+cell are named ``spurwing_dpd_1g2``.
+
+.. list-table:: What differs from release 1.3
+   :header-rows: 1
+
+   * - item
+     - ``spurwing_dpd_eco1`` (release 1.3)
+     - ``spurwing_dpd_1g2`` (release 1.4)
+   * - clk_dp, clk_lb
+     - 0.941 ns, 1.882 ns
+     - 0.833 ns, 1.666 ns
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+     - ``func_1g2.sdc``, ``shift_1g2.sdc``, which set the periods and setup uncertainties (25.0 and 50.0 ps) and read
+       the former; ports, exceptions and case analysis are the same
+   * - die
+     - 184.248 x 115.830 um
+     - 191.376 x 120.420 um (23,045 um2, within the 23,475 um2 that the chip keeps for this part)
+   * - pins
+     - south converter edge, ring west and east, test north
+     - the same sides and order, at the positions that the wider outline gives
+   * - mute register
+     - a spare flop outside the scan chains
+     - an ordinary register on a scan chain, reset by ``rst_dp_n``
+   * - spare cells
+     - release 1.2's mix, one tie net a cluster
+     - the same mix with an OR2 and a flop with a true output, and a tie on every spare input
+
+The host sees the same engine. The mute, its register bits and its cycle rule are those of the interface document's
+section "DAC mute of spurwing_dpd_eco1", and the register is an ordinary scan flop of the clk_dp domain, so its state
+after a shift is whatever the chain left there, until ``rst_dp_n`` or a write of ``UNMUTE``.
+
+Known weaknesses of the speed grade:
+
+* The locked testbench's run ``workload`` counts 3,999 valid DAC samples in its window of 4,000 cycles at 0.833 ns in
+  the Verilator form, and 4,000 in the event-driven form, the other way round from 0.941 ns. The window opens at a
+  clk_ring edge, which falls in either phase of clk_dp, and the scoreboard counts at falling edges of clk_dp, so the
+  count depends on the clock period and on the ring cycle in which an access is answered. No sample is lost: the
+  scoreboard compares ``dac_valid`` in every cycle without error (run record "Benches at 0.833 ns"). The RTL does not
+  race. A chip-level simulation that counts output samples should open its window at a clk_dp edge. The level's main
+  bench, the mute's patched copy, does so; sign-off's coverage and mutants checks run the locked bench unchanged and
+  stop on that run, so they stand open for this level (pending list), while the same checks without that one run
+  pass their bars (run record "Release 1.4").
+* 26 registers have a constant D pin: 20 sum or carry bits of recoded products whose operands never take their full
+  range (the envelope squares and three of the trainer's factors), and 6 in released units.
+
+.. list-table:: ``spurwing_dpd_1g2``, release 1.4 verdict run (commit 827f187), against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - ``spurwing_dpd_eco1`` (1.3)
+     - ``spurwing_dpd_1g2`` (1.4)
+   * - synthesized cells (placed)
+     - 60,775 of the reference netlist (68,228)
+     - 65,277 (73,459)
+   * - mean ``clk_dp`` arrival at SS / TT / FF (hold report)
+     - 308.3 / 228.7 / 184.0 ps
+     - 309.3 / 231.3 / 187.4 ps
+   * - mean ``clk_lb`` arrival at SS / TT / FF (hold report)
+     - 311.0 / 234.2 / 190.0 ps
+     - 307.8 / 229.0 / 184.1 ps
+   * - mean ``scan_clk`` arrival at SS / TT / FF (hold report)
+     - 355.9 / 265.0 / 214.1 ps
+     - 349.9 / 260.3 / 210.3 ps
+   * - ``clk_dp`` skew at SS, insertion at SS, ``clk_lb`` match (clock tree check)
+     - 35.1 ps, 341.2 ps, 4.7 ps
+     - 28.8 ps, 331.4 ps, 4.8 ps
+   * - worst setup at SS (sign-off)
+     - +33.8 ps at 0.941 ns
+     - +23.4 ps at 0.833 ns
+   * - worst hold at FF, func and shift (sign-off)
+     - +6.9 ps
+     - +9.5 ps
+   * - worst port hold at FF (hold report), from the block's means
+     - DAC output +15.2 ps func, +12.8 ps shift
+     - DAC output +11.9 ps func, +10.6 ps shift
+   * - the same, from release 1.2's means
+     - the same
+     - DAC output +15.3 ps func, +7.0 ps shift
+   * - hold buffers, share of standard-cell area
+     - 2.23%
+     - 2.23%
+   * - scan chain lengths
+     - 1,101 to 1,104
+     - 1,218 to 1,221
+   * - power at the workload
+     - 57.98 mW, 54.6 pJ a sample
+     - 68.55 mW, 57.1 pJ a sample
+   * - static IR drop, share of the 3% budget
+     - 1.68%, leaving 1.32 points a rail to the chip
+     - 1.11%, leaving 1.89 points a rail to the chip
+
+The neighbour balances its clocks to release 1.2's means. Counted from them, every port of the speed grade holds at FF
+(table above), but clk_lb lands 5.2 and 5.9 ps early at TT and FF and scan_clk 5.9 ps early at SS, over the 5 ps that
+the plan allows, and the chip must take those offsets into its own balance or wait for a routed trim. Sign-off takes
+the IR drop with the macro power scaled to the clock (1.7 mW a 64x28, 3.4 mW the others), and reads 1.11%; the plan's
+estimate of about 2.1% at 72 mW rested on release 1.2's figure scaled with power.

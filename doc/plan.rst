@@ -784,7 +784,7 @@ released level's synthesized netlist with the sha256 of release 1.3 in ``release
 with its committed digest, made by ``scripts/layout_digest.py``: release 1.2's of ``spurwing_dpd``
 (``eco/spurwing_dpd_release_1_2.digest``) and ``spurwing_dpd_m3``, and release 1.3's of ``spurwing_dpd_eco1``. It
 builds nothing, so a missing layout fails. At the release ``spurwing_dpd`` and ``spurwing_dpd_m3`` are laid out again
-and compared, with [FINAL: result of the layout digest checks and the run that made them].
+and compared (run record "Release 1.4", section "Released levels").
 
 RTL freeze
 ----------

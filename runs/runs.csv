@@ -34,3 +34,6 @@ signoff_eco1_verdict_1_3_clean,sign-off,2,9f2f0e1,60949,,8820,9740.9,33.8,0,6.9,
 signoff_eco1_release_1_3,sign-off,2,9f2f0e1,60949,,8820,9740.9,33.8,0,6.9,0,0,15.2,signoff run --release of spurwing_dpd_eco1 on the verdict layout of the clean clone at 9f2f0e1: SIGNOFF PASS 31 passed; record 19 of 19
 speed_grade_first,detail_route,2,9f8a98c,62400,,8820,10297.9,20.3,0,6.6,13,8,31.4,the released depth-two engine with the mute at 0.833 ns on the released outline: placed +25.1 ps with ideal clocks; tree before repair +0.4 ps at SS; after repair +20.4 ps with 31.4% SLVT; detailed route stopped on 8 V6 cut-spacing faults of the power grid (run record "Speed grade at 1.2 GHz: the released paths at 0.833 ns")
 speed_grade_second,finish,2,0ea9f1a,65286,,9756,10957.2,40.0,0,10.2,5,0,5.3,recoded carry-save products and the level's outline (core 189.216 x 118.260 um; 53.11% at the floorplan): tree repair +37.9 ps with 5.2% SLVT; route clean; ECO +40.0 ps setup at SS and +10.2 ps hold at FF on the flow's extraction in one round; mean insertion clk_dp 309.4 / 230.2 / 185.4 ps and clk_lb 307.2 / 229.4 / 184.8 ps at SS / TT / FF (working tree)
+speed_grade_verdict_first,sign-off,2,cf957b2,65277,,9756,10909.3,47.6,0,4.3,0,0,5.3,make signoff LEVEL=spurwing_dpd_1g2 from a clean clone: SIGNOFF FAIL 25 passed; electrical failed (0.44 ns slew at six scan enable buffer inputs at SS); coverage and mutants open; hold report means within 3.7 ps of release 1.2
+speed_grade_verdict_second,sign-off,2,9644390,65277,,9756,10906.6,26.7,0,8.1,0,0,4.5,make signoff LEVEL=spurwing_dpd_1g2 from a clean clone: SIGNOFF OPEN 26 passed; coverage and mutants open; timing models stopped on the sourced constraints; scan_clk mean -5.8 ps at SS against release 1.2
+speed_grade_verdict_1_4,sign-off,2,827f187,65277,,9756,10909.3,23.4,0,9.5,0,0,4.4,make signoff LEVEL=spurwing_dpd_1g2 from a clean clone: SIGNOFF OPEN 26 passed; coverage and mutants open; own checks 7 of 7; views PASS at f6a2cf5; power 68.55 mW; clk_lb -5.2/-5.9 ps at TT/FF and scan_clk -5.9 ps at SS against release 1.2's means; hold loss 4.89 ps under the 9 ps floor

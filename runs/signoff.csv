@@ -16,6 +16,23 @@ spurwing_dpd,setup_slack_ns,0.033761
 spurwing_dpd,synth_cells,60841
 spurwing_dpd,timed_endpoints,36416
 spurwing_dpd,wire_length_um,377415
+spurwing_dpd_1g2,bench_latency_cycles,16
+spurwing_dpd_1g2,bench_output_samples_per_cycle,1
+spurwing_dpd_1g2,bench_rls_update_cycles,76
+spurwing_dpd_1g2,cell_area_um2,10909.3
+spurwing_dpd_1g2,core_area_um2,22376.7
+spurwing_dpd_1g2,die_area_um2,23045.5
+spurwing_dpd_1g2,excepted_endpoints,200
+spurwing_dpd_1g2,exceptions,17
+spurwing_dpd_1g2,hold_slack_ns,0.009487
+spurwing_dpd_1g2,latency_spread_cycles,0
+spurwing_dpd_1g2,max_delays_ns,2.499
+spurwing_dpd_1g2,period_ns,0.833
+spurwing_dpd_1g2,power_mw,68.5541
+spurwing_dpd_1g2,setup_slack_ns,0.023353
+spurwing_dpd_1g2,synth_cells,65277
+spurwing_dpd_1g2,timed_endpoints,40128
+spurwing_dpd_1g2,wire_length_um,393123
 spurwing_dpd_eco1,bench_latency_cycles,16
 spurwing_dpd_eco1,bench_output_samples_per_cycle,1
 spurwing_dpd_eco1,bench_rls_update_cycles,76

@@ -44,6 +44,100 @@ mean arrival to release 1.2's.
      - not reached
      - +40.0 ps / +10.2 ps
 
+Verdict run
+-----------
+
+A clean clone of commit 827f187 with an empty ``build/`` ran ``make signoff LEVEL=spurwing_dpd_1g2`` in 3,219 s:
+
+.. code-block:: text
+
+   SIGNOFF OPEN spurwing_dpd_1g2 (not signed off): 26 passed; open: coverage, mutants; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+   own checks: 7 passed, 0 failed
+   XCHECK PASS
+   MISS mean arrival of clk_lb in func at TT -5.2 ps from release 1.2 (234.2 ps), over 5.0 ps
+   MISS mean arrival of clk_lb in func at FF -5.9 ps from release 1.2 (190.0 ps), over 5.0 ps
+   MISS mean arrival of scan_clk in shift at SS -5.9 ps from release 1.2 (355.9 ps), over 5.0 ps
+   hold report: build/spurwing_dpd_1g2/handoff/hold_report.txt, worst hold slack +9.7 ps, hold buffers 2.23%
+
+The record check had no row of the level and wrote 17 figures to ``runs/signoff.csv``. The view check failed in that
+run on 41 arcs of the ring outputs and reset pins: its flat side copied the level's constraints without following the
+file that they source, and so kept the port budgets that a model leaves out. With that fixed (commit f6a2cf5), ``make
+check-views`` on the same layout passed. The hold report is ``runs/hold_report_1g2.txt``. ``make hold-loss`` on the
+same layout compared the flow's hold at FF with sign-off's at every endpoint under 40 ps::
+
+   hold loss: largest loss: +4.89 ps at u_trainer.u_lane0.u_covariance.u_macro/wdata_in[49] in shift_FF
+   hold loss: ECO hold floor: 9.00 ps (flow/level_spurwing_dpd_1g2.tcl:8)
+   hold loss: the floor is 4.11 ps over the largest loss, against 2.0 ps: met
+
+On the first verdict attempt's layout the largest loss was 6.89 ps, at a reference capture write-data pin.
+
+.. list-table:: Figures of the verdict run (sign-off unless named)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, TT, FF (func)
+     - +23.4, +173.6, +206.5 ps
+   * - hold at SS, TT, FF (func; shift)
+     - +19.8, +14.9, +9.5 ps; +23.0, +14.9, +9.5 ps
+   * - output hold at FF (func, shift)
+     - +27.8, +30.0 ps
+   * - power at the workload
+     - 68.55 mW (goal 72.0): internal 29.97, switching 13.52, leakage 1.27; macros 31.90
+   * - static IR drop
+     - 1.11%
+   * - SLVT share (own check)
+     - 4.40%
+   * - hold buffers (own check)
+     - 2.23%: scan 1.76, macro pins 0.19, cross-domain 0.02, other 0.26
+   * - skew of clk_dp at SS, TT, FF (own check)
+     - 28.8, 24.6, 23.0 ps; insertion 331.4 ps, clk_lb matched within 4.8 ps
+   * - scan chains (own check)
+     - 1,218 to 1,221 flops, 0.25% apart, no fault in the shift simulation
+   * - utilization (own check)
+     - 52.93% at the start, 56.93% at the end
+   * - die area
+     - 23,045.5 um2 (goal 23,475)
+
+The five worst setup paths at SS and hold paths at FF of each mode (``make worst-paths``, sign-off's parasitics):
+
+.. code-block:: text
+
+   func SS setup 23.3 ps u_trainer.u_scalar.scale_line[1] -> u_trainer.u_scalar.product_re[45] (unit u_trainer)
+   func SS setup 28.2 ps u_trainer.u_scalar.scale_line[1] -> u_trainer.u_scalar.product_re[50] (unit u_trainer)
+   func SS setup 30.2 ps u_trainer.u_scalar.scale_line[1] -> u_trainer.u_scalar.product_re[38] (unit u_trainer)
+   func SS setup 31.1 ps u_trainer.u_scalar.scale_line[1] -> u_trainer.u_scalar.product_re[37] (unit u_trainer)
+   func SS setup 31.8 ps u_trainer.u_refill.step_re[0] -> u_trainer.u_refill.total_re[47] (unit u_trainer)
+   func FF hold 9.7 ps u_capture.lb_port_data[79] -> u_capture.u_lb_ram_1.u_macro/wdata_in[31] (unit u_capture)
+   func FF hold 9.8 ps u_trainer.wt_rd_data[7] -> u_trainer.u_refill.total_im[46]/SI (unit u_trainer)
+   func FF hold 10.1 ps u_trainer.u_regressor.head_index[4] -> u_capture.u_ref_ram.u_macro/addr_in[3] (unit u_capture)
+   func FF hold 10.4 ps u_trainer.u_regressor.head_index[1] -> u_capture.u_ref_ram.u_macro/addr_in[0] (unit u_capture)
+   func FF hold 10.4 ps u_capture.lb_port_data[11] -> u_capture.u_lb_ram_0.u_macro/wdata_in[11] (unit u_capture)
+   shift SS setup 794.5 ps rst_lb_n -> u_lb_reset_sync.sync_stage_1 (unit u_lb_reset_sync)
+   shift SS setup 794.7 ps rst_ring_n -> u_ring_reset_sync.sync_stage_1 (unit u_ring_reset_sync)
+   shift SS setup 795.4 ps rst_dp_n -> u_dp_reset_sync.sync_stage_1 (unit u_dp_reset_sync)
+   shift SS setup 4440.3 ps scan_lockup_0_clk_lb/Q -> u_capture.lb_port_data[0]/SI (unit u_capture)
+   shift SS setup 4443.7 ps scan_lockup_6_clk_lb/Q -> u_capture.lb_port_data[79]/SI (unit u_capture)
+   shift FF hold 4.4 ps u_reg_bridge.ring_held_addr[11] -> scan_out[2] (unit port)
+   shift FF hold 4.4 ps u_reg_bridge.ring_rdata[19] -> scan_out[7] (unit port)
+   shift FF hold 5.6 ps u_reg_bridge.ring_held_wdata[20] -> scan_out[3] (unit port)
+   shift FF hold 9.7 ps u_reg_bridge.ring_held_wdata[11] -> scan_out[1] (unit port)
+   shift FF hold 9.7 ps u_capture.lb_port_data[79] -> u_capture.u_lb_ram_1.u_macro/wdata_in[31] (unit u_capture)
+
+Before the change the worst setup paths at SS were the scalar unit's 33 x 19 products (+0.4 ps with the tree built and
+before repair, 31.4% SLVT); after it the worst is the scalar unit's complex-sum stage at +23.4 ps by sign-off with
+4.4% SLVT. The shift-mode scan outputs at +4.4 ps are counted by this session from the scan_clk mean as the project's
+sessions take an output's hold; sign-off's own output hold in shift mode at FF is +30.0 ps.
+
+Three layouts led to it. The first verdict attempt (cf957b2) passed every check but ``electrical``: six inputs of the
+scan enable tree's upper buffers had 0.44 ns of slew at SS against 0.32, on the one net that the port drove across the
+die, which the flow's timer sees as a constant. The second (9644390) grouped the upper buffers by five and kept the
+tree from repair, and passed ``electrical`` and every other check, but the hold report found scan_clk 5.8 ps early at
+SS. The third, this one, moved scan_clk's aim 5 ps later and landed clk_lb and scan_clk early elsewhere (floorplan
+document, section "Clock roots"). The power, slack and every other check stayed within a few picoseconds and a tenth
+of a milliwatt over the three.
+
 Update interval at three taps
 -----------------------------
 
@@ -96,3 +190,55 @@ Review of release 1.3
   changed registers (run record "Review of release 1.3"). No proof of those registers was needed.
 * The shift-mode port hold moves of release 1.3 came from the register that sign-off's port budgets count from, not
   from a port path (run record "Review of release 1.3").
+
+CI with four levels
+-------------------
+
+A clean clone of commit 83dfa9a ran ``.ci/run`` with an empty home folder and passed in 1,084 s (18 min 4 s), while
+the layout of the release 1.4 verdict run shared the machine. The mute's patched copy is made once, then the four
+levels and the unit tests run side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+     - what it ran
+   * - ``spurwing_dpd``
+     - 16 min 7 s
+     - sources' checks, synthesis against the netlist digest (PASS), placement, equivalence, early sign-off, floorplan
+       check
+   * - ``spurwing_dpd_m3``
+     - 18 min 3 s
+     - the same
+   * - ``spurwing_dpd_eco1``
+     - 12 min 2 s
+     - the change's netlist against its digest (PASS) and the sources' checks on the patched copy
+   * - ``spurwing_dpd_1g2``
+     - 13 min 54 s
+     - sources' checks (coverage and mutants open on the locked bench's workload run), placement, equivalence, early
+       sign-off, floorplan check (62 of 62)
+   * - unit tests
+     - 10 min 27 s
+     - 13 tests, all passing; the update interval at three taps is 120 cycles in the released trainer, the speed
+       grade's trainer and the locked bench on the speed grade's depth-three top
+
+The aim of 30 minutes alone on the machine holds; the slowest part, the derivative's, took 18 minutes.
+
+Released levels
+---------------
+
+A clean clone of commit c6a10b7, whose flow scripts and released RTL are those of the release for the released
+levels, laid out ``spurwing_dpd_m3`` and ``spurwing_dpd`` again (``make finish``, then ``make check-layout-digest``),
+each with 4 threads a tool:
+
+.. code-block:: text
+
+   PASS layout digest: build/spurwing_dpd_m3/layout/final.def equals releases/spurwing_dpd_m3_release_1_2.digest
+   PASS layout digest: build/spurwing_dpd/layout/final.def equals eco/spurwing_dpd_release_1_2.digest
+
+Every part of both digests (outline, cells, fill, pins, blockages, vias, supply and signal wiring) was the same. The
+changes to shared flow scripts since then (scan stitch, clock tree, timing models and the view check) act only on a
+level that sets the speed grade's settings; the stitch and the tree of ``spurwing_dpd`` were rerun on its own
+databases with the changed scripts and gave byte-identical databases. CI compares the three released levels'
+synthesized netlists with their digests and passed (section "CI with four levels").

@@ -1,77 +1,89 @@
 # Spurwing-DPD
 
 Spurwing-DPD is the two-band digital predistortion and band-stitching engine of one RF DAC channel, on ASAP7 at
-1.0625 GHz. Two 16-bit I/Q baseband bands are delayed, shifted by their own NCOs and summed into one composite. A
+1.0625 GHz, with a speed grade at 1.2 GHz. Two 16-bit I/Q baseband bands are delayed, shifted by their own NCOs and summed into one composite. A
 lookup-table memory polynomial (odd orders 1, 3 and 5) predistorts the composite and drives the DAC. An RLS trainer
 compares captured DAC samples with the loopback from the power amplifier, refills the shadow tables and swaps them in
 at a frame boundary. A byte-wide register ring configures the engine. Clocks are clk_dp, clk_lb and clk_ring plus
 scan, signed off in a functional and a scan-shift mode at SS, TT and FF.
 
-The engine is built as three flat levels from one RTL. `spurwing_dpd` has a memory depth of two taps and 9 SRAM
+The engine is built as four flat levels. `spurwing_dpd` has a memory depth of two taps and 9 SRAM
 macros. `spurwing_dpd_m3` is the planned configuration, three taps and 11 macros, a wrapper that instantiates the same
 engine (the plan, section "Levels"). Release 1.2 gates every SRAM clock pin to its macro's access cycles and adds spare
 cells for metal-only fixes (the plan, section "Power and spare cells"). Release 1.3 adds a DAC mute to `spurwing_dpd`
 as a change of its metal layers alone, the level `spurwing_dpd_eco1`, built from spare cells on release 1.2's routed
-layout (the plan, section "DAC mute, a metal-only change").
+layout (the plan, section "DAC mute, a metal-only change"). Release 1.4 adds `spurwing_dpd_1g2`, the function of
+release 1.3 at clk_dp 0.833 ns and clk_lb 1.666 ns, a drop-in part for the same converter neighbour and firmware, with
+its products recoded into carry-save pairs within the same stages and the mute as ordinary logic (the plan, section
+"Speed grade at 1.2 GHz").
 
-| `spurwing_dpd`, 184.248 x 115.830 um | `spurwing_dpd_m3`, 192.672 x 121.230 um | `spurwing_dpd_eco1`, 184.248 x 115.830 um |
-|---|---|---|
-| ![spurwing_dpd](doc/layout.png) | ![spurwing_dpd_m3](doc/layout_m3.png) | ![spurwing_dpd_eco1](doc/layout_eco1.png) |
+| `spurwing_dpd`, 184.248 x 115.830 um | `spurwing_dpd_m3`, 192.672 x 121.230 um | `spurwing_dpd_eco1`, 184.248 x 115.830 um | `spurwing_dpd_1g2`, 191.376 x 120.420 um |
+|---|---|---|---|
+| ![spurwing_dpd](doc/layout.png) | ![spurwing_dpd_m3](doc/layout_m3.png) | ![spurwing_dpd_eco1](doc/layout_eco1.png) | ![spurwing_dpd_1g2](doc/layout_1g2.png) |
 
-Routed layouts (`make final-picture`, scaled to 1000 pixels) of the release 1.2 verdict runs and of the release 1.3
-verdict run of `spurwing_dpd_eco1`: table macros in the centre above the tap multipliers, capture and covariance macros
+Routed layouts (`make final-picture`, scaled to 1000 pixels) of the release 1.2 verdict runs, of the release 1.3
+verdict run of `spurwing_dpd_eco1` and of the release 1.4 verdict run of `spurwing_dpd_1g2`: table macros in the centre above the tap multipliers, capture and covariance macros
 flush with the north edge, converter pins on the south edge. The change of `spurwing_dpd_eco1` is 346 um of new wire on
 M2 to M4 between the DAC valid branch in the south centre and the register file west of centre, too small to see at
 this scale.
 
 ## Status
 
-**Release 1.3.** `spurwing_dpd_eco1` is signed off. A clean clone of commit 9f2f0e1 with an empty `build/` ran
-`make signoff LEVEL=spurwing_dpd_eco1`, which rebuilt release 1.2's layout of `spurwing_dpd`, checked it against the
-committed digest and made the change on it: "SIGNOFF PASS spurwing_dpd_eco1: 30 passed; not applicable: antenna, levels, faults, record" (record had no row of the level yet and wrote one). The project's own checks (7 of 7), the four-state reset check, the view check, the hold report, the start check on a moved cell, the change's paths and the locked bench on the changed netlist passed in the same run. Then `signoff run --release` on the same layout gave
-"SIGNOFF PASS spurwing_dpd_eco1: 31 passed; not applicable: antenna, levels, faults" (record 19 of 19). `signoff run --release` of `spurwing_dpd_m3` on its release 1.2 verdict layout, rebuilt from the release
-commit f18acb7 and checked from commit ed7470c, gave "SIGNOFF PASS spurwing_dpd_m3: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults". `spurwing_dpd` and `spurwing_dpd_m3` stay at release 1.2, whose figures below come
-from its verdict runs at acd348c; a rebuild of its release commit f18acb7 repeated every one of them. The run record
-"Release 1.3" gives the verdict lines, the worst paths and the frozen check. `make signoff LEVEL=spurwing_dpd_eco1`
-from a clean checkout of the release commit cf4a27e itself repeated every figure below (run record "Release 1.3",
-section "Rebuild of the release commit").
+**Release 1.4.** `spurwing_dpd_1g2`, the speed grade at 1.2 GHz, is laid out and checked at every target but two,
+and is not signed off. A clean clone of commit 827f187 with an empty `build/` ran `make signoff
+LEVEL=spurwing_dpd_1g2`: "SIGNOFF OPEN spurwing_dpd_1g2 (not signed off): 26 passed; open: coverage, mutants; not
+applicable: frozen, antenna, rebuilt, levels, faults, record". Coverage and mutants stop on the locked testbench's
+`workload` run, which counts 3,999 samples at 0.833 ns by a race of the bench, with no sample lost (run record
+"Benches at 0.833 ns"); without that one run the same checks reach 98.9% / 97.4% and 29 of 30, 17 of 20. The
+project's own checks (7 of 7) and the four-state reset check passed in the same run, and the view check passed once
+its flat side read the level's sourced constraints (commit f6a2cf5, same layout). The hold report met every hold
+figure but missed the 5 ps rule on three of the mean clock arrivals against release 1.2 (clk_lb -5.2 and -5.9 ps at
+TT and FF, scan_clk -5.9 ps at SS), which stays on the pending list. Setup at SS is +23.4 ps at 0.833 ns, power at
+the workload 68.55 mW against the goal of 72 mW. `signoff run --release` on the same layout and `make signoff
+LEVEL=spurwing_dpd_eco1` at the release are recorded in the run record "Release 1.4". `spurwing_dpd` and
+`spurwing_dpd_m3` were laid out again from commit c6a10b7 and equal their release 1.2 layout digests, and CI
+compares the three released levels' synthesized netlists with their digests.
 
-| target (specification) | limit | `spurwing_dpd` | `spurwing_dpd_m3` | `spurwing_dpd_eco1` |
-|---|---|---|---|---|
-| latency, band pins to DAC pins | at most 18 cycles, spread 0 | 16, spread 0 | 16, spread 0 | 16, spread 0 |
-| throughput | 1 sample a clk_dp cycle | 1.0 | 1.0 | 1.0 |
-| RLS update interval | at most 128 cycles at three taps | 76 at two taps (bench) | 120 (bench) | 76 at two taps (bench) |
-| setup at SS with OCV | met | +33.8 ps | +33.6 ps | +33.8 ps |
-| hold at SS / TT / FF, func | met | +29.6 / +19.7 / +6.9 ps | +18.2 / +16.5 / +7.5 ps | +29.6 / +19.8 / +6.9 ps |
-| hold at SS / TT / FF, shift | met | +28.8 / +19.7 / +6.9 ps | +23.6 / +16.5 / +7.5 ps | +28.9 / +19.8 / +6.9 ps |
-| hold buffers, by cause | under 8% of cell area | 2.23%: scan 1.80, macro pins 0.25, cross-domain 0.03, other 0.16 | 2.24%: scan 1.87, macro pins 0.18, cross-domain 0.02, other 0.17 | 2.23%: scan 1.80, macro pins 0.25, cross-domain 0.03, other 0.16 |
-| scan chains | 8 within 10%, lockups | 1,101 to 1,104 flops (0.27%) | 1,230 to 1,233 flops (0.24%) | 1,101 to 1,104 flops (0.27%) |
-| skew, clk_dp at SS / TT / FF, macro pins included | 80 ps | 35.1 / 22.3 / 18.8 ps | 47.5 / 36.2 / 29.2 ps | 35.1 / 22.3 / 18.8 ps |
-| insertion of clk_dp and clk_lb, match | 350 ps, 40 ps | 341.2 ps, 4.7 ps | 339.7 ps, 6.9 ps | 341.2 ps, 4.7 ps |
-| SLVT share | at most 25% | 15.2% | 16.6% | 15.2% |
-| starting utilization | 53% | 52.78% (55.88% at the end) | 52.74% (56.09% at the end) | 52.78% (55.88% at the end) |
-| routing layers | M1 to M7 | M2 to M7, 0 DRC | M2 to M7, 0 DRC | M2 to M7, 0 DRC |
-| static IR drop | 3% a rail | 1.68% | 1.81% | 1.68% |
-| port hold at FF (func / shift, worst interface) | met | DAC output +15.2 / +12.8 ps | DAC output +16.7 / +13.6 ps | DAC output +15.2 / +12.8 ps |
-| coverage, lines / branches | 90% | 98.9% / 97.4% | 98.9% / 97.4% | 98.9% / 97.4% |
-| mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 28 of 30, 16 of 20 | 30 of 30, 17 of 20 |
-| size | about 65,500 cells at three taps (corrected plan) | 60,669 logic cells | 65,274 logic cells | 60,775 cells of the reference netlist, 11 spare cells in use |
+`spurwing_dpd_eco1` stays at release 1.3 and `spurwing_dpd`, `spurwing_dpd_m3` at release 1.2, with the figures
+below from their verdict runs (run records "Release 1.3" and "Release 1.2").
+
+| target (specification) | limit | `spurwing_dpd` | `spurwing_dpd_m3` | `spurwing_dpd_eco1` | `spurwing_dpd_1g2` |
+|---|---|---|---|---|---|
+| latency, band pins to DAC pins | at most 18 cycles, spread 0 | 16, spread 0 | 16, spread 0 | 16, spread 0 | 16, spread 0 |
+| throughput | 1 sample a clk_dp cycle | 1.0 | 1.0 | 1.0 | 1.0 |
+| RLS update interval | at most 128 cycles at three taps | 76 at two taps (bench) | 120 (bench) | 76 at two taps (bench) | 76 at two taps (bench), 120 at three taps (unit tests) |
+| setup at SS with OCV | met | +33.8 ps | +33.6 ps | +33.8 ps | +23.4 ps |
+| hold at SS / TT / FF, func | met | +29.6 / +19.7 / +6.9 ps | +18.2 / +16.5 / +7.5 ps | +29.6 / +19.8 / +6.9 ps | +19.8 / +14.9 / +9.5 ps |
+| hold at SS / TT / FF, shift | met | +28.8 / +19.7 / +6.9 ps | +23.6 / +16.5 / +7.5 ps | +28.9 / +19.8 / +6.9 ps | +23.0 / +14.9 / +9.5 ps |
+| hold buffers, by cause | under 8% of cell area | 2.23%: scan 1.80, macro pins 0.25, cross-domain 0.03, other 0.16 | 2.24%: scan 1.87, macro pins 0.18, cross-domain 0.02, other 0.17 | 2.23%: scan 1.80, macro pins 0.25, cross-domain 0.03, other 0.16 | 2.23%: scan 1.76, macro pins 0.19, cross-domain 0.02, other 0.26 |
+| scan chains | 8 within 10%, lockups | 1,101 to 1,104 flops (0.27%) | 1,230 to 1,233 flops (0.24%) | 1,101 to 1,104 flops (0.27%) | 1,218 to 1,221 flops (0.25%) |
+| skew, clk_dp at SS / TT / FF, macro pins included | 80 ps | 35.1 / 22.3 / 18.8 ps | 47.5 / 36.2 / 29.2 ps | 35.1 / 22.3 / 18.8 ps | 28.8 / 24.6 / 23.0 ps |
+| insertion of clk_dp and clk_lb, match | 350 ps, 40 ps | 341.2 ps, 4.7 ps | 339.7 ps, 6.9 ps | 341.2 ps, 4.7 ps | 331.4 ps, 4.8 ps |
+| SLVT share | at most 25% | 15.2% | 16.6% | 15.2% | 4.4% |
+| starting utilization | 53% | 52.78% (55.88% at the end) | 52.74% (56.09% at the end) | 52.78% (55.88% at the end) | 52.93% (56.93% at the end) |
+| routing layers | M1 to M7 | M2 to M7, 0 DRC | M2 to M7, 0 DRC | M2 to M7, 0 DRC | M2 to M7, 0 DRC |
+| static IR drop | 3% a rail | 1.68% | 1.81% | 1.68% | 1.11% |
+| port hold at FF (func / shift, worst interface) | met | DAC output +15.2 / +12.8 ps | DAC output +16.7 / +13.6 ps | DAC output +15.2 / +12.8 ps | DAC output +11.9 / +10.6 ps (+15.3 / +7.0 ps from release 1.2's means) |
+| coverage, lines / branches | 90% | 98.9% / 97.4% | 98.9% / 97.4% | 98.9% / 97.4% | open: the locked bench's `workload` run fails at 0.833 ns; 98.9% / 97.4% without it |
+| mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 28 of 30, 16 of 20 | 30 of 30, 17 of 20 | open, as coverage; 29 of 30, 17 of 20 without that run |
+| size | about 65,500 cells at three taps (corrected plan) | 60,669 logic cells | 65,274 logic cells | 60,775 cells of the reference netlist, 11 spare cells in use | 65,277 synthesized cells, 65,133 logic cells |
 
 Power at the workload (`test=workload`, TT, sign-off's power check), against the project's own goal of 15% under
 release 1.1 (mW):
 
-| figure | `spurwing_dpd` 1.1 | `spurwing_dpd` 1.2 | `spurwing_dpd_m3` 1.1 | `spurwing_dpd_m3` 1.2 | `spurwing_dpd_eco1` 1.3 |
-|---|---|---|---|---|---|
-| total (goal) | 82.25 | 57.98 (69.9) | 95.96 | 68.54 (81.5) | 57.98 (69.9) |
-| internal / switching / leakage | 48.56 / 11.39 / 1.30 | 24.50 / 11.18 / 1.31 | 57.35 / 13.00 / 1.61 | 30.09 / 12.85 / 1.59 | 24.50 / 11.18 / 1.31 |
-| clock / sequential / combinational | 5.08 / 13.38 / 11.60 | 4.63 / 13.40 / 11.56 | 5.69 / 15.31 / 13.28 | 5.58 / 15.28 / 13.10 | 4.63 / 13.41 / 11.56 |
-| macro, with the fixed 21 and 24 mW of the configuration | 52.19 | 28.39 | 61.68 | 34.58 | 28.39 |
+| figure | `spurwing_dpd` 1.1 | `spurwing_dpd` 1.2 | `spurwing_dpd_m3` 1.1 | `spurwing_dpd_m3` 1.2 | `spurwing_dpd_eco1` 1.3 | `spurwing_dpd_1g2` 1.4 |
+|---|---|---|---|---|---|---|
+| total (goal) | 82.25 | 57.98 (69.9) | 95.96 | 68.54 (81.5) | 57.98 (69.9) | 68.55 (72.0) |
+| internal / switching / leakage | 48.56 / 11.39 / 1.30 | 24.50 / 11.18 / 1.31 | 57.35 / 13.00 / 1.61 | 30.09 / 12.85 / 1.59 | 24.50 / 11.18 / 1.31 | 29.97 / 13.52 / 1.27 |
+| clock / sequential / combinational | 5.08 / 13.38 / 11.60 | 4.63 / 13.40 / 11.56 | 5.69 / 15.31 / 13.28 | 5.58 / 15.28 / 13.10 | 4.63 / 13.41 / 11.56 | 5.81 / 16.52 / 14.33 |
+| macro, with the fixed 21 and 24 mW of the configuration | 52.19 | 28.39 | 61.68 | 34.58 | 28.39 | 31.90 |
 
 Figures of release 1.2 come from its verdict runs at acd348c (`runs/signoff.csv`, `runs/hold_report.txt`,
 `runs/hold_report_m3.txt`, `make own-checks` in the same runs), those of `spurwing_dpd_eco1` from its verdict run at
-9f2f0e1 (`runs/signoff.csv`, `runs/hold_report_eco1.txt`), and those of release 1.1 from the run record "Power at the
-workload, release 1.1". Figures that `signoff` marks as estimates rest on typical-only SRAM models: every path, power
+9f2f0e1 (`runs/signoff.csv`, `runs/hold_report_eco1.txt`), those of `spurwing_dpd_1g2` from its verdict run at 827f187
+(`runs/signoff.csv`, `runs/hold_report_1g2.txt`, `make own-checks` in the same run), and those of release 1.1 from the
+run record "Power at the workload, release 1.1". At 1.2 GS/s the speed grade takes 57.1 pJ a sample at the workload,
+against 54.6 pJ for release 1.2's `spurwing_dpd` at 1.0625 GS/s (57.98 mW). Figures that `signoff` marks as estimates rest on typical-only SRAM models: every path, power
 and IR figure that touches a macro, the macro power, and the worst hold at FF (an SRAM write-data pin) among them.
 
 The metal-only change, by sign-off's frozen check against release 1.2's final layout:
@@ -89,42 +101,38 @@ A whole `make signoff` of one level takes 35 to 45 minutes on 4 threads a tool a
 sign-offs side by side do not fit in 47 GB, so run one level at a time. `make signoff LEVEL=spurwing_dpd_eco1` also
 lays out `spurwing_dpd` when its layout is not built yet.
 
-Closed since release 1.2:
+Closed since release 1.3:
 
-- The DAC mute on `spurwing_dpd_eco1`: `COMMAND[3]` and `COMMAND[4]` mute and unmute, `STATUS[9]` reads the state,
-  built from 11 spare cells with only 23 nets routed, signed off with the locked bench passing unchanged on the
-  patched RTL and on the changed netlist.
-- A digest of release 1.2's final layout is committed, the change stops on a rebuilt start that differs from it (seen
-  on a copy with one cell moved), and the layout tools' thread count is fixed in the flow's settings.
-- `signoff run --release` passed on the derivative, and release 1.2 repeated every figure when rebuilt from a clean
-  checkout of its release commit.
-- The documents name sign-off's own worst hold endpoint of the released level,
-  `u_trainer.u_lane0.u_covariance.u_macro/wdata_in[63]` at +6.9 ps, apart from the hold report's own.
+- `spurwing_dpd_1g2`: release 1.3's function at clk_dp 0.833 ns and clk_lb 1.666 ns. The released engine at 0.833 ns
+  met setup only with 31.4% SLVT (run record "Speed grade at 1.2 GHz: the released paths at 0.833 ns"). Its product
+  stages now form radix-4 recoded partial products reduced to carry-save pairs, with each carry-propagate adder in the
+  stage after, bit-exact with the same stages and 120 cycles an update at three taps; the layout closes with +23.4 ps
+  of setup and 4.4% SLVT. The mute is ordinary logic, with its own unit test.
+- Its outline is 53% of its scan-swapped netlist at 1.6:1 (23,045 um2 against 23,475), its spare mix has an OR2, a
+  flop with a true output and a tie on every input, its hold floor is 9 ps (the largest loss between the flow and
+  sign-off on its verdict layout, `make hold-loss`, stays 2 ps under it), and each clock root is set to bring the mean
+  arrival near release 1.2's.
+- The released levels keep building as released: netlist digests in CI, layout digests of all three, and the speed
+  grade's own units, constraints and settings in files of their own.
+- The locked bench's event-driven count of 3,999 is a race of the bench (integration notes, section "Speed grade at
+  1.2 GHz (release 1.4)"); no changed register of release 1.3 was left to the `rtl` check's random runs, and the
+  shift-mode port figures of release 1.3 moved with sign-off's reference register (run record "Review of release
+  1.3").
+- CI carries four levels and passed `.ci/run` on a clean clone in 18 min 4 s.
 
 Open, and noticed:
 
-- The change's reference netlist was not proved against the patched RTL by the project's equivalence checker, which
-  decided no point within its budget of an hour (run record "Release 1.3"). Sign-off's `rtl` check compares the
-  changed layout with the patched RTL and passed, with its random runs for the points that it does not prove.
-- The patched bench knows the cycle in which a mute write takes effect only to within the bridge's write window
-  (about 46 cycles); it checks one clean change-over in that window, so a mute that acted a few cycles late within
-  it would pass. The draw put one mutant in the mute logic (caught); six mutants of the mute made by hand were each
-  caught by one of the two mute runs.
-- The locked bench's `workload` run counts 3,999 valid samples in its 4,000-cycle window in the simulator's
-  event-driven form, on the RTL too, and passes in its Verilator form, which sign-off also uses; the locked bench is
-  left as it is.
-- The spare mix lacks a tie per input (each use of a spare reroutes its cluster's tie net), a flop with a true
-  output and an OR cell (doc/floorplan.rst, section "Metal-only change").
-- The ECO's floor of 7 ps in the layout flow of both released levels keeps only 0.2 ps over the largest loss between
-  the flow and sign-off measured so far (6.8 ps); 9 ps would need new layouts. The change's own paths are judged on
-  sign-off's parasitics and have +31.4 ps of hold at FF.
-- Surviving mutants of the released levels and of `spurwing_dpd_eco1` (94, 96 and 97, none in the mute logic) are as
-  in the run record "Surviving mutants and a loop delay of zero".
-- Skew of clk_dp at 35.1 and 47.5 ps at SS (within 80 ps) was not traced, and sign-off's DAC output hold in shift mode
-  fell by 1.2 ps with the change (+29.8 ps), also not traced.
-- CI passed `.ci/run` on a clean clone of the release commit cf4a27e in 19 min 16 s, within the aim of 20 minutes,
-  while a layout ran beside it; each level's sources' checks took 11 to 12 minutes, most of it the mutants. At
-  9f2f0e1, with a layout and a partial sign-off beside it, it took 26 min 32 s.
+- `spurwing_dpd_1g2` is not signed off: sign-off's coverage and mutants stop on the locked bench's `workload` run at
+  0.833 ns, and three mean clock arrivals miss release 1.2's by 5.2 to 5.9 ps (pending list). The roots are set at the
+  tree on placement estimates; a trim on the routed layout would be needed.
+- The hold report's worst hold on the speed grade is +9.7 ps at FF and sign-off's +9.5 ps, both at SRAM pins
+  (estimates).
+- 26 registers have a constant data input (20 in recoded products whose operands never span their range, 6 in
+  released units).
+- Release 1.3's change's reference netlist is still not proved against the patched RTL by the project's equivalence
+  checker (no point decided within an hour).
+- Surviving mutants 94, 96 and 97 are those of the released levels; 94 now also stands in the speed grade's trainer
+  file and fails its trainer unit test.
 
 ## Hand-off
 
@@ -141,15 +149,16 @@ the use of each view and the known weaknesses. None of the views is committed; m
 |---|---|
 | `doc/` | the plan (specification, floorplan and clocking), interface, trainer specification, design review, floorplan, integration notes |
 | `rtl/` | SystemVerilog, one module per file, with the derivative's top |
-| `designs/` | the derivative's design description (the released level's is `design.json`) |
+| `designs/` | the design descriptions of the derivative and the speed grade (the released level's is `design.json`) |
+| `releases/` | digests of the released levels' synthesized netlists and final layouts, release 1.2's clock means, and their make include |
 | `eco/` | the metal-only change's patch of the RTL, model and bench, its design description, its make include and the committed digest of release 1.2's layout |
 | `tb/` | the self-checking top-level testbench, the clock gate check and the SRAM models |
 | `model/` | the bit-exact Python reference model and the vector generator |
 | `tests/` | unit tests, generated vectors (`tests/cases/`), bad inputs for the project's own checks |
-| `constraints/` | `func.sdc`, `shift.sdc` and the converter edge's pin order file |
+| `constraints/` | `func.sdc`, `shift.sdc`, the speed grade's `func_1g2.sdc` and `shift_1g2.sdc`, and the converter edge's pin order file |
 | `flow/` | one Tcl script a layout stage, with its settings, and the hand-off views |
 | `scripts/` | the floorplan check, the project's own sign-off checks, the hold report and the view and pin order checks |
-| `signoff/` | the sign-off configuration of each level, the locked limits and the pending list (empty) |
+| `signoff/` | the sign-off configuration of each level, the locked limits and the pending list (the speed grade's coverage, mutants and clock means) |
 | `runs/` | the run table, the sign-off figures and the records of runs that decided something |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 
@@ -172,6 +181,8 @@ has its own folder under `build/`.
 | `make handoff`, `make check-views`, `make hold-report`, `make worst-paths`, `make check-pin-order` | the views, their check against the layout, the hold report, the worst paths by unit, the pin order against the DEF |
 | `make test-floorplan`, `make test-own-checks`, `make test-views`, `make test-hold-report`, `make test-pin-order`, `make test-xcheck` | each check of the project's own on its bad inputs, where it must fail |
 | `make final-picture` | the picture of the routed layout |
+| `make check-netlist-digest`, `make check-layout-digest`, `make test-netlist-digest` | a released level's synthesized netlist and final layout against its digests, and the netlist check on a renamed cell, where it must fail |
+| `make hold-loss` | the flow's hold at FF against sign-off's at every endpoint, and the ECO floor against the largest loss plus 2 ps |
 | `make eco-sources LEVEL=spurwing_dpd_eco1`, `make synth LEVEL=spurwing_dpd_eco1` | the mute's patch applied to a copy of the RTL, model and bench, and the change's reference netlist |
 | `make check-eco-start LEVEL=spurwing_dpd_eco1`, `make test-eco-start LEVEL=spurwing_dpd_eco1` | the rebuilt start against the committed digest of release 1.2, and the same check on a copy with one cell moved, where it must stop |
 | `make eco-checks LEVEL=spurwing_dpd_eco1` | the start check's test, the change's paths on sign-off's parasitics (`make eco-paths`), the spares in use (`make spares-used`) and the locked bench on the changed netlist (`make eco-netlist-bench`), all part of its `make signoff` |
