@@ -138,6 +138,29 @@ SS. The third, this one, moved scan_clk's aim 5 ps later and landed clk_lb and s
 document, section "Clock roots"). The power, slack and every other check stayed within a few picoseconds and a tenth
 of a milliwatt over the three.
 
+Release run
+-----------
+
+``signoff run signoff/spurwing_dpd_1g2.toml --release`` on the verdict layout, from the clone moved to commit f6a2cf5
+(scripts only), took 1,798 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL spurwing_dpd_1g2 (not signed off): 27 passed; failed: coverage, mutants; not applicable: frozen,
+   antenna, rebuilt, levels, faults
+   coverage lines pass 98.92 % (at least 90), 1465 of 1481 covered
+   coverage branches pass 97.432 % (at least 90), 607 of 623 covered
+   coverage pending/* fail nothing fails under the pending row spurwing_dpd_1g2:coverage: remove the row
+   mutants all pass 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   mutants control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+   mutants pending/* fail nothing fails under the pending row spurwing_dpd_1g2:mutants: remove the row
+
+A release counts the design's own bench alone, so the locked bench's ``workload`` run, which makes coverage and
+mutants fail in a whole run, is not run, and both checks meet their bars. Their pending rows, which the whole run and
+CI need, then stand over nothing and fail instead. The rows stay, because CI runs the extra bench. The record check
+passed 19 of 19 against the verdict run's figures. Survivors at the release are 25 (a clock gate's test enable, caught
+only by the clock gate check, an extra bench), 94, 96 and 97.
+
 Update interval at three taps
 -----------------------------
 
@@ -241,4 +264,5 @@ Every part of both digests (outline, cells, fill, pins, blockages, vias, supply 
 changes to shared flow scripts since then (scan stitch, clock tree, timing models and the view check) act only on a
 level that sets the speed grade's settings; the stitch and the tree of ``spurwing_dpd`` were rerun on its own
 databases with the changed scripts and gave byte-identical databases. CI compares the three released levels'
-synthesized netlists with their digests and passed (section "CI with four levels").
+synthesized netlists with their digests and passed (section "CI with four levels"). ``spurwing_dpd_m3`` was not laid
+out again at the release commit itself.

@@ -39,8 +39,10 @@ project's own checks (7 of 7) and the four-state reset check passed in the same 
 its flat side read the level's sourced constraints (commit f6a2cf5, same layout). The hold report met every hold
 figure but missed the 5 ps rule on three of the mean clock arrivals against release 1.2 (clk_lb -5.2 and -5.9 ps at
 TT and FF, scan_clk -5.9 ps at SS), which stays on the pending list. Setup at SS is +23.4 ps at 0.833 ns, power at
-the workload 68.55 mW against the goal of 72 mW. `signoff run --release` on the same layout and `make signoff
-LEVEL=spurwing_dpd_eco1` at the release are recorded in the run record "Release 1.4". `spurwing_dpd` and
+the workload 68.55 mW against the goal of 72 mW. `signoff run --release` on the same layout gave "SIGNOFF FAIL spurwing_dpd_1g2 (not signed off): 27 passed; failed:
+coverage, mutants": a release runs the design's own bench alone, and with it coverage (98.92% / 97.43%) and mutants
+(29 of 30, 17 of 20) meet their bars, so the pending rows that the whole run and CI need stand over nothing and fail
+(run record "Release 1.4"). `make signoff LEVEL=spurwing_dpd_eco1` at the release commit is recorded there too. `spurwing_dpd` and
 `spurwing_dpd_m3` were laid out again from commit c6a10b7 and equal their release 1.2 layout digests, and CI
 compares the three released levels' synthesized netlists with their digests.
 
