@@ -246,7 +246,9 @@ levels and the unit tests run side by side:
      - 13 tests, all passing; the update interval at three taps is 120 cycles in the released trainer, the speed
        grade's trainer and the locked bench on the speed grade's depth-three top
 
-The aim of 30 minutes alone on the machine holds; the slowest part, the derivative's, took 18 minutes.
+The aim of 30 minutes alone on the machine holds; the slowest part, the derivative's, took 18 minutes. A clean clone
+of commit 29430b1, after the release commit, passed ``.ci/run`` again in 1,430 s (23 min 50 s) while the release
+commit's sign-off of ``spurwing_dpd_eco1`` shared the machine.
 
 Released levels
 ---------------
@@ -266,3 +268,19 @@ level that sets the speed grade's settings; the stitch and the tree of ``spurwin
 databases with the changed scripts and gave byte-identical databases. CI compares the three released levels'
 synthesized netlists with their digests and passed (section "CI with four levels"). ``spurwing_dpd_m3`` was not laid
 out again at the release commit itself.
+
+At the release commit cd11621, a clean clone with an empty ``build/`` ran ``make signoff LEVEL=spurwing_dpd_eco1``
+(5,209 s), which laid out ``spurwing_dpd`` again as the change's start, then ``make check-layout-digest`` for both:
+
+.. code-block:: text
+
+   PASS layout digest: build/spurwing_dpd/layout/final.def equals eco/spurwing_dpd_release_1_2.digest
+   SIGNOFF PASS spurwing_dpd_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   own checks: 7 passed, 0 failed
+   XCHECK PASS
+   check views: PASS
+   hold report: build/spurwing_dpd_eco1/handoff/hold_report.txt, worst hold slack +7.6 ps, hold buffers 2.23%
+   PASS test-eco-start: the start check stops on a layout with one cell moved
+   netlist bench: 0 of 8 runs failed
+   PASS layout digest: build/spurwing_dpd_eco1/layout/final.def equals releases/spurwing_dpd_eco1_release_1_3.digest
+   PASS layout digest: build/spurwing_dpd/layout/final.def equals eco/spurwing_dpd_release_1_2.digest

@@ -42,7 +42,10 @@ TT and FF, scan_clk -5.9 ps at SS), which stays on the pending list. Setup at SS
 the workload 68.55 mW against the goal of 72 mW. `signoff run --release` on the same layout gave "SIGNOFF FAIL spurwing_dpd_1g2 (not signed off): 27 passed; failed:
 coverage, mutants": a release runs the design's own bench alone, and with it coverage (98.92% / 97.43%) and mutants
 (29 of 30, 17 of 20) meet their bars, so the pending rows that the whole run and CI need stand over nothing and fail
-(run record "Release 1.4"). `make signoff LEVEL=spurwing_dpd_eco1` at the release commit is recorded there too. `spurwing_dpd` and
+(run record "Release 1.4"). `make signoff LEVEL=spurwing_dpd_eco1` from a clean clone of the release commit cd11621 gave "SIGNOFF PASS
+spurwing_dpd_eco1: 30 passed" with its own checks, views, hold report and netlist bench passing, and its final layout
+and the rebuilt `spurwing_dpd` equal their digests. `make signoff LEVEL=spurwing_dpd_1g2` from a clean checkout of
+cd11621 itself was not run. `spurwing_dpd` and
 `spurwing_dpd_m3` were laid out again from commit c6a10b7 and equal their release 1.2 layout digests, and CI
 compares the three released levels' synthesized netlists with their digests.
 
@@ -120,7 +123,8 @@ Closed since release 1.3:
   1.2 GHz (release 1.4)"); no changed register of release 1.3 was left to the `rtl` check's random runs, and the
   shift-mode port figures of release 1.3 moved with sign-off's reference register (run record "Review of release
   1.3").
-- CI carries four levels and passed `.ci/run` on a clean clone in 18 min 4 s.
+- CI carries four levels and passed `.ci/run` on a clean clone in 18 min 4 s (83dfa9a) and 23 min 50 s (29430b1, with a
+  sign-off beside it).
 
 Open, and noticed:
 
