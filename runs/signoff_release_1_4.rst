@@ -161,6 +161,34 @@ CI need, then stand over nothing and fail instead. The rows stay, because CI run
 passed 19 of 19 against the verdict run's figures. Survivors at the release are 25 (a clock gate's test enable, caught
 only by the clock gate check, an extra bench), 94, 96 and 97.
 
+Run at the release commit
+-------------------------
+
+After the release commit cd11621, a clean clone of that commit with an empty ``build/`` ran ``make signoff
+LEVEL=spurwing_dpd_1g2`` with 4 threads a tool, alone on the machine apart from the router's work on its own copies,
+in 3,051 s:
+
+.. code-block:: text
+
+   SIGNOFF OPEN spurwing_dpd_1g2 (not signed off): 26 passed; open: coverage, mutants; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+   own checks: 7 passed, 0 failed
+   XCHECK PASS
+   check views: PASS
+   MISS mean arrival of clk_lb in func at TT -5.2 ps from release 1.2 (234.2 ps), over 5.0 ps
+   MISS mean arrival of clk_lb in func at FF -5.9 ps from release 1.2 (190.0 ps), over 5.0 ps
+   MISS mean arrival of scan_clk in shift at SS -5.9 ps from release 1.2 (355.9 ps), over 5.0 ps
+   hold report: build/spurwing_dpd_1g2/handoff/hold_report.txt, worst hold slack +9.7 ps, hold buffers 2.23%
+
+Compared with the README of the release commit, which gives the verdict run at 827f187: the verdict line, the open
+checks and the three clock means over 5 ps are the same, and the view check, which failed in the verdict run before
+the fix of f6a2cf5, passed. The final DEF is byte-identical to the verdict run's (sha256 ad81dfd1...). Sign-off's
+figures are the same to the last digit: setup slack 23.353 ps, hold slack 9.487 ps, power 68.554 mW, die area
+23,045 um2, 65,277 synthesized cells, 40,128 timed endpoints; the record check wrote its 17 figures to
+``runs/signoff.csv`` and left the committed rows unchanged. The own checks gave the README's hold buffers 2.23%, SLVT
+4.40%, skew 28.8 ps, insertion 331.4 ps matched within 4.8 ps, chains of 1,218 to 1,221 flops, utilization 52.93%
+to 56.93%. ``make`` stopped with the hold report's exit status, as the three means are over the limit.
+
 Update interval at three taps
 -----------------------------
 
