@@ -85,6 +85,9 @@ LAYOUT_SDC = constraints/func.sdc
 ifeq ($(LEVEL),spurwing_dpd_1g2)
 LAYOUT_SDC = constraints/func_1g2.sdc
 LAYOUT_SHIFT_SDC = constraints/shift_1g2.sdc
+# the ECO trims the clock roots to release 1.2's mean arrivals at all three corners
+ECO_INPUTS = flow/clock_trim.tcl releases/clock_means_release_1_2.txt
+ECO_ENV = TIMING_CORNERS="SS TT FF"
 endif
 ifeq ($(LEVEL),spurwing_dpd_eco1)
 include flow/eco1.mk

@@ -33,12 +33,32 @@ proc failing_scenes {} {
 # nets that changed. Only an endpoint under the floor starts one.
 set round 0
 set failing [failing_scenes]
-while {[llength $failing] > 0 && $round < $eco_rounds} {
+# A level that trims its clock roots to a reference also starts a round for a mean over its goal (clock_trim.tcl).
+set trim_pending {}
+if {[info exists clock_trim_reference]} {
+  source [file join [file dirname [info script]] clock_trim.tcl]
+  set trim_table [trim_reference $clock_trim_reference]
+  set trim_pending [trim_needed $trim_table]
+  set trim_passes 0
+}
+while {([llength $failing] > 0 || [llength $trim_pending] > 0) && $round < $eco_rounds} {
   incr round
-  puts "eco: round $round, failing in [join $failing {, }]"
+  if {[llength $failing] > 0} {
+    puts "eco: round $round, failing in [join $failing {, }]"
+  } else {
+    puts "eco: round $round, clock trim of [join $trim_pending {, }]"
+  }
   global_route -start_incremental
   # the incremental session drops the extracted parasitics, and repair would fall back on placement estimates
   read_spef $extracted
+  # The first trim changes sizes, and the router's new wires to the changed cells move the means again; a second
+  # changes only threshold voltages, which keeps the cells' outlines and pins and so the wires.
+  if {[llength $trim_pending] > 0} {
+    set kind [expr {$trim_passes == 0 ? "sizes" : "flavours"}]
+    set trimmed [trim_clocks $trim_table $trim_pending $kind]
+    puts "eco: clock trim changed [llength $trimmed] cells ($kind)"
+    incr trim_passes
+  }
   # Design repair goes first, since a cell it resizes after the hold repair loses hold that the repair counted. The
   # hold repair is the last edit of a round, and a slew that its buffers break starts the next round.
   repair_design
@@ -62,6 +82,12 @@ while {[llength $failing] > 0 && $round < $eco_rounds} {
   read_constraints 1 [list read_spef $extracted]
   report_scenes eco_round_$round
   set failing [failing_scenes]
+  if {[info exists trim_table]} {
+    set trim_pending [trim_needed $trim_table]
+    if {$trim_passes >= $clock_trim_passes} {
+      set trim_pending {}
+    }
+  }
 }
 if {[llength $failing] == 0} {
   puts "eco: nothing left to repair after $round rounds"

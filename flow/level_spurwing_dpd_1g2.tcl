@@ -46,3 +46,27 @@ set clock_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUF
 # scan enable: buffers above the flops' own in groups of five; with one net from the port to twenty buffers across
 # the die, sign-off read 0.44 ns of slew at their inputs at SS against 0.32
 set scan_enable_upper_fanout 5
+
+# The aims above come from placement estimates, and the routed means of the three layouts built with them missed
+# release 1.2's by up to 5.9 ps (clk_lb at TT and FF, scan_clk at SS). The ECO therefore trims the root cells' sizes
+# on the routed, extracted layout (clock_trim.tcl) until every corner's mean lies within 2 ps of release 1.2's. The
+# router's extraction reads the means earlier than sign-off's: on the verdict layout of 827f187 by 0.5 to 0.7 ps on
+# clk_dp, 1.1 to 1.3 ps on clk_lb and 3.4 to 4.2 ps on scan_clk, whose root is one long net to six muxes. The trim
+# adds these, per corner, to its own reading. Delay cells may stand in a root, as the sizes of buffers step unevenly.
+# The second pass swaps threshold voltages only (clock_trim_flavours), since the first pass's new wires moved the
+# means by up to 3.8 ps on a trial of the verdict layout.
+set clock_trim_reference releases/clock_means_release_1_2.txt
+set clock_trim_offsets {
+  clk_dp   {SS 0.5 TT 0.6 FF 0.7}
+  clk_lb   {SS 1.3 TT 1.1 FF 1.1}
+  scan_clk {SS 4.2 TT 3.7 FF 3.4}
+}
+set clock_trim_goal 2.0
+set clock_trim_step 0.3
+set clock_trim_changes 3
+set clock_trim_passes 2
+set clock_trim_sample 50
+set clock_trim_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+  HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set clock_trim_flavours {L SL}
