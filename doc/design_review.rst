@@ -359,9 +359,12 @@ sign-off was run for them.
        hold at the band and loopback inputs instead.
      - high
      - The mean arrival of clk_dp, clk_lb and scan_clk stays within 5 ps of release 1.2's at each corner. The tree
-       stage aims each mean at SS by the size and delay of its root, and the flow uses no useful skew.
+       stage aims each mean at SS by the size and delay of its root, the ECO trims the root cells on the routed,
+       extracted layout to within about 2 ps at SS, TT and FF, and the flow uses no useful skew.
      - the hold report (``make hold-report``), which compares the level's mean arrivals at SS, TT and FF with
-       ``releases/clock_means_release_1_2.txt`` and counts the port hold from release 1.2's means
+       ``releases/clock_means_release_1_2.txt`` and counts the port hold from release 1.2's means: three means over
+       5 ps on the layout of 827f187 without the trim, every mean within 3.1 ps in the release 1.4 verdict run at
+       2950ab5 with it (floorplan document, section "Clock roots")
    * - S3
      - The speed grade was first to be chosen by a parameter of the engine. A generate branch in a released unit
        renames its cells, and the netlist writer's numbered names, among them the clock leaf net that

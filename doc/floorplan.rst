@@ -692,9 +692,8 @@ out again if it does not bring the mean nearer, and the root is sized again last
 
 The mean arrivals that count are those of the hold report on the final layout, which compares them at each corner
 with release 1.2's and counts the port hold from release 1.2's means. The placement estimate at the tree does not
-predict them within 5 ps. On three layouts of this level the routed means differed from release 1.2's as below, so
-three of the nine figures of the verdict layout are over the limit, a listed miss. A trim of the root delay on the
-routed layout, with extracted parasitics, is the fix that was not built.
+predict them within 5 ps. On the first three layouts of this level the routed means differed from release 1.2's as
+below, and three of the nine figures of the third (827f187) were over the limit.
 
 .. list-table:: Mean arrival on the final layout against release 1.2 (ps, hold report)
    :header-rows: 1
@@ -703,22 +702,76 @@ routed layout, with extracted parasitics, is the fix that was not built.
      - release 1.2 (SS, TT, FF)
      - first verdict layout (cf957b2)
      - second (9644390)
-     - release 1.4 verdict (827f187)
+     - third (827f187)
+     - with the trim, release 1.4 verdict (2950ab5)
    * - clk_dp
      - 308.3, 228.7, 184.0
      - +2.8, +3.3, +3.3
      - +0.9, +2.5, +3.3
      - +1.0, +2.6, +3.4
+     - -1.9, +0.9, +2.5
    * - clk_lb
      - 311.0, 234.2, 190.0
      - -2.0, -3.2, -3.7
      - +0.5, -2.2, -3.5
      - -3.2, -5.2, -5.9
+     - +1.9, -1.9, -3.1
    * - scan_clk
      - 355.9, 265.0, 214.0
      - +1.5, +2.3, +2.5
      - -5.8, -4.0, -2.4
      - -5.9, -4.7, -3.7
+     - +0.5, -1.0, -1.8
+
+The ECO stage therefore trims the roots on the routed layout (``flow/clock_trim.tcl``, settings in the level file). It
+reads each clock's mean at SS, TT and FF on the router's extraction, as sign-off's mean is defined (midway between the
+early and late arrival at each register's clock pin, the macros and clock gates left out), and adds the amount by
+which sign-off's extraction read the mean later on the verdict layout of 827f187: 0.5 to 0.7 ps on clk_dp, 1.1 to 1.3
+ps on clk_lb and 3.4 to 4.2 ps on scan_clk, whose root is one long net to the six muxes. A root cell is a buffer or
+delay cell from the clock port to the first net with more than one load. Each is tried at each size from BUFx2 to
+BUFx16f and HB1xp67 to HB4xp67, judged on a sample of about 50 of the clock's registers, since a change at the root
+moves every register by nearly the same time. The change that brings the worst of the three corners nearest zero is
+kept while it gains at least 0.3 ps, up to three changes a clock, until the worst is within 2 ps. The whole mean is
+then read again. The router's new wires to the resized cells moved the means again (clk_lb by +3.8 ps at SS), so the
+second round's trim only swaps root cells between LVT and SLVT, which have the same outline and pins and keep the
+wires. The hold repair of the same round follows the trim, and a mean over the goal starts a round of its own.
+
+.. list-table:: Clock trim in the ECO of the verdict run at 2950ab5 (ps from release 1.2 at SS, TT, FF, as sign-off
+   would read them, from the router's extraction and the offsets)
+   :header-rows: 1
+
+   * - clock
+     - before the trim
+     - first round (sizes)
+     - after its route
+     - second round (threshold voltages)
+     - after its route
+   * - clk_dp
+     - +1.0, +2.6, +3.4
+     - no change gains 0.3 ps
+     - +1.0, +2.6, +3.4
+     - root BUFx6f to SLVT
+     - -1.9, +0.9, +2.5
+   * - clk_lb
+     - -3.2, -5.2, -5.9
+     - first delay buffer BUFx4 to HB2xp67, root BUFx4 to BUFx8: +3.5, -1.2, -3.2
+     - +7.3, +1.2, -1.5
+     - second delay buffer BUFx4 to SLVT
+     - +2.8, -1.4, -2.8
+   * - scan_clk
+     - -6.0, -4.7, -3.7
+     - root BUFx8 to BUFx5: +0.1, -1.3, -2.0
+     - +0.2, -1.2, -1.9
+     - none (within 2 ps)
+     - +0.2, -1.2, -1.9
+
+The worst of the three corners cannot reach zero on every clock with the cells alone: the trees of this level grow
+more from FF to SS than release 1.2's (clk_lb 1.67 times against 1.64), and every cell tried changes the SS delay more
+than the FF delay.
+
+On the final layout the hold report read every mean within 3.1 ps of release 1.2's (last column above). Against the
+trim's own reading, sign-off's extraction read clk_lb 0.9 ps earlier at SS, 0.5 ps at TT and 0.3 ps at FF, and
+scan_clk within 0.3 ps: the offsets hold to about a picosecond on a changed root.
 
 Speed grade ECO
 ~~~~~~~~~~~~~~~
@@ -740,7 +793,7 @@ slew limit is put back whole and ends the recovery, and a slack left under its f
 Speed grade results
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Final layout of ``spurwing_dpd_1g2`` (release 1.4 verdict run, commit 827f187)
+.. list-table:: Final layout of ``spurwing_dpd_1g2`` (release 1.4 verdict run, commit 2950ab5)
    :header-rows: 1
 
    * - figure
@@ -750,12 +803,12 @@ Speed grade results
    * - hold WNS (FF)
      - +9.5 ps in both modes (sign-off), +9.7 ps (hold report)
    * - cells, and SLVT share
-     - 73,459 cells, 4.4% SLVT (the recovery had nothing to swap)
+     - 73,460 cells, 4.4% SLVT (the recovery had nothing to swap)
    * - hold buffers, share of standard-cell area
      - 2.23%
    * - utilization at the end
      - 56.93% (52.93% at the start)
    * - skew in each domain, and clk_lb against clk_dp
-     - clk_dp 28.8, 24.6 and 23.0 ps, clk_lb 21.5, 17.5 and 15.5 ps; insertion 331.4 ps at SS, matched within 4.8 ps
+     - clk_dp 28.9, 24.6 and 23.0 ps, clk_lb 21.5, 17.5 and 15.5 ps; insertion 335.3 ps at SS, matched within 4.2 ps
    * - router violations
      - 0

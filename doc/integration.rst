@@ -939,7 +939,7 @@ Known weaknesses of the speed grade:
 * 26 registers have a constant D pin: 20 sum or carry bits of recoded products whose operands never take their full
   range (the envelope squares and three of the trainer's factors), and 6 in released units.
 
-.. list-table:: ``spurwing_dpd_1g2``, release 1.4 verdict run (commit 827f187), against release 1.3
+.. list-table:: ``spurwing_dpd_1g2``, release 1.4 verdict run (commit 2950ab5), against release 1.3
    :header-rows: 1
 
    * - figure
@@ -950,16 +950,16 @@ Known weaknesses of the speed grade:
      - 65,277 (73,459)
    * - mean ``clk_dp`` arrival at SS / TT / FF (hold report)
      - 308.3 / 228.7 / 184.0 ps
-     - 309.3 / 231.3 / 187.4 ps
+     - 306.4 / 229.6 / 186.5 ps
    * - mean ``clk_lb`` arrival at SS / TT / FF (hold report)
      - 311.0 / 234.2 / 190.0 ps
-     - 307.8 / 229.0 / 184.1 ps
+     - 312.9 / 232.3 / 186.9 ps
    * - mean ``scan_clk`` arrival at SS / TT / FF (hold report)
      - 355.9 / 265.0 / 214.1 ps
-     - 349.9 / 260.3 / 210.3 ps
+     - 356.4 / 264.0 / 212.2 ps
    * - ``clk_dp`` skew at SS, insertion at SS, ``clk_lb`` match (clock tree check)
      - 35.1 ps, 341.2 ps, 4.7 ps
-     - 28.8 ps, 331.4 ps, 4.8 ps
+     - 28.9 ps, 335.3 ps, 4.2 ps
    * - worst setup at SS (sign-off)
      - +33.8 ps at 0.941 ns
      - +23.4 ps at 0.833 ns
@@ -968,10 +968,10 @@ Known weaknesses of the speed grade:
      - +9.5 ps
    * - worst port hold at FF (hold report), from the block's means
      - DAC output +15.2 ps func, +12.8 ps shift
-     - DAC output +11.9 ps func, +10.6 ps shift
+     - DAC output +11.9 ps func, +9.7 ps shift
    * - the same, from release 1.2's means
      - the same
-     - DAC output +15.3 ps func, +7.0 ps shift
+     - DAC output +14.5 ps func, +7.9 ps shift
    * - hold buffers, share of standard-cell area
      - 2.23%
      - 2.23%
@@ -980,13 +980,13 @@ Known weaknesses of the speed grade:
      - 1,218 to 1,221
    * - power at the workload
      - 57.98 mW, 54.6 pJ a sample
-     - 68.55 mW, 57.1 pJ a sample
+     - 68.56 mW, 57.1 pJ a sample
    * - static IR drop, share of the 3% budget
      - 1.68%, leaving 1.32 points a rail to the chip
      - 1.11%, leaving 1.89 points a rail to the chip
 
-The neighbour balances its clocks to release 1.2's means. Counted from them, every port of the speed grade holds at FF
-(table above), but clk_lb lands 5.2 and 5.9 ps early at TT and FF and scan_clk 5.9 ps early at SS, over the 5 ps that
-the plan allows, and the chip must take those offsets into its own balance or wait for a routed trim. Sign-off takes
+The neighbour balances its clocks to release 1.2's means. The speed grade's means lie within 3.1 ps of them at every
+corner (clk_lb 3.1 ps early at FF is the largest; hold report), set by a trim of the clock roots on the routed layout
+(floorplan document, section "Clock roots"), and counted from them every port holds at FF (table above). Sign-off takes
 the IR drop with the macro power scaled to the clock (1.7 mW a 64x28, 3.4 mW the others), and reads 1.11%; the plan's
 estimate of about 2.1% at 72 mW rested on release 1.2's figure scaled with power.

@@ -28,11 +28,11 @@ spurwing_dpd_1g2,hold_slack_ns,0.009487
 spurwing_dpd_1g2,latency_spread_cycles,0
 spurwing_dpd_1g2,max_delays_ns,2.499
 spurwing_dpd_1g2,period_ns,0.833
-spurwing_dpd_1g2,power_mw,68.5541
+spurwing_dpd_1g2,power_mw,68.5555
 spurwing_dpd_1g2,setup_slack_ns,0.023353
 spurwing_dpd_1g2,synth_cells,65277
 spurwing_dpd_1g2,timed_endpoints,40128
-spurwing_dpd_1g2,wire_length_um,393123
+spurwing_dpd_1g2,wire_length_um,393129
 spurwing_dpd_eco1,bench_latency_cycles,16
 spurwing_dpd_eco1,bench_output_samples_per_cycle,1
 spurwing_dpd_eco1,bench_rls_update_cycles,76

@@ -4,7 +4,9 @@ Release 1.4: the speed grade at 1.2 GHz
 Release 1.4 adds ``spurwing_dpd_1g2``, release 1.3's engine with the DAC mute at clk_dp 0.833 ns and clk_lb 1.666 ns.
 Its arithmetic was restructured within the same stages and it has an outline, spare mix and clock roots of its own
 (plan, section "Speed grade at 1.2 GHz"). This record gives the runs that decided the level and its release, and the
-runs of the released levels at the release commit.
+runs of the released levels at the release commit. The first commit named release 1.4, cd11621, left three mean
+clock arrivals over the 5 ps rule; the ECO's clock trim then met it (section "Verdict run with the clock trim"), and
+the release commit is the one whose README gives that run.
 
 How the level got there
 -----------------------
@@ -44,8 +46,8 @@ mean arrival to release 1.2's.
      - not reached
      - +40.0 ps / +10.2 ps
 
-Verdict run
------------
+First verdict run
+-----------------
 
 A clean clone of commit 827f187 with an empty ``build/`` ran ``make signoff LEVEL=spurwing_dpd_1g2`` in 3,219 s:
 
@@ -138,11 +140,96 @@ SS. The third, this one, moved scan_clk's aim 5 ps later and landed clk_lb and s
 document, section "Clock roots"). The power, slack and every other check stayed within a few picoseconds and a tenth
 of a milliwatt over the three.
 
+Verdict run with the clock trim
+-------------------------------
+
+The ECO stage of commit 2950ab5 trims the clock roots on the routed, extracted layout (floorplan document, section
+"Clock roots"). Every stage before it is unchanged, and the layout up to the detailed route was the same as at
+827f187. A clean clone of 2950ab5 with an empty ``build/`` ran ``make signoff LEVEL=spurwing_dpd_1g2`` with 4 threads
+a tool in 3,943 s, beside the layouts of the released levels (section "Released levels"):
+
+.. code-block:: text
+
+   SIGNOFF OPEN spurwing_dpd_1g2 (not signed off): 26 passed; open: coverage, mutants; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+   own checks: 7 passed, 0 failed
+   XCHECK PASS
+   check views: PASS
+   hold report: build/spurwing_dpd_1g2/handoff/hold_report.txt, worst hold slack +9.7 ps, hold buffers 2.23%
+
+The hold report (``runs/hold_report_1g2.txt``) met every figure, the nine mean arrivals among them:
+
+.. code-block:: text
+
+   mode   clock     corner  this layout  release 1.2  difference  limit  result
+   func   clk_dp    SS      306.4        308.3        -1.9        5.0    met
+   func   clk_dp    TT      229.6        228.7        +0.9        5.0    met
+   func   clk_dp    FF      186.5        184.0        +2.5        5.0    met
+   func   clk_lb    SS      312.9        311.0        +1.9        5.0    met
+   func   clk_lb    TT      232.3        234.2        -1.9        5.0    met
+   func   clk_lb    FF      186.9        190.0        -3.1        5.0    met
+   shift  scan_clk  SS      356.4        355.9        +0.5        5.0    met
+   shift  scan_clk  TT      264.0        265.0        -1.0        5.0    met
+   shift  scan_clk  FF      212.2        214.0        -1.8        5.0    met
+
+The ECO's log gave the trim: clk_lb's first delay buffer became HB2xp67 and its root BUFx8 in the first round, and
+its second delay buffer SLVT in the second; scan_clk's root became BUFx5; clk_dp's root became SLVT in the second
+round. The ECO took two rounds and ended with setup +19.0 ps at SS and hold +10.2 ps at FF on the router's
+extraction, 73,460 cells, SLVT 4.6% and hold buffers 2.34% of cell area.
+
+Sign-off's figures moved only where the tree did: power 68.56 mW against 68.55, wire length 393,129 um against
+393,123 (``runs/signoff.csv``); setup at SS +23.4 ps, hold at FF +9.5 ps in both modes, die area, cells and endpoints
+as before. The own checks gave hold buffers 2.23%, SLVT 4.41%, clk_dp skew 28.9 / 24.6 / 23.0 ps at SS / TT / FF,
+insertion 335.3 ps matched within 4.2 ps, chains of 1,218 to 1,221 flops, utilization 52.93% to 56.93%. ``make
+hold-loss`` on this layout:
+
+.. code-block:: text
+
+   hold loss: largest loss: +4.89 ps at u_trainer.u_lane0.u_covariance.u_macro/wdata_in[49] in shift_FF
+   hold loss: ECO hold floor: 9.00 ps (flow/level_spurwing_dpd_1g2.tcl:8)
+   hold loss: the floor is 4.11 ps over the largest loss, against 2.0 ps: met
+
+The five worst setup paths at SS and hold paths at FF of each mode (``make worst-paths``, sign-off's parasitics):
+
+.. code-block:: text
+
+   func SS setup 23.3 ps u_trainer.u_scalar.scale_line[1] -> u_trainer.u_scalar.product_re[45] (unit u_trainer)
+   func SS setup 28.2 ps u_trainer.u_scalar.scale_line[1] -> u_trainer.u_scalar.product_re[50] (unit u_trainer)
+   func SS setup 30.2 ps u_trainer.u_scalar.scale_line[1] -> u_trainer.u_scalar.product_re[38] (unit u_trainer)
+   func SS setup 31.1 ps u_trainer.u_scalar.scale_line[1] -> u_trainer.u_scalar.product_re[37] (unit u_trainer)
+   func SS setup 31.8 ps u_trainer.u_refill.step_re[0] -> u_trainer.u_refill.total_re[47] (unit u_trainer)
+   func FF hold 9.7 ps u_capture.lb_port_data[79] -> u_capture.u_lb_ram_1.u_macro/wdata_in[31] (unit u_capture)
+   func FF hold 9.8 ps u_trainer.wt_rd_data[7] -> u_trainer.u_refill.total_im[46]/SI (unit u_trainer)
+   func FF hold 10.1 ps u_trainer.u_regressor.head_index[4] -> u_capture.u_ref_ram.u_macro/addr_in[3] (unit u_capture)
+   func FF hold 10.3 ps u_capture.capture_request -> u_capture.lb_request (unit u_capture)
+   func FF hold 10.4 ps u_trainer.u_regressor.head_index[1] -> u_capture.u_ref_ram.u_macro/addr_in[0] (unit u_capture)
+   shift SS setup 794.5 ps rst_lb_n -> u_lb_reset_sync.sync_stage_1 (unit u_lb_reset_sync)
+   shift SS setup 794.7 ps rst_ring_n -> u_ring_reset_sync.sync_stage_1 (unit u_ring_reset_sync)
+   shift SS setup 795.4 ps rst_dp_n -> u_dp_reset_sync.sync_stage_1 (unit u_dp_reset_sync)
+   shift SS setup 4440.0 ps scan_lockup_0_clk_lb/Q -> u_capture.lb_port_data[0]/SI (unit u_capture)
+   shift SS setup 4443.4 ps scan_lockup_6_clk_lb/Q -> u_capture.lb_port_data[79]/SI (unit u_capture)
+   shift FF hold 1.2 ps u_reg_bridge.ring_rdata[24] -> scan_out[6] (unit port)
+   shift FF hold 3.8 ps u_reg_bridge.ring_held_addr[11] -> scan_out[2] (unit port)
+   shift FF hold 4.1 ps u_reg_bridge.ring_rdata[19] -> scan_out[7] (unit port)
+   shift FF hold 5.0 ps u_reg_bridge.ring_held_wdata[20] -> scan_out[3] (unit port)
+   shift FF hold 9.5 ps u_reg_bridge.ring_held_wdata[23] -> scan_out[4] (unit port)
+
+The scan outputs are counted here from the scan_clk mean, as the flow restates an output's hold; scan_clk's mean at
+FF is 1.9 ps later than on the layout of 827f187, and the worst scan output fell from +4.4 to +1.2 ps. They are the
+tester's ports, not the converter's, and the hold report's table of converter ports does not list them; sign-off's
+own output hold in shift mode counts from its reference register. The layout picture ``doc/layout_1g2.png`` is this
+run's (``make final-picture``).
+
 Release run
 -----------
 
-``signoff run signoff/spurwing_dpd_1g2.toml --release`` on the verdict layout, from the clone moved to commit f6a2cf5
-(scripts only), took 1,798 s:
+``signoff run signoff/spurwing_dpd_1g2.toml --release --out build/signoff/release_1g2`` on the layout of the verdict
+run with the clock trim, in the same clone of 2950ab5, took 1,743 s and gave the same lines as the run on the first
+verdict layout below: "SIGNOFF FAIL spurwing_dpd_1g2 (not signed off): 27 passed; failed: coverage, mutants; not
+applicable: frozen, antenna, rebuilt, levels, faults", coverage 98.92% of lines and 97.43% of branches, mutants 29 of
+30 and 17 of 20, the same four survivors, each pending row failing over nothing, and the record check 19 of 19.
+
+On the first verdict layout, from the clone moved to commit f6a2cf5 (scripts only), the same run took 1,798 s:
 
 .. code-block:: text
 
@@ -296,6 +383,18 @@ level that sets the speed grade's settings; the stitch and the tree of ``spurwin
 databases with the changed scripts and gave byte-identical databases. CI compares the three released levels'
 synthesized netlists with their digests and passed (section "CI with four levels"). ``spurwing_dpd_m3`` was not laid
 out again at the release commit itself.
+
+With the ECO's clock trim, which changes ``flow/eco.tcl``, ``flow/layout.mk`` and the ``Makefile`` for every level
+and acts only where a level file names a reference, a clean clone of commit 2950ab5 laid out ``spurwing_dpd`` and
+``spurwing_dpd_m3`` again (``make finish``, then ``make check-layout-digest``, 4 threads a tool, beside the verdict
+run above):
+
+.. code-block:: text
+
+   PASS layout digest: build/spurwing_dpd/layout/final.def equals eco/spurwing_dpd_release_1_2.digest
+   PASS layout digest: build/spurwing_dpd_m3/layout/final.def equals releases/spurwing_dpd_m3_release_1_2.digest
+
+The ECO of both took one round, as released, and no trim line stands in their logs.
 
 At the release commit cd11621, a clean clone with an empty ``build/`` ran ``make signoff LEVEL=spurwing_dpd_eco1``
 (5,209 s), which laid out ``spurwing_dpd`` again as the change's start, then ``make check-layout-digest`` for both:
