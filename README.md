@@ -29,25 +29,27 @@ this scale.
 
 ## Status
 
-**Release 1.4.** `spurwing_dpd_1g2`, the speed grade at 1.2 GHz, is laid out and checked at every target but two,
-and is not signed off. A clean clone of commit 827f187 with an empty `build/` ran `make signoff
-LEVEL=spurwing_dpd_1g2`: "SIGNOFF OPEN spurwing_dpd_1g2 (not signed off): 26 passed; open: coverage, mutants; not
-applicable: frozen, antenna, rebuilt, levels, faults, record". Coverage and mutants stop on the locked testbench's
+**Release 1.4.** This commit is release 1.4. It replaces cd11621, the first commit named release 1.4, whose layout of
+`spurwing_dpd_1g2` had three mean clock arrivals over the 5 ps rule; the ECO stage now trims the clock roots on the
+routed layout (floorplan document, section "Clock roots"). `spurwing_dpd_1g2`, the speed grade at 1.2 GHz, is laid out
+and checked at every target, and is not signed off. A clean clone of commit 2950ab5 with an empty `build/` ran `make
+signoff LEVEL=spurwing_dpd_1g2`: "SIGNOFF OPEN spurwing_dpd_1g2 (not signed off): 26 passed; open: coverage, mutants;
+not applicable: frozen, antenna, rebuilt, levels, faults, record". Coverage and mutants stop on the locked testbench's
 `workload` run, which counts 3,999 samples at 0.833 ns by a race of the bench, with no sample lost (run record
 "Benches at 0.833 ns"); without that one run the same checks reach 98.9% / 97.4% and 29 of 30, 17 of 20. The
-project's own checks (7 of 7) and the four-state reset check passed in the same run, and the view check passed once
-its flat side read the level's sourced constraints (commit f6a2cf5, same layout). The hold report met every hold
-figure but missed the 5 ps rule on three of the mean clock arrivals against release 1.2 (clk_lb -5.2 and -5.9 ps at
-TT and FF, scan_clk -5.9 ps at SS), which stays on the pending list. Setup at SS is +23.4 ps at 0.833 ns, power at
-the workload 68.55 mW against the goal of 72 mW. `signoff run --release` on the same layout gave "SIGNOFF FAIL spurwing_dpd_1g2 (not signed off): 27 passed; failed:
-coverage, mutants": a release runs the design's own bench alone, and with it coverage (98.92% / 97.43%) and mutants
-(29 of 30, 17 of 20) meet their bars, so the pending rows that the whole run and CI need stand over nothing and fail
-(run record "Release 1.4"). `make signoff LEVEL=spurwing_dpd_eco1` from a clean clone of the release commit cd11621 gave "SIGNOFF PASS
+project's own checks (7 of 7), the four-state reset check, the view check and the hold report passed in the same run;
+the hold report reads every mean clock arrival within 3.1 ps of release 1.2's. Setup at SS is +23.4 ps at 0.833 ns,
+power at the workload 68.56 mW against the goal of 72 mW. `signoff run --release` on the same layout gave "SIGNOFF
+FAIL spurwing_dpd_1g2 (not signed off): 27 passed; failed: coverage, mutants": a release runs the design's own bench
+alone, and with it coverage (98.92% / 97.43%) and mutants (29 of 30, 17 of 20) meet their bars, so the pending rows
+that the whole run and CI need stand over nothing and fail (run record "Release 1.4"). In clean clones of 2950ab5,
+whose flow scripts are this release's, `spurwing_dpd` and `spurwing_dpd_m3` were laid out again and equal their
+release 1.2 layout digests. `make signoff LEVEL=spurwing_dpd_eco1` from a clean clone of cd11621 gave "SIGNOFF PASS
 spurwing_dpd_eco1: 30 passed" with its own checks, views, hold report and netlist bench passing, and its final layout
-and the rebuilt `spurwing_dpd` equal their digests. `make signoff LEVEL=spurwing_dpd_1g2` from a clean checkout of
-cd11621 itself was not run. `spurwing_dpd` and
-`spurwing_dpd_m3` were laid out again from commit c6a10b7 and equal their release 1.2 layout digests, and CI
-compares the three released levels' synthesized netlists with their digests.
+and the rebuilt `spurwing_dpd` equal their digests; since cd11621 the flow that it runs changed only in the ECO
+stage's trim, which the released levels do not set. CI compares the three released levels' synthesized netlists with
+their digests. The runs at this commit itself are recorded in the run record "Release 1.4", section "Runs at the
+release commit", once made.
 
 `spurwing_dpd_eco1` stays at release 1.3 and `spurwing_dpd`, `spurwing_dpd_m3` at release 1.2, with the figures
 below from their verdict runs (run records "Release 1.3" and "Release 1.2").
@@ -58,17 +60,18 @@ below from their verdict runs (run records "Release 1.3" and "Release 1.2").
 | throughput | 1 sample a clk_dp cycle | 1.0 | 1.0 | 1.0 | 1.0 |
 | RLS update interval | at most 128 cycles at three taps | 76 at two taps (bench) | 120 (bench) | 76 at two taps (bench) | 76 at two taps (bench), 120 at three taps (unit tests) |
 | setup at SS with OCV | met | +33.8 ps | +33.6 ps | +33.8 ps | +23.4 ps |
-| hold at SS / TT / FF, func | met | +29.6 / +19.7 / +6.9 ps | +18.2 / +16.5 / +7.5 ps | +29.6 / +19.8 / +6.9 ps | +19.8 / +14.9 / +9.5 ps |
+| hold at SS / TT / FF, func | met | +29.6 / +19.7 / +6.9 ps | +18.2 / +16.5 / +7.5 ps | +29.6 / +19.8 / +6.9 ps | +18.0 / +14.9 / +9.5 ps |
 | hold at SS / TT / FF, shift | met | +28.8 / +19.7 / +6.9 ps | +23.6 / +16.5 / +7.5 ps | +28.9 / +19.8 / +6.9 ps | +23.0 / +14.9 / +9.5 ps |
 | hold buffers, by cause | under 8% of cell area | 2.23%: scan 1.80, macro pins 0.25, cross-domain 0.03, other 0.16 | 2.24%: scan 1.87, macro pins 0.18, cross-domain 0.02, other 0.17 | 2.23%: scan 1.80, macro pins 0.25, cross-domain 0.03, other 0.16 | 2.23%: scan 1.76, macro pins 0.19, cross-domain 0.02, other 0.26 |
 | scan chains | 8 within 10%, lockups | 1,101 to 1,104 flops (0.27%) | 1,230 to 1,233 flops (0.24%) | 1,101 to 1,104 flops (0.27%) | 1,218 to 1,221 flops (0.25%) |
-| skew, clk_dp at SS / TT / FF, macro pins included | 80 ps | 35.1 / 22.3 / 18.8 ps | 47.5 / 36.2 / 29.2 ps | 35.1 / 22.3 / 18.8 ps | 28.8 / 24.6 / 23.0 ps |
-| insertion of clk_dp and clk_lb, match | 350 ps, 40 ps | 341.2 ps, 4.7 ps | 339.7 ps, 6.9 ps | 341.2 ps, 4.7 ps | 331.4 ps, 4.8 ps |
+| skew, clk_dp at SS / TT / FF, macro pins included | 80 ps | 35.1 / 22.3 / 18.8 ps | 47.5 / 36.2 / 29.2 ps | 35.1 / 22.3 / 18.8 ps | 28.9 / 24.6 / 23.0 ps |
+| insertion of clk_dp and clk_lb, match | 350 ps, 40 ps | 341.2 ps, 4.7 ps | 339.7 ps, 6.9 ps | 341.2 ps, 4.7 ps | 335.3 ps, 4.2 ps |
 | SLVT share | at most 25% | 15.2% | 16.6% | 15.2% | 4.4% |
 | starting utilization | 53% | 52.78% (55.88% at the end) | 52.74% (56.09% at the end) | 52.78% (55.88% at the end) | 52.93% (56.93% at the end) |
 | routing layers | M1 to M7 | M2 to M7, 0 DRC | M2 to M7, 0 DRC | M2 to M7, 0 DRC | M2 to M7, 0 DRC |
 | static IR drop | 3% a rail | 1.68% | 1.81% | 1.68% | 1.11% |
-| port hold at FF (func / shift, worst interface) | met | DAC output +15.2 / +12.8 ps | DAC output +16.7 / +13.6 ps | DAC output +15.2 / +12.8 ps | DAC output +11.9 / +10.6 ps (+15.3 / +7.0 ps from release 1.2's means) |
+| mean clock arrival against release 1.2's, SS / TT / FF | within 5 ps (speed grade) | the reference | | | clk_dp -1.9 / +0.9 / +2.5, clk_lb +1.9 / -1.9 / -3.1, scan_clk +0.5 / -1.0 / -1.8 ps |
+| port hold at FF (func / shift, worst interface) | met | DAC output +15.2 / +12.8 ps | DAC output +16.7 / +13.6 ps | DAC output +15.2 / +12.8 ps | DAC output +11.9 / +9.7 ps (+14.5 / +7.9 ps from release 1.2's means) |
 | coverage, lines / branches | 90% | 98.9% / 97.4% | 98.9% / 97.4% | 98.9% / 97.4% | open: the locked bench's `workload` run fails at 0.833 ns; 98.9% / 97.4% without it |
 | mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 28 of 30, 16 of 20 | 30 of 30, 17 of 20 | open, as coverage; 29 of 30, 17 of 20 without that run |
 | size | about 65,500 cells at three taps (corrected plan) | 60,669 logic cells | 65,274 logic cells | 60,775 cells of the reference netlist, 11 spare cells in use | 65,277 synthesized cells, 65,133 logic cells |
@@ -78,14 +81,14 @@ release 1.1 (mW):
 
 | figure | `spurwing_dpd` 1.1 | `spurwing_dpd` 1.2 | `spurwing_dpd_m3` 1.1 | `spurwing_dpd_m3` 1.2 | `spurwing_dpd_eco1` 1.3 | `spurwing_dpd_1g2` 1.4 |
 |---|---|---|---|---|---|---|
-| total (goal) | 82.25 | 57.98 (69.9) | 95.96 | 68.54 (81.5) | 57.98 (69.9) | 68.55 (72.0) |
+| total (goal) | 82.25 | 57.98 (69.9) | 95.96 | 68.54 (81.5) | 57.98 (69.9) | 68.56 (72.0) |
 | internal / switching / leakage | 48.56 / 11.39 / 1.30 | 24.50 / 11.18 / 1.31 | 57.35 / 13.00 / 1.61 | 30.09 / 12.85 / 1.59 | 24.50 / 11.18 / 1.31 | 29.97 / 13.52 / 1.27 |
 | clock / sequential / combinational | 5.08 / 13.38 / 11.60 | 4.63 / 13.40 / 11.56 | 5.69 / 15.31 / 13.28 | 5.58 / 15.28 / 13.10 | 4.63 / 13.41 / 11.56 | 5.81 / 16.52 / 14.33 |
 | macro, with the fixed 21 and 24 mW of the configuration | 52.19 | 28.39 | 61.68 | 34.58 | 28.39 | 31.90 |
 
 Figures of release 1.2 come from its verdict runs at acd348c (`runs/signoff.csv`, `runs/hold_report.txt`,
 `runs/hold_report_m3.txt`, `make own-checks` in the same runs), those of `spurwing_dpd_eco1` from its verdict run at
-9f2f0e1 (`runs/signoff.csv`, `runs/hold_report_eco1.txt`), those of `spurwing_dpd_1g2` from its verdict run at 827f187
+9f2f0e1 (`runs/signoff.csv`, `runs/hold_report_eco1.txt`), those of `spurwing_dpd_1g2` from its verdict run at 2950ab5
 (`runs/signoff.csv`, `runs/hold_report_1g2.txt`, `make own-checks` in the same run), and those of release 1.1 from the
 run record "Power at the workload, release 1.1". At 1.2 GS/s the speed grade takes 57.1 pJ a sample at the workload,
 against 54.6 pJ for release 1.2's `spurwing_dpd` at 1.0625 GS/s (57.98 mW). Figures that `signoff` marks as estimates rest on typical-only SRAM models: every path, power
@@ -115,8 +118,8 @@ Closed since release 1.3:
   of setup and 4.4% SLVT. The mute is ordinary logic, with its own unit test.
 - Its outline is 53% of its scan-swapped netlist at 1.6:1 (23,045 um2 against 23,475), its spare mix has an OR2, a
   flop with a true output and a tie on every input, its hold floor is 9 ps (the largest loss between the flow and
-  sign-off on its verdict layout, `make hold-loss`, stays 2 ps under it), and each clock root is set to bring the mean
-  arrival near release 1.2's.
+  sign-off on its verdict layout, `make hold-loss`, stays 2 ps under it), and each clock root is set at the tree and
+  trimmed on the routed layout, which brings every mean arrival within 3.1 ps of release 1.2's at SS, TT and FF.
 - The released levels keep building as released: netlist digests in CI, layout digests of all three, and the speed
   grade's own units, constraints and settings in files of their own.
 - The locked bench's event-driven count of 3,999 is a race of the bench (integration notes, section "Speed grade at
@@ -129,10 +132,15 @@ Closed since release 1.3:
 Open, and noticed:
 
 - `spurwing_dpd_1g2` is not signed off: sign-off's coverage and mutants stop on the locked bench's `workload` run at
-  0.833 ns, and three mean clock arrivals miss release 1.2's by 5.2 to 5.9 ps (pending list). The roots are set at the
-  tree on placement estimates; a trim on the routed layout would be needed.
+  0.833 ns (pending list).
+- The clock trim adds the amount by which sign-off's extraction read each mean later than the router's own on one
+  layout (827f187); on the trimmed layout those amounts held to within 0.9 ps. A layout whose roots move further may
+  need them measured again (floorplan document, section "Clock roots").
 - The hold report's worst hold on the speed grade is +9.7 ps at FF and sign-off's +9.5 ps, both at SRAM pins
   (estimates).
+- On the speed grade's trimmed layout the scan outputs hold by +1.2 ps at FF in shift mode when counted from the
+  scan_clk mean, as the flow restates an output's hold (`make worst-paths`; +4.4 ps before the trim moved that mean
+  1.9 ps later). They are the tester's ports; no limit counts them from the mean.
 - 26 registers have a constant data input (20 in recoded products whose operands never span their range, 6 in
   released units).
 - Release 1.3's change's reference netlist is still not proved against the patched RTL by the project's equivalence
@@ -164,7 +172,7 @@ the use of each view and the known weaknesses. None of the views is committed; m
 | `constraints/` | `func.sdc`, `shift.sdc`, the speed grade's `func_1g2.sdc` and `shift_1g2.sdc`, and the converter edge's pin order file |
 | `flow/` | one Tcl script a layout stage, with its settings, and the hand-off views |
 | `scripts/` | the floorplan check, the project's own sign-off checks, the hold report and the view and pin order checks |
-| `signoff/` | the sign-off configuration of each level, the locked limits and the pending list (the speed grade's coverage, mutants and clock means) |
+| `signoff/` | the sign-off configuration of each level, the locked limits and the pending list (the speed grade's coverage and mutants) |
 | `runs/` | the run table, the sign-off figures and the records of runs that decided something |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 
