@@ -248,10 +248,45 @@ CI need, then stand over nothing and fail instead. The rows stay, because CI run
 passed 19 of 19 against the verdict run's figures. Survivors at the release are 25 (a clock gate's test enable, caught
 only by the clock gate check, an extra bench), 94, 96 and 97.
 
-Run at the release commit
--------------------------
+Runs at the release commit
+--------------------------
 
-After the release commit cd11621, a clean clone of that commit with an empty ``build/`` ran ``make signoff
+The release commit is bd2d46a, whose README gives the verdict run with the clock trim at 2950ab5. A clean clone of
+bd2d46a with an empty ``build/`` ran ``make signoff LEVEL=spurwing_dpd_1g2`` with 4 threads a tool in 4,682 s, with
+the layout of ``spurwing_dpd_m3``, CI and the start of the run of ``spurwing_dpd_eco1`` beside it:
+
+.. code-block:: text
+
+   SIGNOFF OPEN spurwing_dpd_1g2 (not signed off): 26 passed; open: coverage, mutants; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+   own checks: 7 passed, 0 failed
+   XCHECK PASS
+   check views: PASS
+   hold report: build/spurwing_dpd_1g2/handoff/hold_report.txt, worst hold slack +9.7 ps, hold buffers 2.23%
+
+Compared with the README of bd2d46a: the verdict line, the open checks and the passing own checks, four-state check,
+views and hold report are the same. The final DEF is byte-identical to the verdict run's at 2950ab5 (sha256
+05762f0e...), the hold report is identical to ``runs/hold_report_1g2.txt`` (every mean within 3.1 ps of release
+1.2's), the record check left ``runs/signoff.csv`` unchanged, and sign-off's and the own checks' figures are the
+README's: setup 23.353 ps, hold 9.487 ps, power 68.556 mW, die 23,045 um2, hold buffers 2.23%, SLVT 4.41%, skew 28.9
+ps, insertion 335.3 ps matched within 4.2 ps, chains of 1,218 to 1,221 flops, utilization 52.93% to 56.93%.
+
+A second clean clone of bd2d46a laid out ``spurwing_dpd_m3`` again (``make finish``, 1,062 s, then ``make
+check-layout-digest``):
+
+.. code-block:: text
+
+   PASS layout digest: build/spurwing_dpd_m3/layout/final.def equals releases/spurwing_dpd_m3_release_1_2.digest
+
+``.ci/run`` on a third clean clone of bd2d46a, with ``HOME`` empty, passed in 1,645 s beside the sign-off above
+(``==== spurwing_dpd``, ``spurwing_dpd_m3``, ``spurwing_dpd_eco1``, ``spurwing_dpd_1g2`` and the unit tests, exit
+0). A first attempt with the whole environment cleared stopped at synthesis, which needs ``FLOW_HOME`` from the
+machine, as CI has it.
+
+Run at the first release commit
+-------------------------------
+
+After the first release commit cd11621, a clean clone of that commit with an empty ``build/`` ran ``make signoff
 LEVEL=spurwing_dpd_1g2`` with 4 threads a tool, alone on the machine apart from the router's work on its own copies,
 in 3,051 s:
 
