@@ -43,3 +43,4 @@ speed_grade_release_commit_cd11621,sign-off,2,cd11621,65277,,9756,10909.3,23.4,0
 speed_grade_verdict_trim,sign-off,2,2950ab5,65277,,9756,10909.3,23.4,0,9.5,0,0,4.4,make signoff LEVEL=spurwing_dpd_1g2 from a clean clone with the ECO's clock trim: SIGNOFF OPEN 26 passed; coverage and mutants open; own checks 7 of 7; views PASS; hold report met with every clock mean within 3.1 ps of release 1.2's; power 68.56 mW; hold loss 4.89 ps under the 9 ps floor
 speed_grade_release_trim,sign-off,2,2950ab5,65277,,9756,10909.3,23.4,0,9.5,0,0,4.4,signoff run --release on the verdict layout with the clock trim: SIGNOFF FAIL 27 passed; coverage 98.92/97.43% and mutants 29 of 30 and 17 of 20 meet their bars with the design's own bench alone and fail only on their pending rows; record 19 of 19
 speed_grade_release_commit,sign-off,2,bd2d46a,65277,,9756,10909.3,23.4,0,9.5,0,0,4.4,make signoff LEVEL=spurwing_dpd_1g2 from a clean clone of the release 1.4 commit: SIGNOFF OPEN 26 passed as the verdict run at 2950ab5; final DEF byte-identical; hold report identical with every clock mean within 3.1 ps; own checks 7 of 7; views PASS
+eco1_release_1_4_final_commit,sign-off,2,bd2d46a,60949,,8820,9740.9,33.8,0,6.9,0,0,15.2,make signoff LEVEL=spurwing_dpd_eco1 from a clean clone of the release 1.4 commit bd2d46a: SIGNOFF PASS 30 passed; own checks 7 of 7; views PASS; netlist bench 8 of 8; final layout equal to the release 1.3 digest and the rebuilt spurwing_dpd to the release 1.2 digest

@@ -278,6 +278,23 @@ check-layout-digest``):
 
    PASS layout digest: build/spurwing_dpd_m3/layout/final.def equals releases/spurwing_dpd_m3_release_1_2.digest
 
+A fourth clean clone of bd2d46a ran ``make signoff LEVEL=spurwing_dpd_eco1`` (3,651 s, its start beside the end of
+the runs above), which laid out ``spurwing_dpd`` again as the change's start, then ``make check-layout-digest`` for
+both:
+
+.. code-block:: text
+
+   PASS layout digest: build/spurwing_dpd/layout/final.def equals eco/spurwing_dpd_release_1_2.digest
+   SIGNOFF PASS spurwing_dpd_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   own checks: 7 passed, 0 failed
+   XCHECK PASS
+   check views: PASS
+   hold report: build/spurwing_dpd_eco1/handoff/hold_report.txt, worst hold slack +7.6 ps, hold buffers 2.23%
+   PASS test-eco-start: the start check stops on a layout with one cell moved
+   netlist bench: 0 of 8 runs failed
+   PASS layout digest: build/spurwing_dpd_eco1/layout/final.def equals releases/spurwing_dpd_eco1_release_1_3.digest
+   PASS layout digest: build/spurwing_dpd/layout/final.def equals eco/spurwing_dpd_release_1_2.digest
+
 ``.ci/run`` on a third clean clone of bd2d46a, with ``HOME`` empty, passed in 1,645 s beside the sign-off above
 (``==== spurwing_dpd``, ``spurwing_dpd_m3``, ``spurwing_dpd_eco1``, ``spurwing_dpd_1g2`` and the unit tests, exit
 0). A first attempt with the whole environment cleared stopped at synthesis, which needs ``FLOW_HOME`` from the
