@@ -29,7 +29,7 @@ this scale.
 
 ## Status
 
-**Release 1.4.** This commit is release 1.4. It replaces cd11621, the first commit named release 1.4, whose layout of
+**Release 1.4.** Release 1.4 is commit bd2d46a. It replaces cd11621, the first commit named release 1.4, whose layout of
 `spurwing_dpd_1g2` had three mean clock arrivals over the 5 ps rule; the ECO stage now trims the clock roots on the
 routed layout (floorplan document, section "Clock roots"). `spurwing_dpd_1g2`, the speed grade at 1.2 GHz, is laid out
 and checked at every target, and is not signed off. A clean clone of commit 2950ab5 with an empty `build/` ran `make
@@ -48,8 +48,11 @@ release 1.2 layout digests. `make signoff LEVEL=spurwing_dpd_eco1` from a clean 
 spurwing_dpd_eco1: 30 passed" with its own checks, views, hold report and netlist bench passing, and its final layout
 and the rebuilt `spurwing_dpd` equal their digests; since cd11621 the flow that it runs changed only in the ECO
 stage's trim, which the released levels do not set. CI compares the three released levels' synthesized netlists with
-their digests. The runs at this commit itself are recorded in the run record "Release 1.4", section "Runs at the
-release commit", once made.
+their digests. At bd2d46a itself (run record "Release 1.4", section "Runs at the release commit"), `make signoff
+LEVEL=spurwing_dpd_1g2` from a clean clone gave the same verdict with a byte-identical final DEF and hold report,
+`spurwing_dpd_m3` laid out again equals its digest, `make signoff LEVEL=spurwing_dpd_eco1` gave "SIGNOFF PASS
+spurwing_dpd_eco1: 30 passed" with its final layout and the rebuilt `spurwing_dpd` equal to their digests, and
+`.ci/run` passed in 27 min 25 s. Later commits change run records and this README only.
 
 `spurwing_dpd_eco1` stays at release 1.3 and `spurwing_dpd`, `spurwing_dpd_m3` at release 1.2, with the figures
 below from their verdict runs (run records "Release 1.3" and "Release 1.2").
