@@ -108,9 +108,12 @@ The metal-only change, by sign-off's frozen check against release 1.2's final la
 | layers V4, M5, V5, M6, V6, M7 | unchanged | unchanged; the change draws on M1 to M4 and V1 to V3 |
 | spare cells | | 11 used, 907 left |
 
-A whole `make signoff` of one level takes 35 to 45 minutes on 4 threads a tool and needs about 27 GB. Two whole
-sign-offs side by side do not fit in 47 GB, so run one level at a time. `make signoff LEVEL=spurwing_dpd_eco1` also
-lays out `spurwing_dpd` when its layout is not built yet.
+A whole `make signoff` of one level, its layout included, took 35 to 45 minutes on 4 threads a tool for release
+1.2's levels, which needed about 27 GB. For `spurwing_dpd_1g2` it took 3,051 s before the ECO stage's clock trim
+(cd11621), 3,943 s with it (2950ab5, beside layouts of the released levels) and 4,682 s beside other runs (bd2d46a). `make signoff LEVEL=spurwing_dpd_eco1`
+also lays out `spurwing_dpd` when its layout is not built yet; from an empty `build/` it took 3,651 s (bd2d46a) and
+5,209 s (cd11621). These times are from the run record "Release 1.4". Two whole sign-offs side
+by side do not fit in 47 GB, so run one level at a time.
 
 Closed since release 1.3:
 
