@@ -4,6 +4,8 @@ PNR_HOOKS = tools/layout_hooks.tcl
 PNR     = env LAYOUT_HOOKS=$(PNR_HOOKS) laypnr -no_init -no_splash -threads 4 -exit
 SIM     = poppy sim
 EQCHECK = sh tools/eqcheck/run.sh
+# the change's reference proof again with other hints (tools/eqcheck/eco1_hints.sh)
+EQCHECK_HINTS = sh tools/eqcheck/eco1_hints.sh
 
 # $(call synthesize,TOP,OUT_DIR,FILE_LIST,SDC,PARAMETERS), one run at a time in a folder
 define synthesize
