@@ -1,6 +1,6 @@
 # Sources of the metal-only change spurwing_dpd_eco1. The RTL, model and testbench stay frozen at release 1.2, and
 # the change is a patch applied to a copy of them under build/.
-.PHONY: eco-sources eco-synth eco-equivalence eco-model-test eco-netlist-bench
+.PHONY: eco-sources eco-synth eco-equivalence eco-equivalence-hints eco-model-test eco-netlist-bench
 
 ECO = spurwing_dpd_eco1
 ECO_PATCH = eco/$(ECO).patch
@@ -68,6 +68,16 @@ $(ECO_SYNTH_DIR)/equivalence.pass: $(ECO_NETLIST) $(EQUIVALENCE_SCRIPTS)
 	@touch $@
 
 eco-equivalence: $(ECO_SYNTH_DIR)/equivalence.pass
+
+# The same proof again with other hints, from the inputs that make eco-equivalence left (HINTS = patched, both or
+# hybrid; document "Tools", section "Metal-only change"). It fails unless the proof is decided equal.
+HINTS ?= both
+ECO_HINTS_DIR = $(ECO_SYNTH_DIR)/equivalence_$(HINTS)
+eco-equivalence-hints: $(ECO_RTL_NETLIST)
+	$(EQCHECK_HINTS) $(ECO_SYNTH_DIR)/equivalence $(ECO_RTL_DIR)/stages $(HINTS) $(ECO_HINTS_DIR) \
+	  $(foreach register,$(ECO_REGISTERS),'$(register)') > $(ECO_HINTS_DIR).log 2>&1 \
+	  || (tail -20 $(ECO_HINTS_DIR).log; exit 1)
+	@grep -h "Verdict" $(ECO_HINTS_DIR).log
 endif
 
 eco-synth: $(ECO_NETLIST)

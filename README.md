@@ -150,7 +150,9 @@ Open, and noticed:
 - 26 registers have a constant data input (20 in recoded products whose operands never span their range, 6 in
   released units).
 - Release 1.3's change's reference netlist is still not proved against the patched RTL by the project's equivalence
-  checker (no point decided within an hour).
+  checker. Runs at ec0d085 with four sets of hints each left between 18 and 932 points open within an hour. Every
+  open point was a product bit of a multiplier that the reference takes unchanged from release 1.2
+  (run record "Equivalence of the metal-only change's reference netlist").
 - Surviving mutants 94, 96 and 97 are those of the released levels; 94 now also stands in the speed grade's trainer
   file and fails its trainer unit test.
 
