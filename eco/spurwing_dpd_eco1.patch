@@ -622,19 +622,6 @@ index 0000000..a44e955
 +    if (board.muted_outputs < 1000) fail("mute: fewer than 1000 valid samples were muted");
 +    finish_run();
 +  end
-diff --git a/tb/spurwing_dpd_tb_training.svh b/tb/spurwing_dpd_tb_training.svh
---- a/tb/spurwing_dpd_tb_training.svh
-+++ b/tb/spurwing_dpd_tb_training.svh
-@@ -516,6 +516,9 @@
-     control_at_frame(PD_ENABLE | TRAIN_ENABLE | TRAIN_CONTINUOUS, frame);
- 
-     // output rate over a window of continuous input
-+    // the answer that ends control_at_frame comes at a clk_ring edge in either phase of clk_dp, and the scoreboard
-+    // counts at falling edges, so the window starts at a rising edge to hold 4,000 of them at any period
-+    @(posedge clk_dp);
-     window_start = board.valid_outputs;
-     wait_cycle(cycle + 4000);
-     window_valid = board.valid_outputs - window_start;
 diff --git a/tb/tb_scoreboard.sv b/tb/tb_scoreboard.sv
 index 69f882c..11e5038 100644
 --- a/tb/tb_scoreboard.sv

@@ -516,6 +516,8 @@
     control_at_frame(PD_ENABLE | TRAIN_ENABLE | TRAIN_CONTINUOUS, frame);
 
     // output rate over a window of continuous input
+    // the scoreboard counts at falling edges, so the window starts at a rising edge to hold 4,000 of them
+    @(posedge clk_dp);
     window_start = board.valid_outputs;
     wait_cycle(cycle + 4000);
     window_valid = board.valid_outputs - window_start;
