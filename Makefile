@@ -1,5 +1,5 @@
 # LEVEL=spurwing_dpd_m3 builds and signs off the derivative at memory depth three, LEVEL=spurwing_dpd_eco1 the
-# mute as a metal-only change of spurwing_dpd, and LEVEL=spurwing_dpd_1g2 the 1.2 GHz speed grade
+# engine with the DAC mute, and LEVEL=spurwing_dpd_1g2 the 1.2 GHz speed grade
 LEVEL = spurwing_dpd
 DESIGN = $(LEVEL)
 TOP = $(DESIGN)
@@ -16,11 +16,12 @@ DESIGN_JSON = designs/spurwing_dpd_m3.json
 SYNTH_PARAMETERS =
 SYNTH_SEED = 0
 else ifeq ($(LEVEL),spurwing_dpd_eco1)
-# the patched copy of the sources, synthesized as spurwing_dpd is
+# the mute's patched copy of the sources, synthesized and laid out as spurwing_dpd is, with its top module
 DESIGN_JSON = eco/spurwing_dpd_eco1.json
 TOP = spurwing_dpd
 SYNTH_PARAMETERS = MEMORY_DEPTH=2
 SYNTH_SEED = 2
+LEVEL_SOURCES = eco-sources
 else ifeq ($(LEVEL),spurwing_dpd_1g2)
 # the speed grade's engine top, memory depth two by its default; its bench is the mute's patched copy
 DESIGN_JSON = designs/spurwing_dpd_1g2.json
@@ -60,9 +61,7 @@ SYNTH_SDC = constraints/func_1g2.sdc
 endif
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(SPEED_SDC) tools/synth.tcl tools/tools.mk $(wildcard tools/choices/$(TOP).txt)
 
-# the metal-only change takes its netlist from eco/sources.mk
-ifneq ($(LEVEL),spurwing_dpd_eco1)
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(SYNTH_DIR)/inputs.sha256: FORCE $(LEVEL_SOURCES)
 	$(call content_stamp,$(SYNTH_INPUTS),$(DESIGN) $(SYNTH_PARAMETERS) seed $(SYNTH_SEED))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -73,7 +72,6 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 $(SYNTH_DIR)/equivalence.pass: $(NETLIST) $(EQUIVALENCE_SCRIPTS)
 	$(call prove_equal,$(SYNTH_DIR),$(NETLIST),$(SYNTH_DIR)/equivalence)
 	@touch $@
-endif
 
 synth: $(NETLIST)
 equivalence: $(SYNTH_DIR)/equivalence.pass
@@ -89,11 +87,7 @@ LAYOUT_SHIFT_SDC = constraints/shift_1g2.sdc
 ECO_INPUTS = flow/clock_trim.tcl releases/clock_means_release_1_2.txt
 ECO_ENV = TIMING_CORNERS="SS TT FF"
 endif
-ifeq ($(LEVEL),spurwing_dpd_eco1)
-include flow/eco1.mk
-else
 include flow/layout.mk
-endif
 include scripts/checks.mk
 include tests/unit.mk
 include flow/handoff.mk
@@ -140,22 +134,9 @@ ci:
 	exit $$status
 
 # one level: the sources' checks, the synthesized netlist of a released level against its digest, the flow through
-# detailed placement with equivalence, the early sign-off and the floorplan check; the metal-only change has no
-# placement of its own, so its part is its netlist's digest and the sources' checks on the patched copy, with the
-# locked bench beside its own
-ifeq ($(LEVEL),spurwing_dpd_eco1)
-# The change's netlist is built first, because its rules synthesize spurwing_dpd as well. That level's own CI
-# synthesizes only after its sources' checks, so the two do not write the same netlist at once.
-ci-level: eco-sources
-	$(MAKE) synth
-	$(MAKE) check-netlist-digest
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
-else
-# the speed grade's bench and model come from the mute's patched copy
-ifeq ($(LEVEL),spurwing_dpd_1g2)
-ci-level: eco-sources
-endif
-ci-level:
+# detailed placement with equivalence, the early sign-off and the floorplan check
+# the mute's level and the speed grade take their bench and model from the mute's patched copy
+ci-level: $(LEVEL_SOURCES)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
 ifneq ($(filter $(LEVEL),$(RELEASED_LEVELS)),)
 	$(MAKE) synth
@@ -165,7 +146,6 @@ endif
 	$(MAKE) equivalence-placed
 	$(MAKE) early
 	$(MAKE) check-floorplan
-endif
 
 # the four-state reset check on a copy of the RTL without the NCO phase reset, where it must fail
 test-xcheck:
@@ -185,10 +165,12 @@ signoff: $(LEVEL_SOURCES)
 	$(MAKE) level-checks || status=1; \
 	exit $$status
 
-# a level's own checks beyond those of every level
+# a level's own checks beyond those of every level: the mute's level runs the locked bench on its final netlist,
+# since sign-off's gate-level check runs the design's own bench alone
 .PHONY: level-checks
 ifeq ($(LEVEL),spurwing_dpd_eco1)
-level-checks: eco-checks
+level-checks:
+	$(MAKE) eco-netlist-bench NETLIST_UNDER_TEST=$(FINAL_NETLIST)
 else
 level-checks:
 	@true

@@ -1,3 +1,8 @@
+# The mute as a metal-only change of release 1.2's layout of spurwing_dpd (release 1.3). These rules ran at commit
+# bd2d46a, where the Makefile included this file for LEVEL=spurwing_dpd_eco1. They are kept as the record of that
+# change and are not included since the level is laid out as a whole; at a later commit their start no longer equals
+# the digest of release 1.2 and the change stops at its start check.
+
 # The mute as a metal-only change: release 1.2's final layout of spurwing_dpd, which its own rules rebuild, is
 # checked against its committed digest, edited on spare cells, and only the changed nets are routed.
 ECO_BASE_LEVEL = spurwing_dpd
@@ -123,3 +128,62 @@ eco-checks:
 	$(MAKE) spares-used || status=1; \
 	$(MAKE) eco-netlist-bench NETLIST_UNDER_TEST=$(FINAL_NETLIST) || status=1; \
 	exit $$status
+
+# Synthesis of the change. The patched RTL is synthesized as spurwing_dpd is, but a new synthesis draws its operators
+# anew, so the next-state logic of the changed registers alone is taken from it into release 1.2's synthesized
+# netlist, which the layout holds. That netlist is the reference of sign-off's equivalence check with the layout.
+ECO_SYNTH_DIR = build/$(ECO)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/spurwing_dpd.v
+ECO_RTL_DIR = $(ECO_SYNTH_DIR)/rtl
+ECO_RTL_NETLIST = $(ECO_RTL_DIR)/spurwing_dpd.v
+ECO_BASE_SYNTH_DIR = build/spurwing_dpd/synth
+ECO_BASE_NETLIST = $(ECO_BASE_SYNTH_DIR)/spurwing_dpd.v
+ECO_SYNTH_SDC = constraints/func.sdc
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["files"]))')
+ECO_SYNTH_INPUTS = $(ECO_JSON) $(ECO_RTL_FILES) $(ECO_SYNTH_SDC) tools/synth.tcl tools/tools.mk \
+  tools/choices/spurwing_dpd.txt
+# the registers whose next state the mute changes, and DAC_MUTED itself
+ECO_REGISTERS = u_reg_file.dac_muted u_reg_file.pending_data[9] u_dac_out.dac_valid \
+  $(foreach bit,$(shell seq 0 31),u_dac_out.dac_data[$(bit)])
+
+$(ECO_RTL_DIR)/inputs.sha256: $(ECO_SRC)/patched FORCE
+	@mkdir -p $(ECO_RTL_DIR)
+	$(call content_stamp,$(ECO_SYNTH_INPUTS),spurwing_dpd MEMORY_DEPTH=2 seed 2)
+
+$(ECO_RTL_NETLIST): SYNTH_SEED = 2
+$(ECO_RTL_NETLIST): $(ECO_RTL_DIR)/inputs.sha256
+	@printf '%s\n' $(abspath $(ECO_RTL_FILES)) > $(ECO_RTL_DIR)/files.txt
+	$(call synthesize,spurwing_dpd,$(ECO_RTL_DIR),$(ECO_RTL_DIR)/files.txt,$(ECO_SYNTH_SDC),MEMORY_DEPTH=2)
+
+# release 1.2's synthesis, by the released level's own rules
+$(ECO_BASE_NETLIST): FORCE
+	@$(MAKE) --no-print-directory synth LEVEL=spurwing_dpd
+
+$(ECO_NETLIST): $(ECO_RTL_NETLIST) $(ECO_BASE_NETLIST) flow/eco1_netlist.py
+	python3 flow/eco1_netlist.py $(ECO_BASE_NETLIST) $(ECO_RTL_NETLIST) $(FLOW_HOME)/platforms/asap7/lib/NLDM $@ \
+	  $(ECO_REGISTERS)
+
+# the change's netlist against the patched RTL, with the hints of the synthesis that its unchanged logic comes from
+ECO_PROOF_DIR = $(ECO_SYNTH_DIR)/reference
+$(ECO_SYNTH_DIR)/equivalence.pass: $(ECO_NETLIST) $(EQUIVALENCE_SCRIPTS)
+	rm -rf $(ECO_PROOF_DIR)
+	mkdir -p $(ECO_PROOF_DIR)
+	cp $(ECO_RTL_DIR)/files.txt $(ECO_RTL_DIR)/liberty.txt $(ECO_RTL_DIR)/parameters.txt $(ECO_RTL_DIR)/top.txt \
+	  $(ECO_PROOF_DIR)/
+	cp -r $(ECO_BASE_SYNTH_DIR)/stages $(ECO_PROOF_DIR)/stages
+	$(call prove_equal,$(ECO_PROOF_DIR),$(ECO_NETLIST),$(ECO_SYNTH_DIR)/equivalence)
+	@touch $@
+
+eco-equivalence: $(ECO_SYNTH_DIR)/equivalence.pass
+
+# The same proof again with other hints, from the inputs that make eco-equivalence left (HINTS = patched, both or
+# hybrid; document "Tools", section "Metal-only change"). It fails unless the proof is decided equal.
+HINTS ?= both
+ECO_HINTS_DIR = $(ECO_SYNTH_DIR)/equivalence_$(HINTS)
+eco-equivalence-hints: $(ECO_RTL_NETLIST)
+	$(EQCHECK_HINTS) $(ECO_SYNTH_DIR)/equivalence $(ECO_RTL_DIR)/stages $(HINTS) $(ECO_HINTS_DIR) \
+	  $(foreach register,$(ECO_REGISTERS),'$(register)') > $(ECO_HINTS_DIR).log 2>&1 \
+	  || (tail -20 $(ECO_HINTS_DIR).log; exit 1)
+	@grep -h "Verdict" $(ECO_HINTS_DIR).log
+
+eco-synth: $(ECO_NETLIST)

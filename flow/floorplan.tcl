@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
 
 read_verilog $netlist
-link_design $design
+link_design $top_module
 read_sdc $sdc_file
 
 set block [ord::get_db_block]

@@ -4,7 +4,7 @@ LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_PINS ?= constraints/converter_edge.pins
 OPENROAD ?= openroad
 
-LAYOUT_ENV = DESIGN_NAME=$(DESIGN) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) PIN_ORDER=$(LAYOUT_PINS)
+LAYOUT_ENV = DESIGN_NAME=$(DESIGN) TOP_MODULE=$(TOP) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) PIN_ORDER=$(LAYOUT_PINS)
 # Each stage reads the database of the one before. Its stamp holds the hashes of its script, settings and inputs,
 # and the stamp of the stage before, so make restarts from the first stage whose inputs changed in content.
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl flow/level_$(DESIGN).tcl $(SPEED_SDC)
@@ -85,7 +85,7 @@ $(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/12_finish.odb
 	@test -f $@
 
 $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py flow/settings.tcl flow/level_$(DESIGN).tcl
-	@DESIGN_NAME=$(DESIGN) $(PYTHON_EXE) flow/merge_gds.py $(FINAL_DEF) $@ > $(LAYOUT_DIR)/merge_gds.log 2>&1 \
+	@DESIGN_NAME=$(DESIGN) TOP_MODULE=$(TOP) $(PYTHON_EXE) flow/merge_gds.py $(FINAL_DEF) $@ > $(LAYOUT_DIR)/merge_gds.log 2>&1 \
 	  || (tail -20 $(LAYOUT_DIR)/merge_gds.log; exit 1)
 	@tail -3 $(LAYOUT_DIR)/merge_gds.log
 

@@ -8,7 +8,7 @@ import sys
 import klayout.db as kdb
 
 SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.tcl")
-NAMES = ["design", "tech_lef", "cell_lefs", "macro_lefs", "cell_gds_files", "layer_map", "empty_gds_masters"]
+NAMES = ["top_module", "tech_lef", "cell_lefs", "macro_lefs", "cell_gds_files", "layer_map", "empty_gds_masters"]
 
 
 def read_settings():
@@ -35,7 +35,7 @@ def main():
         sys.exit(__doc__)
     def_path, gds_path = sys.argv[1:]
     settings = read_settings()
-    design = settings["design"][0]
+    design = settings["top_module"][0]
     lefs = settings["tech_lef"] + settings["cell_lefs"] + settings["macro_lefs"]
     empty_allowed = [re.compile(pattern) for pattern in settings["empty_gds_masters"]]
 

@@ -6,6 +6,8 @@ proc setting {name default} {
 }
 
 set design       [setting DESIGN_NAME spurwing_dpd]
+# the mute's level keeps the top module of spurwing_dpd
+set top_module   [setting TOP_MODULE $design]
 set netlist      [setting NETLIST build/$design/synth/$design.v]
 set sdc_file     [setting SDC_FILE constraints/func.sdc]
 set layout_dir   [setting LAYOUT_DIR build/$design/layout]

@@ -38,6 +38,7 @@ set target_top_layer M7
 # each level's outline, fixed at its RTL freeze
 set target_outlines {
   spurwing_dpd    {die {184.248 115.830} core {182.088 113.670}}
+  spurwing_dpd_eco1 {die {184.248 115.830} core {182.088 113.670}}
   spurwing_dpd_m3 {die {192.672 121.230} core {190.512 119.070}}
   spurwing_dpd_1g2 {die {191.376 120.420} core {189.216 118.260}}
 }

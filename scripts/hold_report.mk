@@ -53,9 +53,9 @@ test-hold-report:
 	  HOLD_FUNC_SDC=$(call hold_sdc,func) HOLD_SHIFT_SDC=$(call hold_sdc,shift) sh tests/hold_report/run.sh $(HOLD_TEST_DIR)
 
 # hold at FF in the flow's timing that the ECO's last round saw, against sign-off's at every end under 20 ps; the
-# ECO's floor must stand 2 ps over the largest loss. The metal-only change has no ECO stage, and its finish is timed.
+# ECO's floor must stand 2 ps over the largest loss
 HOLD_LOSS_DIR ?= build/$(DESIGN)/hold_loss
-HOLD_LOSS_STAGE ?= $(if $(filter spurwing_dpd_eco1,$(LEVEL)),12_finish,11_eco)
+HOLD_LOSS_STAGE ?= 11_eco
 HOLD_LOSS_SPEF ?= $(LAYOUT_DIR)/12_finish.spef
 HOLD_LOSS_SIGNOFF ?= build/signoff/$(DESIGN)/timing
 HOLD_LOSS_CEILING = 40
