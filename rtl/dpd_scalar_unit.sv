@@ -68,6 +68,7 @@ module dpd_scalar_unit #(
   logic        [3:0]  index_line [4];
   logic        [5:0]  shift_line [2];
   logic        [3:0]  first_line;
+  logic        [3:0]  stale_line;
 
   logic signed [37:0] error_sum_re;
   logic signed [37:0] error_sum_im;
@@ -305,10 +306,22 @@ module dpd_scalar_unit #(
 
   assign alpha = alpha_sum[47] ? 48'd0 : alpha_sum;
 
+  // Operations in flight at a clear, and the one issued with it, lose their right to set the flag, because they
+  // belong to the abandoned update and would set it again after the clear.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale_line <= '0;
+    end else if (clear_overflow) begin
+      stale_line <= '1;
+    end else begin
+      stale_line <= {stale_line[2:0], 1'b0};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || clear_overflow) begin
       overflow <= 1'b0;
-    end else if (valid_line[3]) begin
+    end else if (valid_line[3] && !stale_line[3]) begin
       if (code_line[3] == OP_GAIN && (clips18(shifted_re) || clips18(shifted_im))) begin
         overflow <= 1'b1;
       end

@@ -2,7 +2,7 @@ include tools/unit.mk
 
 UNIT_DIR ?= build/unit
 UNIT_TESTS = model datapath datapath_1g2 trainer trainer_1g2 depth3_1g2 ring ring_four_state capture regfile regfile_1g2 frame \
-  product
+  product scalar scalar_1g2
 
 # the specification's limit on the update interval, as the locked limits give it
 RLS_UPDATE_LIMIT ?= $(shell python3 -c 'import tomllib; \
@@ -95,3 +95,10 @@ PRODUCT_RTL ?= rtl/dpd_product_1g2.sv
 
 unit-test-product:
 	@$(call unit_test,product,OUT=$(UNIT_DIR)/product PRODUCT_RTL=$(PRODUCT_RTL) $(PRODUCT_UNIT_TEST),^four-state run: PRODUCT PASS$$)
+
+# the scalar unit's overflow flag against a P_REINIT at every offset of a clipping operation, on both units
+unit-test-scalar:
+	@$(call unit_test,scalar,OUT=$(UNIT_DIR)/scalar sh tests/scalar/run.sh,^BENCH PASS$$)
+
+unit-test-scalar_1g2:
+	@$(call unit_test,scalar_1g2,OUT=$(UNIT_DIR)/scalar_1g2 UNIT=dpd_scalar_unit_1g2 sh tests/scalar/run.sh,^BENCH PASS$$)
