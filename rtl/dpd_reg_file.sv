@@ -156,6 +156,7 @@ module dpd_reg_file #(
   // shadow set ownership
   logic [1:0] owner;
   logic       swap_pending;
+  logic       swap_queued;
   logic       swap_by_trainer;
   logic       swap_armed;
   logic       armed_by_trainer;
@@ -185,6 +186,7 @@ module dpd_reg_file #(
     if (rst) begin
       owner <= OWNER_NONE;
       swap_pending <= 1'b0;
+      swap_queued <= 1'b0;
       swap_by_trainer <= 1'b0;
       swap_armed <= 1'b0;
       armed_by_trainer <= 1'b0;
@@ -217,11 +219,18 @@ module dpd_reg_file #(
         swap_by_trainer <= 1'b1;
       end
 
+      // a host swap after the decision of an armed swap is kept for the frame start after it
+      if (host_swap && (swap_armed || (frame_ahead && swap_pending))) begin
+        swap_queued <= 1'b1;
+      end
+
       if (swap_now) begin
         active_set <= !active_set;
-        swap_pending <= 1'b0;
+        swap_pending <= swap_queued || host_swap;
+        swap_queued <= 1'b0;
         swap_armed <= 1'b0;
-        owner <= OWNER_NONE;
+        // a table write in this cycle reaches the banks after the swap, in the new shadow set, so the host keeps it
+        owner <= write_table ? OWNER_HOST : OWNER_NONE;
         refill_wait_low <= armed_by_trainer;
       end else if (trainer_abandon) begin
         // a refill given up by the trainer leaves the set with no owner and drops its swap

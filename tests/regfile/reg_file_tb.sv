@@ -54,6 +54,43 @@ module reg_file_tb;
 
   always #0.5 clk = !clk;
 
+  // frame timer, a decision every FRAME cycles from the first cycle out of reset and its frame start 8 cycles later
+  localparam int FRAME = 1024;
+
+  logic       frames_on = 1'b0;
+  int         case_cycle = 0;
+  logic [7:0] ahead_line = '0;
+  logic       frame_ahead;
+  logic       frame_start;
+  logic       apply_take;
+
+  assign frame_ahead = frames_on && (case_cycle % FRAME == 0);
+  assign frame_start = ahead_line[7];
+  assign apply_take = frame_ahead && apply_pending;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      case_cycle <= 0;
+      ahead_line <= '0;
+    end else begin
+      case_cycle <= case_cycle + 1;
+      ahead_line <= {ahead_line[6:0], frame_ahead};
+    end
+  end
+
+  // both table sets, written and read on the shadow side with the predistorter's timing
+  logic [27:0] table_sets [2][4][64];
+  logic [27:0] table_word = '0;
+  logic [27:0] tbl_rdata = '0;
+
+  always @(posedge clk) begin
+    if (tbl_we) begin
+      table_sets[!active_set][tbl_tap][tbl_addr] <= tbl_wdata;
+    end
+    table_word <= table_sets[!active_set][tbl_tap][tbl_addr];
+    tbl_rdata <= table_word;
+  end
+
   `REG_FILE #(
     .MEMORY_DEPTH (2)
   ) u_reg_file (
@@ -66,9 +103,9 @@ module reg_file_tb;
     .resp_valid          (resp_valid),
     .resp                (resp),
     .rdata               (rdata),
-    .frame_ahead         (1'b0),
-    .frame_start         (1'b0),
-    .apply_take          (1'b0),
+    .frame_ahead         (frame_ahead),
+    .frame_start         (frame_start),
+    .apply_take          (apply_take),
     .apply_pending       (apply_pending),
     .staged_freq_a       (staged_freq_a),
     .staged_freq_b       (staged_freq_b),
@@ -106,7 +143,7 @@ module reg_file_tb;
     .tbl_tap             (tbl_tap),
     .tbl_addr            (tbl_addr),
     .tbl_wdata           (tbl_wdata),
-    .tbl_rdata           (28'd0),
+    .tbl_rdata           (tbl_rdata),
     .train_busy          (1'b0),
     .overflow            (1'b0),
     .p_ready             (1'b1),
@@ -185,12 +222,227 @@ module reg_file_tb;
     '{16'h0025, 32'h0000_0000, 32'h0000_0003}
   };
 
-`ifdef REG_FILE_1G2
+  localparam logic [15:0] ADDR_CONTROL = 16'h0010;
   localparam logic [15:0] ADDR_COMMAND = 16'h0011;
   localparam logic [15:0] ADDR_STATUS = 16'h0012;
+  localparam logic [15:0] ADDR_FRAME_LENGTH = 16'h0013;
+  localparam logic [15:0] ADDR_NCO_A_FREQ = 16'h0020;
+  localparam logic [15:0] ADDR_TABLE_0_7 = 16'h1007;
+  localparam logic [15:0] ADDR_TABLE_0_8 = 16'h1008;
   localparam logic [31:0] APPLY = 32'h01;
   localparam logic [31:0] P_REINIT = 32'h02;
   localparam logic [31:0] HOST_SWAP = 32'h04;
+
+  // swaps and applies since the last reset, by the cycle in which the new set or the apply is seen
+  int          swap_cycles [$];
+  int          apply_cycles [$];
+  logic [31:0] applied_freq [$];
+  logic        active_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (!rst && active_set !== active_before) begin
+      swap_cycles.push_back(case_cycle);
+    end
+    if (!rst && apply_take) begin
+      apply_cycles.push_back(case_cycle);
+      applied_freq.push_back(staged_freq_a);
+    end
+    active_before = active_set;
+  end
+
+  task automatic restart(input logic with_frames);
+    rst = 1'b1;
+    frames_on = with_frames;
+    repeat (4) @(negedge clk);
+    swap_cycles.delete();
+    apply_cycles.delete();
+    applied_freq.delete();
+    rst = 1'b0;
+  endtask
+
+  // entries that tell the two sets apart
+  function automatic logic [27:0] entry(input int set, input int tap, input int bin);
+    return 28'((set + 1) << 24 | tap << 8 | bin);
+  endfunction
+
+  task automatic fill_tables();
+    for (int s = 0; s < 2; s++) begin
+      for (int t = 0; t < 4; t++) begin
+        for (int k = 0; k < 64; k++) begin
+          table_sets[s][t][k] = entry(s, t, k);
+        end
+      end
+    end
+  endtask
+
+  function automatic string cycle_name(input int offset);
+    if (offset == 0) begin
+      return "F";
+    end else if (offset < 0) begin
+      return $sformatf("F-%0d", -offset);
+    end
+    return $sformatf("F+%0d", offset);
+  endfunction
+
+  function automatic string cycle_list(input int cycles [$]);
+    string text = "";
+    foreach (cycles[i]) begin
+      text = {text, $sformatf(" %0d", cycles[i])};
+    end
+    return cycles.size() == 0 ? " none" : text;
+  endfunction
+
+  // returns at the falling edge before cycle `target`, so that the next access takes effect in that cycle
+  task automatic wait_for_cycle(input int target);
+    while (case_cycle < target - 1) begin
+      @(negedge clk);
+    end
+    if (case_cycle != target - 1) begin
+      errors++;
+      $display("ERROR cycle %0d had passed before its access", target);
+    end
+  endtask
+
+  task automatic write_at(input int target, input logic [15:0] address, input logic [31:0] data);
+    logic [1:0]  code;
+    logic [31:0] value;
+    wait_for_cycle(target);
+    access(1'b1, address, data, code, value);
+    checks++;
+    if (code != 2'b01) begin
+      errors++;
+      $display("ERROR write of %h to %h in cycle %0d answered with status %0d", data, address, target, code);
+    end
+  endtask
+
+  task automatic expect_status(input string what, input logic set, input logic swap_waiting,
+                               input logic apply_waiting, input logic [1:0] owner);
+    logic [1:0]  code;
+    logic [31:0] value;
+    access(1'b0, ADDR_STATUS, 32'h0, code, value);
+    checks++;
+    if (code != 2'b01 || value[0] !== set || value[1] !== swap_waiting || value[2] !== apply_waiting ||
+        value[7:6] !== owner) begin
+      errors++;
+      $display("ERROR %s: ACTIVE_SET %b SWAP_PENDING %b APPLY_PENDING %b SHADOW_OWNER %0d, expected %b %b %b %0d",
+               what, value[0], value[1], value[2], value[7:6], set, swap_waiting, apply_waiting, owner);
+    end
+  endtask
+
+  task automatic expect_cycles(input string what, input int seen [$], input int wanted [$]);
+    logic same;
+    same = seen.size() == wanted.size();
+    foreach (wanted[i]) begin
+      if (same && seen[i] != wanted[i]) begin
+        same = 1'b0;
+      end
+    end
+    checks++;
+    if (!same) begin
+      errors++;
+      $display("ERROR %s in cycles%s, expected%s", what, cycle_list(seen), cycle_list(wanted));
+    end
+  endtask
+
+  // a second HOST_SWAP with an APPLY, `offset` cycles from the frame start F of the first; from F - 8 on both wait
+  // for F + FRAME, and before F - 8 the swap joins the first
+  task automatic check_second_swap(input int offset);
+    string       what;
+    int          first_start;
+    int          second_start;
+    logic        waits;
+    logic [31:0] frequency;
+    int          wanted_swaps [$];
+    int          wanted_applies [$];
+
+    what = {"second swap in ", cycle_name(offset)};
+    first_start = FRAME + 8;
+    second_start = 2 * FRAME + 8;
+    waits = offset >= -8;
+    frequency = 32'h1357_9BDF + 32'(offset);
+
+    restart(1'b1);
+    fill_tables();
+    write_at(16, ADDR_CONTROL, 32'h1);
+    write_at(32, ADDR_FRAME_LENGTH, FRAME);
+    write_at(600, ADDR_COMMAND, HOST_SWAP);
+    write_at(700, ADDR_NCO_A_FREQ, frequency);
+    expect_status({what, ", before the decision"}, 1'b0, 1'b1, 1'b0, 2'd0);
+    write_at(first_start + offset, ADDR_COMMAND, APPLY | HOST_SWAP);
+
+    wait_for_cycle(first_start + 16);
+    expect_status({what, ", after F"}, 1'b1, waits, waits, 2'd0);
+    expect_read({what, ", shadow entry after F"}, ADDR_TABLE_0_7, 32'(entry(0, 0, 7)));
+
+    wait_for_cycle(second_start + 16);
+    expect_status({what, ", after F + FRAME"}, !waits, 1'b0, 1'b0, 2'd0);
+    expect_read({what, ", shadow entry after F + FRAME"}, ADDR_TABLE_0_7, 32'(entry(waits ? 1 : 0, 0, 7)));
+
+    wanted_swaps.push_back(first_start + 1);
+    if (waits) begin
+      wanted_swaps.push_back(second_start + 1);
+    end
+    wanted_applies.push_back(waits ? 2 * FRAME : FRAME);
+    expect_cycles({what, ": bank select changed"}, swap_cycles, wanted_swaps);
+    expect_cycles({what, ": APPLY taken"}, apply_cycles, wanted_applies);
+    checks++;
+    if (applied_freq.size() != 1 || applied_freq[0] !== frequency) begin
+      errors++;
+      $display("ERROR %s: NCO_A_FREQ applied as %h, expected %h", what, applied_freq.size() ? applied_freq[0] : 'x,
+               frequency);
+    end
+  endtask
+
+  // a host write to TABLE[0][7] `offset` cycles from the frame start F of a host swap; up to F - 1 it lands in the
+  // set that becomes active, which leaves no owner, and from F on in the new shadow set, which stays the host's
+  task automatic check_write_at_swap(input int offset, input logic host_owned);
+    string       what;
+    int          first_start;
+    logic        after;
+    logic [27:0] value;
+    int          wanted_swaps [$];
+
+    what = {"TABLE write in ", cycle_name(offset), host_owned ? " of the host's set" : " of a set with no owner"};
+    first_start = FRAME + 8;
+    after = offset >= 0;
+    value = 28'h0A5_C3E1 + 28'(offset);
+
+    restart(1'b1);
+    fill_tables();
+    write_at(16, ADDR_CONTROL, 32'h1);
+    if (host_owned) begin
+      write_at(500, ADDR_TABLE_0_8, 32'h0123_4567);
+    end
+    write_at(600, ADDR_COMMAND, HOST_SWAP);
+    expect_status({what, ", before F"}, 1'b0, 1'b1, 1'b0, host_owned ? 2'd2 : 2'd0);
+    write_at(first_start + offset, ADDR_TABLE_0_7, 32'(value));
+
+    wait_for_cycle(first_start + 16);
+    expect_status({what, ", after F"}, 1'b1, 1'b0, 1'b0, after ? 2'd2 : 2'd0);
+    expect_read({what, ", read back"}, ADDR_TABLE_0_7, 32'(after ? value : entry(0, 0, 7)));
+    checks++;
+    if (table_sets[0][0][7] !== (after ? value : entry(0, 0, 7)) ||
+        table_sets[1][0][7] !== (after ? entry(1, 0, 7) : value)) begin
+      errors++;
+      $display("ERROR %s: set 0 holds %h and set 1 holds %h, the write %h was to land in set %0d", what,
+               table_sets[0][0][7], table_sets[1][0][7], value, after ? 0 : 1);
+    end
+    wanted_swaps.push_back(first_start + 1);
+    expect_cycles({what, ": bank select changed"}, swap_cycles, wanted_swaps);
+
+    // the trainer's refill
+    refill_request = 1'b1;
+    repeat (4) @(negedge clk);
+    checks++;
+    if (refill_grant !== !after) begin
+      errors++;
+      $display("ERROR %s: refill grant %b, expected %b", what, refill_grant, !after);
+    end
+    refill_request = 1'b0;
+    repeat (4) @(negedge clk);
+  endtask
+
+`ifdef REG_FILE_1G2
   localparam logic [31:0] MUTE = 32'h08;
   localparam logic [31:0] UNMUTE = 32'h10;
 
@@ -398,6 +650,18 @@ module reg_file_tb;
       errors++;
       $display("ERROR trainer parameters %h %h", train_param[3], train_param[4]);
     end
+
+    // a second swap around the frame start of the first
+    for (int offset = -9; offset <= 1; offset++) begin
+      check_second_swap(offset);
+    end
+
+    // a host table write around the frame start of a host swap
+    for (int offset = -1; offset <= 1; offset++) begin
+      check_write_at_swap(offset, 1'b1);
+      check_write_at_swap(offset, 1'b0);
+    end
+    restart(1'b0);
 
 `ifdef REG_FILE_1G2
     check_mute();
