@@ -107,6 +107,8 @@ module dpd_reg_bridge (
   end
 
   // clk_dp side
+  // The held response and data have no reset. A clk_dp reset drops the acknowledge, and the ring side can still take
+  // these words for two clk_ring cycles after that, so they must stay as they were.
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
       dp_state <= DP_IDLE;
@@ -115,8 +117,6 @@ module dpd_reg_bridge (
       dp_addr <= '0;
       dp_wdata <= '0;
       dp_ack <= 1'b0;
-      dp_held_resp <= 2'b00;
-      dp_held_rdata <= '0;
     end else begin
       dp_req <= 1'b0;
       case (dp_state)

@@ -95,17 +95,13 @@ module dpd_ring_node (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rx_slot <= 1'b0;
       rx_execute <= 1'b0;
       rx_command <= 8'h00;
       rx_addr <= 16'h0000;
       rx_wdata <= 32'h0;
     end else if (in_frame) begin
       case (rx_count)
-        4'd0: begin
-          rx_slot <= !rx_slot;
-          rx_execute <= (in_data == 8'h00);
-        end
+        4'd0: rx_execute <= (in_data == 8'h00);
         4'd1: rx_command <= in_data;
         4'd2: rx_addr[15:8] <= in_data;
         4'd3: rx_addr[7:0] <= in_data;
@@ -187,18 +183,45 @@ module dpd_ring_node (
     end
   end
 
-  // results, one slot for each of two packets in flight
+  // results, one slot for each of two executed packets in flight
   logic [1:0]  result_code [2];
   logic [31:0] result_data [2];
   logic        result_fill [2];
   logic        result_read [2];
   logic        transfer_slot;
+  logic        transfer_wanted;
+  logic        rx_malformed;
+
+  // Only an executed packet moves on to the other slot. A run that is not executed, a short one among them, reuses
+  // the free slot, so it never clears the slot of a packet whose data and status bytes are still in the pipeline.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_slot <= 1'b0;
+    end else if (rx_end && rx_execute) begin
+      rx_slot <= !rx_slot;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       transfer_slot <= 1'b0;
     end else if (bridge_start) begin
       transfer_slot <= rx_slot;
+    end
+  end
+
+  // A read started by a run that then ends malformed is not executed, so its answer is dropped, or it would land in
+  // the free slot after the next run has cleared it. An answer still owed to the last executed packet is for the
+  // other slot and is kept.
+  assign rx_malformed = !in_frame && (rx_count != 4'd0) && !rx_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      transfer_wanted <= 1'b0;
+    end else if (bridge_start) begin
+      transfer_wanted <= 1'b1;
+    end else if (bridge_done || (rx_malformed && (transfer_slot == rx_slot))) begin
+      transfer_wanted <= 1'b0;
     end
   end
 
@@ -212,10 +235,10 @@ module dpd_ring_node (
       end
     end else begin
       if (rx_first) begin
-        result_fill[!rx_slot] <= 1'b0;
-        result_read[!rx_slot] <= 1'b0;
-        result_code[!rx_slot] <= RESULT_REFUSED;
-        result_data[!rx_slot] <= 32'h0;
+        result_fill[rx_slot] <= 1'b0;
+        result_read[rx_slot] <= 1'b0;
+        result_code[rx_slot] <= RESULT_REFUSED;
+        result_data[rx_slot] <= 32'h0;
       end
 
       if (read_local) begin
@@ -236,7 +259,7 @@ module dpd_ring_node (
         result_read[rx_slot] <= is_read;
       end
 
-      if (bridge_done) begin
+      if (bridge_done && transfer_wanted) begin
         result_code[transfer_slot] <= (bridge_resp == 2'b00) ? RESULT_REFUSED : bridge_resp;
         result_data[transfer_slot] <= (bridge_resp == RESULT_DONE) ? bridge_rdata : 32'h0;
       end
@@ -260,7 +283,8 @@ module dpd_ring_node (
       if (tx_count != 4'd15) begin
         tx_count <= tx_count + 4'd1;
       end
-      if (tx_count == 4'd0) begin
+      // next slot once an executed packet's status has left
+      if (fill_status) begin
         tx_slot <= !tx_slot;
       end
     end

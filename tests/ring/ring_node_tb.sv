@@ -154,9 +154,12 @@ module ring_node_tb;
     end
   end
 
+  // the first 100 errors are printed, all are counted
   task automatic fail(input string what);
     errors++;
-    $display("ERROR %s", what);
+    if (errors <= 100) begin
+      $display("ERROR %s", what);
+    end
   endtask
 
   task automatic check_byte(input string what, input logic [7:0] seen, input logic [7:0] wanted);
@@ -219,6 +222,12 @@ module ring_node_tb;
     make_packet(hop, command, addr, data);
     send_run(packet, first_cycle);
     receive_run(first_cycle, 9, bytes);
+    check_packet(what, bytes, hop_out, command, addr, data_out, status);
+  endtask
+
+  task automatic check_packet(input string what, input logic [7:0] bytes [$], input logic [7:0] hop_out,
+                              input logic [7:0] command, input logic [15:0] addr, input logic [31:0] data_out,
+                              input logic [7:0] status);
     if (bytes.size() != 9) begin
       return;
     end
@@ -263,6 +272,163 @@ module ring_node_tb;
   localparam logic [7:0] NONE = 8'h03;
 
   int writes_before [NODES];
+
+  // one {frame, data} word a cycle, then idle; the first word is captured at the next edge
+  task automatic send_words(input logic [8:0] words [$], output int first_cycle);
+    @(negedge clk_ring);
+    first_cycle = ring_cycle;
+    foreach (words[i]) begin
+      {host_frame, host_data} = words[i];
+      @(negedge clk_ring);
+    end
+    host_data = 8'h00;
+    host_frame = 1'b0;
+  endtask
+
+  task automatic add_run(inout logic [8:0] words [$], input logic [7:0] bytes [$]);
+    foreach (bytes[i]) begin
+      words.push_back({1'b1, bytes[i]});
+    end
+  endtask
+
+  task automatic add_idle(inout logic [8:0] words [$], input int cycles);
+    repeat (cycles) words.push_back(9'h000);
+  endtask
+
+  // hop count after every node of the ring
+  function automatic logic [7:0] hop_after_ring(input logic [7:0] hop);
+    for (int n = 0; n < NODES; n++) begin
+      hop = (hop == 8'h00) ? 8'hFF : hop - 8'd1;
+    end
+    return hop;
+  endfunction
+
+  // a run that is not a packet: first byte under the hop rule, the rest as sent
+  task automatic check_forwarded(input string what, input logic [7:0] bytes [$], input logic [7:0] sent [$]);
+    if (bytes.size() != sent.size()) begin
+      return;
+    end
+    check_byte({what, " hop count"}, bytes[0], hop_after_ring(sent[0]));
+    for (int i = 1; i < sent.size(); i++) begin
+      check_byte($sformatf("%s byte %0d", what, i), bytes[i], sent[i]);
+    end
+  endtask
+
+  // Sweep case: a packet executed by node target, a run of run_length bytes, then a read by the same node. The run
+  // is the start of a read of 0x0016 by that node, so from 5 bytes on it starts a read through the bridge, and at
+  // 9 bytes it is a packet itself. Kinds: 0 writes RING_SCRATCH, 1 writes 0x0013, 2 reads RING_SCRATCH, 3 reads
+  // 0x0014.
+  logic [31:0] scratch [NODES];
+  int          sweep_cases = 0;
+  int          sweep_failed = 0;
+  int          sweep_failed_short = 0;
+
+  task automatic packet_run_packet(input int kind, input int target, input int run_length, input int idle_before,
+                                   input int idle_after);
+    string       what;
+    int          errors_before;
+    int          first_cycle;
+    logic [8:0]  words [$];
+    logic [7:0]  first [$];
+    logic [7:0]  run [$];
+    logic [7:0]  second [$];
+    logic [7:0]  bytes [$];
+    logic [7:0]  command;
+    logic [15:0] addr;
+    logic [31:0] value;
+    logic [31:0] first_out;
+    logic [31:0] second_value;
+    logic [7:0]  second_status;
+
+    what = $sformatf("kind %0d node %0d run %0d idle %0d+%0d", kind, target, run_length, idle_before, idle_after);
+    errors_before = errors;
+    sweep_cases++;
+    value = 32'h4DBC_0000 + sweep_cases;
+    command = (kind < 2) ? WRITE : READ;
+    addr = (kind == 1) ? 16'h0013 : (kind == 3) ? 16'h0014 : 16'h0001;
+    case (kind)
+      0: first_out = value;
+      1: first_out = value;
+      2: first_out = scratch[target];
+      default: first_out = dp_space[target][4];
+    endcase
+    make_packet(8'(target), command, addr, (kind < 2) ? value : 32'h0);
+    first = packet;
+    make_packet(8'(target), READ, 16'h0016, 32'h0);
+    for (int i = 0; i < run_length; i++) begin
+      run.push_back((i < 9) ? packet[i] : 8'h5A);
+    end
+    make_packet(8'(target), READ, 16'h0015, 32'h0);
+    second = packet;
+
+    add_run(words, first);
+    add_idle(words, idle_before);
+    add_run(words, run);
+    add_idle(words, idle_after);
+    add_run(words, second);
+    send_words(words, first_cycle);
+
+    receive_run(first_cycle, 9, bytes);
+    check_packet({what, " first"}, bytes, hop_after_ring(8'(target)), command, addr, first_out, DONE);
+    receive_run(first_cycle + 9 + idle_before, run_length, bytes);
+    if (run_length == 9) begin
+      check_packet({what, " run"}, bytes, hop_after_ring(8'(target)), READ, 16'h0016, dp_space[target][6], DONE);
+    end else begin
+      check_forwarded({what, " run"}, bytes, run);
+    end
+
+    // a malformed read ahead of it may leave the bridge busy, and then a refusal is allowed
+    receive_run(first_cycle + 9 + idle_before + run_length + idle_after, 9, bytes);
+    second_value = dp_space[target][5];
+    second_status = DONE;
+    if (run_length >= 5 && run_length <= 8 && bytes.size() == 9 && bytes[8] === REFUSED) begin
+      second_value = 32'h0;
+      second_status = REFUSED;
+    end
+    check_packet({what, " second"}, bytes, hop_after_ring(8'(target)), READ, 16'h0015, second_value,
+                 second_status);
+
+    if (kind == 0) begin
+      scratch[target] = value;
+    end
+    checks++;
+    if (kind == 1 && dp_space[target][3] != value) begin
+      fail({what, ": the write of 0x0013 was not done"});
+    end
+    if (errors != errors_before) begin
+      sweep_failed++;
+      if (run_length <= 3) begin
+        sweep_failed_short++;
+      end
+    end
+    gap(2);
+  endtask
+
+  // the clk_dp side's held answer must not move while its acknowledge can still be seen on clk_ring
+  for (genvar n = 0; n < NODES; n++) begin : g_hold_check
+    logic        ack_seen;
+    logic [1:0]  resp_before;
+    logic [31:0] rdata_before;
+
+    always @(posedge clk_dp) begin
+      if (ack_seen === 1'b1 && (g_node[n].u_bridge.dp_held_resp !== resp_before
+                                || g_node[n].u_bridge.dp_held_rdata !== rdata_before)) begin
+        fail($sformatf("node %0d: held answer changed from %b 0x%08h to %b 0x%08h with the acknowledge up at %0t",
+                       n, resp_before, rdata_before, g_node[n].u_bridge.dp_held_resp,
+                       g_node[n].u_bridge.dp_held_rdata, $realtime));
+      end
+      ack_seen <= g_node[n].u_bridge.dp_ack || g_node[n].u_bridge.u_ack_sync.sync_stage_1
+                  || g_node[n].u_bridge.ring_ack;
+      resp_before <= g_node[n].u_bridge.dp_held_resp;
+      rdata_before <= g_node[n].u_bridge.dp_held_rdata;
+    end
+
+    always @(posedge clk_ring) begin
+      if (g_node[n].bridge_done === 1'b1 && $isunknown({g_node[n].bridge_resp, g_node[n].bridge_rdata})) begin
+        fail($sformatf("node %0d: the ring side took an unknown answer at %0t", n, $realtime));
+      end
+    end
+  end
 
   initial begin
     rst_dp[0] = 1'b1;
@@ -443,6 +609,129 @@ module ring_node_tb;
       access("scratch after the reset end", 8'h00, READ, 16'h0001, 32'h0, 8'hFE, 32'hC0DE_0002, DONE);
     end
 
+    // write, idle, one frame-high byte, idle, next packet: the write still leaves with its status
+    begin
+      int          first_cycle;
+      logic [8:0]  words [$];
+      logic [7:0]  write_packet [$];
+      logic [7:0]  one_byte [$];
+      logic [7:0]  read_packet [$];
+      logic [7:0]  bytes [$];
+      gap(4);
+      make_packet(8'h00, WRITE, 16'h0001, 32'h4DBC_0AED);
+      write_packet = packet;
+      one_byte.push_back(8'h00);
+      make_packet(8'h03, READ, 16'h0001, 32'h0);
+      read_packet = packet;
+      add_run(words, write_packet);
+      add_idle(words, 1);
+      add_run(words, one_byte);
+      add_idle(words, 1);
+      add_run(words, read_packet);
+      send_words(words, first_cycle);
+      receive_run(first_cycle, 9, bytes);
+      check_packet("write ahead of a one-byte run", bytes, 8'hFE, WRITE, 16'h0001, 32'h4DBC_0AED, DONE);
+      receive_run(first_cycle + 10, 1, bytes);
+      check_forwarded("one-byte run", bytes, one_byte);
+      receive_run(first_cycle + 12, 9, bytes);
+      check_packet("read behind a one-byte run", bytes, 8'h01, READ, 16'h0001, 32'h0, 8'h00);
+      access("scratch after the one-byte run", 8'h00, READ, 16'h0001, 32'h0, 8'hFE, 32'h4DBC_0AED, DONE);
+    end
+
+    // runs of 1 to 15 bytes between two packets, for each kind of first packet and each node
+    access("scratch write node 0", 8'h00, WRITE, 16'h0001, 32'h5C00_0000, 8'hFE, 32'h5C00_0000, DONE);
+    access("scratch write node 1", 8'h01, WRITE, 16'h0001, 32'h5C00_0001, 8'hFF, 32'h5C00_0001, DONE);
+    scratch[0] = 32'h5C00_0000;
+    scratch[1] = 32'h5C00_0001;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int target = 0; target < NODES; target++) begin
+        for (int run_length = 1; run_length <= 15; run_length++) begin
+          for (int idle_before = 1; idle_before <= 3; idle_before++) begin
+            for (int idle_after = 1; idle_after <= 3; idle_after++) begin
+              packet_run_packet(kind, target, run_length, idle_before, idle_after);
+            end
+          end
+        end
+      end
+    end
+    $display("short run sweep: %0d of %0d cases failed, %0d of them with runs of 1 to 3 bytes", sweep_failed,
+             sweep_cases, sweep_failed_short);
+
+    // clk_dp reset while a read's acknowledge is up, 0 to 2 clk_ring edges after it rose
+    for (int delay = 0; delay < 3; delay++) begin
+      int          first_cycle;
+      logic [7:0]  bytes [$];
+      logic [31:0] value;
+      logic [7:0]  status;
+      make_packet(8'h00, READ, 16'h0018, 32'h0);
+      fork
+        send_run(packet, first_cycle);
+        begin
+          @(posedge g_node[0].u_bridge.dp_ack);
+          repeat (delay) @(posedge clk_ring);
+          @(negedge clk_dp);
+          rst_dp[0] = 1'b1;
+        end
+      join
+      receive_run(first_cycle, 9, bytes);
+      value = dp_space[0][8];
+      status = DONE;
+      if (bytes.size() == 9 && bytes[8] === REFUSED) begin
+        value = 32'h0;
+        status = REFUSED;
+      end
+      check_packet($sformatf("read under a clk_dp reset %0d edges after its acknowledge", delay), bytes, 8'hFE,
+                   READ, 16'h0018, value, status);
+      gap(8);
+      @(posedge clk_dp);
+      rst_dp[0] = 1'b0;
+      gap(4);
+      access("first read after a reset under the acknowledge", 8'h00, READ, 16'h0018, 32'h0, 8'hFE, dp_space[0][8],
+             DONE);
+    end
+
+    // A malformed read is answered after the next packet has cleared its slot, and that packet is refused by a
+    // clk_dp reset. The packet must not leave with the malformed read's answer.
+    begin
+      int          first_cycle;
+      logic [8:0]  words [$];
+      logic [7:0]  run [$];
+      logic [7:0]  bytes [$];
+      logic [31:0] value;
+      logic [7:0]  status;
+      make_packet(8'h00, READ, 16'h0016, 32'h0);
+      for (int i = 0; i < 5; i++) begin
+        run.push_back(packet[i]);
+      end
+      add_run(words, run);
+      add_idle(words, 1);
+      make_packet(8'h00, READ, 16'h0015, 32'h0);
+      add_run(words, packet);
+      fork
+        send_words(words, first_cycle);
+        begin
+          @(posedge g_node[0].u_bridge.dp_ack);
+          @(posedge clk_ring);
+          @(negedge clk_dp);
+          rst_dp[0] = 1'b1;
+        end
+      join
+      receive_run(first_cycle, 5, bytes);
+      check_forwarded("malformed read ahead of a reset", bytes, run);
+      receive_run(first_cycle + 6, 9, bytes);
+      value = dp_space[0][5];
+      status = DONE;
+      if (bytes.size() == 9 && bytes[8] === REFUSED) begin
+        value = 32'h0;
+        status = REFUSED;
+      end
+      check_packet("read behind a malformed read in a clk_dp reset", bytes, 8'hFE, READ, 16'h0015, value, status);
+      gap(8);
+      @(posedge clk_dp);
+      rst_dp[0] = 1'b0;
+      gap(4);
+    end
+
     gap(4);
     if (errors == 0) begin
       $display("%0d passed, 0 failed", checks);
@@ -456,7 +745,7 @@ module ring_node_tb;
   end
 
   initial begin
-    #200000;
+    #2000000;
     $display("ERROR watchdog");
     $display("BENCH FAIL");
     $fatal(1, "ring node test timed out");
