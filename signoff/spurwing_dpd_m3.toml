@@ -127,7 +127,7 @@ reason = "held by the ring side while its request is up, and taken on clk_dp onl
 [[crossing]]
 scheme = "qualified"
 from = ["u_engine.u_reg_bridge.dp_held_resp", "u_engine.u_reg_bridge.dp_held_rdata"]
-reason = "held by the clk_dp side while its acknowledge is up, and taken on clk_ring only after the synchronized acknowledge"
+reason = "held by the clk_dp side, with no reset, from its acknowledge until the next request, which the ring side raises only after it has seen the acknowledge fall; taken on clk_ring only after the synchronized acknowledge"
 
 [power]
 workload = "test=workload"
