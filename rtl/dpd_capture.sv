@@ -11,6 +11,7 @@ module dpd_capture (
   input  logic         ref_valid,
 
   input  logic         cap_start,
+  input  logic         cap_abandon,
   input  logic [11:0]  capture_offset,
   input  logic [9:0]   loop_delay,
   output logic         cap_done,
@@ -101,6 +102,9 @@ module dpd_capture (
         end else if (cap_start) begin
           cap_failed <= 1'b1;
         end
+      end else if (cap_abandon) begin
+        capture_request <= 1'b0;
+        capture_state <= CAPTURE_IDLE;
       end else if (capture_abort) begin
         capture_request <= 1'b0;
         cap_failed <= 1'b1;
@@ -154,7 +158,7 @@ module dpd_capture (
       ref_state <= REF_WAIT;
       ref_wait <= capture_offset;
       ref_complete <= 1'b0;
-    end else if (capture_abort) begin
+    end else if (capture_abort || cap_abandon) begin
       ref_state <= REF_IDLE;
     end else begin
       case (ref_state)

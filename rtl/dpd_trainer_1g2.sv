@@ -12,8 +12,10 @@ module dpd_trainer_1g2 #(
   input  logic       [31:0] loop_gain,
   input  logic       [1:0]  decimation_phase,
   output logic              cap_start,
+  output logic              cap_abandon,
   input  logic              cap_done,
   input  logic              cap_failed,
+  input  logic              lb_running,
   output logic              ref_rd_en,
   output logic       [6:0]  ref_rd_addr,
   input  logic       [63:0] ref_rd_data,
@@ -196,8 +198,11 @@ module dpd_trainer_1g2 #(
   );
 
   assign datapath_busy = lane0_busy || lane1_busy || scalar_busy;
-  assign cap_start = state == IDLE && frame_start && train_enable && !overflow && p_ready;
+  assign cap_start = state == IDLE && frame_start && train_enable && lb_running && !overflow && p_ready && !p_reinit;
   assign busy = state != IDLE && state != INIT;
+
+  // P_REINIT ends the cycle, and the capture unit drops the capture in progress
+  assign cap_abandon = state == CAPTURE && p_reinit;
 
   // training cycle
   always_ff @(posedge gated_clk) begin

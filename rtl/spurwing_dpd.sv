@@ -267,6 +267,7 @@ module spurwing_dpd #(
 
   // capture
   logic         cap_start;
+  logic         cap_abandon;
   logic         cap_done;
   logic         cap_failed;
   logic         ref_rd_en;
@@ -289,6 +290,7 @@ module spurwing_dpd #(
     .ref_sample     (ref_sample),
     .ref_valid      (ref_valid),
     .cap_start      (cap_start),
+    .cap_abandon    (cap_abandon),
     .capture_offset (capture_offset),
     .loop_delay     (loop_delay),
     .cap_done       (cap_done),
@@ -334,8 +336,10 @@ module spurwing_dpd #(
     .loop_gain           (loop_gain),
     .decimation_phase    (decimation_phase),
     .cap_start           (cap_start),
+    .cap_abandon         (cap_abandon),
     .cap_done            (cap_done),
     .cap_failed          (cap_failed),
+    .lb_running          (lb_running),
     .ref_rd_en           (ref_rd_en),
     .ref_rd_addr         (ref_rd_addr),
     .ref_rd_data         (ref_rd_data),

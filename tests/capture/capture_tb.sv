@@ -28,6 +28,7 @@ module capture_tb;
   logic        lb_valid;
   logic [31:0] ref_sample;
   logic        cap_start = 1'b0;
+  logic        cap_abandon = 1'b0;
   logic [11:0] capture_offset = 12'd0;
   logic [9:0]  loop_delay = 10'd0;
   logic        cap_done;
@@ -79,6 +80,7 @@ module capture_tb;
     .ref_sample     (ref_sample),
     .ref_valid      (dp_cycle[1]),
     .cap_start      (cap_start),
+    .cap_abandon    (cap_abandon),
     .capture_offset (capture_offset),
     .loop_delay     (loop_delay),
     .cap_done       (cap_done),
@@ -121,6 +123,15 @@ module capture_tb;
     @(posedge clk_dp);
     #0.1;
     cap_start = 1'b0;
+  endtask
+
+  task automatic abandon_capture();
+    @(posedge clk_dp);
+    #0.1;
+    cap_abandon = 1'b1;
+    @(posedge clk_dp);
+    #0.1;
+    cap_abandon = 1'b0;
   endtask
 
   task automatic wait_done(input int limit);
@@ -224,6 +235,43 @@ module capture_tb;
     check("second capture done", 64'(done_count), 64'(3));
     check_contents("offset", frame);
 
+    // abandoned during its loopback capture, then a new one that starts before the old would have ended; the
+    // clk_lb side must drop the old walk, so the new capture holds its own words
+    capture_offset = 12'd40;
+    loop_delay = 10'd72;
+    repeat (20) @(posedge clk_dp);
+    start_capture(frame);
+    repeat (190) @(posedge clk_dp);
+    abandon_capture();
+    repeat (40) @(posedge clk_dp);
+    check("abandoned capture not done", 64'(done_count), 64'(3));
+    check("abandoned capture not failed", 64'(failed_count), 64'(0));
+    start_capture(frame);
+    wait_done(2000);
+    check("capture after an abandoned one done", 64'(done_count), 64'(4));
+    check_contents("after abandon in the loopback walk", frame);
+
+    // abandoned after the clk_lb side completed and before the reference walk did
+    capture_offset = 12'd300;
+    loop_delay = 10'd0;
+    repeat (20) @(posedge clk_dp);
+    start_capture(frame);
+    repeat (400) @(posedge clk_dp);
+    abandon_capture();
+    repeat (20) @(posedge clk_dp);
+    check("capture abandoned after its loopback walk not done", 64'(done_count), 64'(4));
+    start_capture(frame);
+    wait_done(2000);
+    check("capture after one abandoned in its reference walk done", 64'(done_count), 64'(5));
+    checks++;
+    if (done_cycle < frame + 300 + 256) begin
+      fail($sformatf("capture after one abandoned in its reference walk ended at cycle %0d, %0d after its start",
+                     done_cycle, done_cycle - frame));
+    end
+    check_contents("after abandon in the reference walk", frame);
+    capture_offset = 12'd37;
+    loop_delay = 10'd5;
+
     // rst_lb_n alone in mid-capture fails the cycle, and the next capture works
     repeat (20) @(posedge clk_dp);
     start_capture(frame);
@@ -231,14 +279,14 @@ module capture_tb;
     rst_lb = 1'b1;
     wait_done(2000);
     check("capture cut by clk_lb reset failed", 64'(failed_count), 64'(1));
-    check("capture cut by clk_lb reset not done", 64'(done_count), 64'(3));
+    check("capture cut by clk_lb reset not done", 64'(done_count), 64'(5));
     check("clk_lb seen in reset", 64'(lb_running), 64'(0));
     repeat (32) @(posedge clk_dp);
     rst_lb = 1'b0;
     repeat (10) @(posedge clk_dp);
     start_capture(frame);
     wait_done(2000);
-    check("capture after clk_lb reset done", 64'(done_count), 64'(4));
+    check("capture after clk_lb reset done", 64'(done_count), 64'(6));
     check_contents("after clk_lb reset", frame);
 
     // a start while clk_lb is in reset fails at once
@@ -248,7 +296,7 @@ module capture_tb;
     repeat (4) @(posedge clk_dp);
     check("start against clk_lb reset failed", 64'(failed_count), 64'(2));
 
-    check("capture requests seen", 64'(requests), 64'(6));
+    check("capture requests seen", 64'(requests), 64'(10));
 
     if (errors == 0) begin
       $display("%0d passed, 0 failed", checks);

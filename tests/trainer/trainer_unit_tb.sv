@@ -21,7 +21,9 @@ module trainer_unit_tb;
   logic       [31:0] loop_gain = '0;
   logic       [1:0]  decimation_phase = '0;
   logic              cap_start;
+  logic              cap_abandon;
   logic              cap_done = 1'b0;
+  logic              lb_running = 1'b1;
   logic              ref_rd_en;
   logic       [6:0]  ref_rd_addr;
   logic       [63:0] ref_rd_data;
@@ -82,8 +84,10 @@ module trainer_unit_tb;
     .loop_gain           (loop_gain),
     .decimation_phase    (decimation_phase),
     .cap_start           (cap_start),
+    .cap_abandon         (cap_abandon),
     .cap_done            (cap_done),
     .cap_failed          (1'b0),
+    .lb_running          (lb_running),
     .ref_rd_en           (ref_rd_en),
     .ref_rd_addr         (ref_rd_addr),
     .ref_rd_data         (ref_rd_data),
@@ -302,6 +306,72 @@ module trainer_unit_tb;
              update_interval_max, train_count, overflow);
   endtask
 
+  // no capture starts while clk_lb is in reset or with P_REINIT, and UPDATE_COUNT keeps its value until one does;
+  // P_REINIT during a capture tells the capture unit to drop it
+  task automatic capture_conditions();
+    logic [8:0] count_before;
+    count_before = update_count;
+    train_enable = 1'b1;
+    @(negedge clk);
+    frame_start = 1'b1;
+    p_reinit = 1'b1;
+    #0.1;
+    if (cap_start) begin
+      $display("ERROR capture start in the cycle of P_REINIT");
+      errors++;
+    end
+    @(negedge clk);
+    p_reinit = 1'b0;
+    frame_start = 1'b0;
+    wait (p_ready);
+    @(negedge clk);
+    lb_running = 1'b0;
+    frame_start = 1'b1;
+    #0.1;
+    if (cap_start) begin
+      $display("ERROR capture start while clk_lb is in reset");
+      errors++;
+    end
+    @(negedge clk);
+    frame_start = 1'b0;
+    lb_running = 1'b1;
+    @(negedge clk);
+    if (update_count != count_before || busy) begin
+      $display("ERROR UPDATE_COUNT %0d and busy %0d after frame starts without a capture, expected %0d and 0",
+               update_count, busy, count_before);
+      errors++;
+    end
+    @(negedge clk);
+    frame_start = 1'b1;
+    #0.1;
+    if (!cap_start || cap_abandon) begin
+      $display("ERROR no capture start once clk_lb runs and P is ready");
+      errors++;
+    end
+    @(negedge clk);
+    frame_start = 1'b0;
+    repeat (50) @(negedge clk);
+    p_reinit = 1'b1;
+    #0.1;
+    if (!cap_abandon) begin
+      $display("ERROR no cap_abandon with P_REINIT during the capture");
+      errors++;
+    end
+    @(negedge clk);
+    p_reinit = 1'b0;
+    #0.1;
+    if (cap_abandon) begin
+      $display("ERROR cap_abandon after P_REINIT");
+      errors++;
+    end
+    wait (p_ready);
+    @(negedge clk);
+    if (busy) begin
+      $display("ERROR trainer busy after P_REINIT during the capture");
+      errors++;
+    end
+  endtask
+
   initial begin
     int init_cycles;
     if (!$value$plusargs("vectors=%s", folder)) begin
@@ -330,6 +400,7 @@ module trainer_unit_tb;
       $error("overflow set");
       errors++;
     end
+    capture_conditions();
 
     // rst_dp_n after training: P_READY stays low through the reset and the P initialization that follows
     @(negedge clk);
