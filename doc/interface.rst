@@ -222,9 +222,10 @@ port of that domain accepts a transfer:
        affected.
    * - ``rst_ring_n``
      - 4 ``clk_ring`` cycles
-     - The ring input is ignored and ``ring_out_frame`` is 0. A register access that has been passed to the clk_dp side
-       completes there, and its response is dropped. After the reset a packet is accepted only from its first byte, so
-       a packet that was in flight when the reset ended is dropped and is not forwarded.
+     - The ring input is ignored and ``ring_out_frame`` is 0 from the third ``clk_ring`` edge after the pin falls. A
+       register access that has been passed to the clk_dp side completes there, and its response is dropped. After the
+       reset a packet is accepted only from its first byte, so a packet that was in flight when the reset ended is
+       dropped and is not forwarded.
 
 Each length covers the synchronizer, the clock gates, which are held open while their domain is in reset, and the
 handshakes that the reset must clear:
@@ -269,7 +270,8 @@ toggle changes at every ``clk_lb`` edge, ``clk_lb`` is seen running in every cyc
 exactly when it is coincident. The two views part only while the toggle stands still. After its last change at ``E``,
 cycle ``E + 4`` is coincident but is not seen so, and ``clk_lb`` is seen running up to cycle ``E + 5`` and in reset from
 cycle ``E + 6``. When the toggle starts again with a change at ``S``, cycles ``S`` and ``S + 1`` are still seen in
-reset, and from cycle ``S + 2`` on the views agree.
+reset, and from cycle ``S + 2`` on the views agree. After a stop, ``clk_lb`` may start again on either set of
+alternate ``clk_dp`` edges, and the frames realign to it.
 
 Data path
 ---------
@@ -370,11 +372,11 @@ At a frame start, in this order of priority:
 NCO and alignment settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Writes to ``NCO_A_FREQ``, ``NCO_B_FREQ``, ``ALIGN_DELAY`` and ``PHASE_CLEAR`` go to holding registers and change
-nothing by themselves. A write of 1 to ``COMMAND.APPLY`` marks them as complete. At the first frame start after it,
-and at no other frame start, all of them take effect together, and ``PHASE_CLEAR`` returns to 0. Writes that arrive
-between ``APPLY`` and that frame start are held for the next ``APPLY``. ``STATUS.APPLY_PENDING`` shows that an
-``APPLY`` is waiting.
+Writes to ``NCO_A_FREQ``, ``NCO_B_FREQ``, ``ALIGN_DELAY`` and ``PHASE_CLEAR`` go to holding registers and change nothing
+by themselves. A write of 1 to ``COMMAND.APPLY`` marks them as complete. At the first frame start after it, and at no
+other frame start, all of them take effect together, and ``PHASE_CLEAR`` returns to 0, unless it was written after the
+``APPLY``. Writes that arrive between ``APPLY`` and that frame start are held for the next ``APPLY``.
+``STATUS.APPLY_PENDING`` shows that an ``APPLY`` is waiting.
 
 Let ``F`` be the frame-start cycle at which an apply takes effect. The held values are those that stood when the
 ``APPLY`` took effect in the clk_dp domain, and ``NCO_X_START`` is taken as it stands in the decision cycle ``F - 8``.
@@ -416,7 +418,8 @@ least one cycle between packets.
 
 A run of frame-high bytes that is not exactly nine long is a truncated or malformed packet. It is not executed. Its
 first byte is forwarded under the hop rule below, because the length of a run is known only after that byte has
-left, and the other bytes are forwarded as received.
+left, and the other bytes are forwarded as received. Such a run never changes the status or data bytes of the packets
+around it.
 
 Forwarding
 ~~~~~~~~~~
@@ -442,7 +445,8 @@ driven on ``ring_out_data`` and ``ring_out_frame`` during cycle ``e + 8``. Betwe
      - done
    * - 0x02
      - refused: the target domain is in reset, the register bridge is busy, or the table set belongs to the other
-       writer; a refused write changes nothing and a refused read returns 0
+       writer; a refused write changes nothing and a refused read returns 0. While ``rst_dp_n`` is asserted, 0x0003
+       to 0x000F return 0x03 and every address from 0x0010 up, listed or not, returns 0x02.
    * - 0x03
      - no such register or command; nothing changes and a read returns 0
 
@@ -463,7 +467,9 @@ Ordering
   side answers every access 4 ``clk_dp`` cycles after it sees the request, so with one idle byte between packets
   the bridge is free again before the next packet's access starts.
 * A write that meets the start of a ``rst_dp_n`` reset can return 0x01 or 0x02. In both cases the reset clears its
-  effect.
+  effect. A read that meets it returns 0x01 with the register's value or 0x02 with 0.
+* An access that meets the end of a ``rst_dp_n`` reset returns 0x01 with its effect or 0x02 without one. Once
+  ``RING_STATUS.DP_IN_RESET`` reads 0, no access is refused for the reset.
 
 Register map
 ------------
@@ -492,8 +498,9 @@ ignore writes.
    * - 0x0002
      - ``RING_STATUS``
      - RO
-     - 1
-     - [0] ``DP_IN_RESET``: the clk_dp domain is in reset, as seen by the ring domain
+     - see field
+     - [0] ``DP_IN_RESET``: the clk_dp domain is in reset, as seen by the ring domain. It is the clk_dp reset through a
+       two-stage synchronizer on ``clk_ring``, which ``rst_ring_n`` does not reset.
    * - 0x0010
      - ``CONTROL``
      - RW
@@ -509,7 +516,11 @@ ignore writes.
      - RO
      - see fields
      - [0] ``ACTIVE_SET``, [1] ``SWAP_PENDING``, [2] ``APPLY_PENDING``, [3] ``TRAIN_BUSY``, [4] ``OVERFLOW``, [5]
-       ``LB_IN_RESET``, [7:6] ``SHADOW_OWNER`` (0 none, 1 trainer, 2 host), [8] ``P_READY``
+       ``LB_IN_RESET``, [7:6] ``SHADOW_OWNER`` (0 none, 1 trainer, 2 host), [8] ``P_READY``. ``TRAIN_BUSY`` is 1 from
+       the frame start of a capture until the training cycle ends, the wait for its swap included.
+       ``APPLY_PENDING`` is 1 from an ``APPLY`` until the decision cycle that takes it, and ``SWAP_PENDING`` from a
+       swap request until the frame start that takes it. A swap request that takes effect from the decision cycle to
+       the frame start keeps ``SWAP_PENDING`` at 1 and is taken at the next frame start.
    * - 0x0013
      - ``FRAME_LENGTH``
      - RW
@@ -620,9 +631,11 @@ The shadow set has at most one owner at a time:
 * If the trainer's refill request and a host ``TABLE`` write arrive in the same cycle with no owner, the trainer
   takes the set and the host write is refused.
 
-A swap request is taken at the next frame start. The bank select is carried through the pipeline with the table
-address, so every output sample uses one set for all its taps. A sample whose table address register is loaded at
-edge ``F + 1`` or later, where ``F`` is the frame start of the swap, uses the new active set.
+A swap request is taken at the next frame start. A host ``TABLE`` write that takes effect in the frame-start cycle of a
+swap is ordered after the swap: the value goes into the new shadow set, which becomes the host's. The bank select is
+carried through the pipeline with the table address, so every output sample uses one set for all its taps. A sample
+whose table address register is loaded at edge ``F + 1`` or later, where ``F`` is the frame start of the swap, uses the
+new active set.
 
 Reads of ``TABLE`` return the shadow set's entry. They are refused while the trainer owns the shadow set, so that the
 table port stays free for the refill.
@@ -645,10 +658,10 @@ With ``TRAIN_ENABLE`` set, the trainer runs training cycles. One cycle:
 3. If at least ``MIN_UPDATES`` updates were taken, the trainer refills the shadow set from the weights and requests a
    swap.
 4. The swap is taken at the next frame start. The next capture can start at the frame start after that. In once mode
-   the trainer clears ``TRAIN_ENABLE`` when its swap is taken.
+   (``TRAIN_CONTINUOUS`` 0 when the swap is taken) the trainer clears ``TRAIN_ENABLE`` when its swap is taken.
 
-A training cycle in which ``clk_lb`` was seen in reset, or in which too few updates were taken, ends without refill or
-swap, and the next capture can start at the next frame start.
+A training cycle in which ``clk_lb`` was seen in reset before its capture was complete, or in which too few updates were
+taken, ends without refill or swap, and the next capture can start at the next frame start.
 
 Capture handshake
 ~~~~~~~~~~~~~~~~~
@@ -661,6 +674,9 @@ that it completed and a complete mark.
 * The clk_lb side clears the complete mark while the request is low, and abandons a capture in progress when the
   request falls.
 * Every level that passes from clk_dp to clk_lb is held for at least two ``clk_dp`` cycles.
+* The clk_dp side also drops the request when ``P_REINIT`` ends the training cycle during its capture. The request
+  stays low while P is initialized, well over two cycles, so the clk_lb side abandons that capture, and the next
+  capture uses only its own reference samples and loopback words.
 * The clk_dp side sees ``clk_lb`` in reset from the sixth ``clk_dp`` cycle after the last change of the toggle
   (section "clk_lb as seen from clk_dp"). It then drops the request and ends the training cycle without refill or
   swap.
@@ -682,6 +698,10 @@ Outcomes where requests meet
      - refused (0x02); the set is unchanged
    * - host ``TABLE`` write during a refill
      - refused (0x02)
+   * - host ``TABLE`` write in the frame-start cycle of a swap
+     - the write follows the swap; the new shadow set holds the value and is the host's
+   * - ``HOST_SWAP`` that takes effect after the decision cycle of a swap already pending
+     - the first swap is taken at its frame start, the second at the next one
    * - refill due while the host owns the shadow set
      - the refill waits until the host's swap has been taken
    * - trainer swap request and ``HOST_SWAP`` both pending
@@ -689,7 +709,13 @@ Outcomes where requests meet
    * - ``P_REINIT`` during an update or a refill
      - The training cycle ends without swap. If the trainer owns the shadow set, its refill is abandoned and the set
        has no owner. P and the weights are set to their initial values, and ``P_READY`` returns to 1 when P is
-       written.
+       written. A ``P_REINIT`` that takes effect after the decision cycle of the trainer's swap may let that swap be
+       taken.
+   * - ``P_REINIT`` during a capture
+     - the capture is abandoned; the next capture starts at a frame start once ``P_READY`` is 1 again and uses only
+       its own samples and words
+   * - ``P_REINIT`` in the frame-start cycle at which a capture would start
+     - no capture starts there, and ``UPDATE_COUNT`` keeps its value
    * - ``CONTROL`` write clearing ``TRAIN_ENABLE`` during a training cycle
      - the cycle runs to its end, swap included; no new capture starts
    * - capture start against ``rst_lb_n``

@@ -17,7 +17,7 @@ Parameter registers
 The host sets the trainer through addresses 0x0018 to 0x001C. The values are sampled in the frame-start cycle in
 which a capture starts, together with ``LOOP_GAIN`` and ``DECIMATION_PHASE``, and held for the whole training cycle,
 except ``TRAIN_P_INIT``, which is read when P is initialized. ``TRAIN_ENABLE`` is read in the same frame-start
-cycle. Addresses 0x001D to 0x001F are stored and read back but have no effect.
+cycle. Addresses 0x001D to 0x001F are stored and read back, 32 bits each with reset 0, but have no effect.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,7 @@ so every later update runs with lambda = 1 and the trainer forgets nothing until
 ``OVERFLOW`` is set when a saturation clips an element of g, h, a weight or an entry of P. Saturation of e, q, y,
 y3 and y5 does not set it. The update in which it happens still completes and counts in ``UPDATE_COUNT``, but no
 further sample of the cycle is updated. The training cycle then ends without refill or swap, and no capture starts
-until ``P_REINIT`` clears the flag.
+until ``P_REINIT`` clears the flag. No result of the update that a ``P_REINIT`` ends sets the flag again.
 
 Refill
 ------
@@ -150,13 +150,13 @@ Training cycle
      - trainer action
      - ends when
    * - capture
-     - pulses ``cap_start`` at a frame start, if ``TRAIN_ENABLE`` is 1, ``OVERFLOW`` is 0 and ``P_READY`` is 1;
-       clears ``UPDATE_COUNT``; takes 1 / lambda
+     - pulses ``cap_start`` at a frame start without ``p_reinit``, if ``TRAIN_ENABLE`` is 1, ``clk_lb`` is not seen
+       in reset, ``OVERFLOW`` is 0 and ``P_READY`` is 1; clears ``UPDATE_COUNT``; takes 1 / lambda
      - ``cap_done`` (next: updates) or ``cap_failed`` (next: idle)
    * - updates
      - walks ``n`` from 0 to 255, one update for each sample that passes the skip rules
-     - the last sample, or an update that sets ``OVERFLOW``; next: refill if at least ``TRAIN_MIN_UPDATES`` updates
-       were taken and ``OVERFLOW`` is 0, else idle
+     - the last update has written P and the weights, or an update sets ``OVERFLOW``; next: refill if at least
+       ``TRAIN_MIN_UPDATES`` updates were taken and ``OVERFLOW`` is 0, else idle
    * - refill
      - holds ``refill_req`` until ``refill_grant``, then writes the ``64 x MEMORY_DEPTH`` entries and pulses
        ``trainer_swap_req``
@@ -166,10 +166,10 @@ Training cycle
      - ``swap_taken``; ``TRAIN_COUNT`` counts it, ``refill_req`` falls, and in once mode ``TRAIN_ENABLE`` is
        cleared
 
-The shadow set becomes the trainer's with ``refill_grant`` and stays so until its swap is taken, so a host swap
-during a refill is refused. ``P_REINIT`` at any step ends the cycle, drops ``refill_req`` (the set then has no owner)
-and initializes P and the weights. A cycle whose capture fails ends in idle, and the next capture can start at the
-next frame start.
+The shadow set becomes the trainer's with ``refill_grant`` and stays so until its swap is taken, so a host swap during a
+refill is refused. ``P_REINIT`` at any step ends the cycle, abandons a capture in progress (``cap_abandon``), drops
+``refill_req`` (the set then has no owner) and initializes P and the weights. A cycle whose capture fails ends in idle,
+and the next capture can start at the next frame start.
 
 ``UPDATE_COUNT`` counts the updates of the current or last training cycle. ``UPDATE_INTERVAL_MAX`` is the largest
 number of cycles between the starts of two consecutive updates of one cycle since reset or ``P_REINIT``, saturating
@@ -215,8 +215,9 @@ counted in ``UPDATE_COUNT`` and ``UPDATE_INTERVAL_MAX`` when its pass 1 complete
 
 The regressor of the next sample is prepared during the update. It forms y, p, y3 and y5 of one loopback sample
 every six cycles, in five steps on its pair of multipliers, and the first sample after an update start arrives 13
-cycles after it. Skipped samples therefore cost no update time unless more than 17 of them run in a row, and each one
-beyond that adds six cycles to the interval.
+cycles after it. With ``k`` samples skipped between two updates, the second starts no sooner than ``16 + 6k`` cycles
+after the first, so skipped samples cost no update time unless more than 17 run in a row at three taps, or more than
+10 at two.
 
 At three taps an update takes 120 cycles from one start to the next, against the limit of 128 (trainer unit test on
 the frozen RTL, 1bb1cc4). The unit test counts the clock cycles between consecutive update starts of a training cycle,
@@ -248,9 +249,15 @@ free clock.
    * - ``cap_start``
      - out
      - combinational in the frame-start cycle; a capture starts
+   * - ``cap_abandon``
+     - out
+     - one-cycle pulse when ``p_reinit`` ends the cycle in its capture step; the capture unit drops the capture
    * - ``cap_done``, ``cap_failed``
      - in
      - one-cycle pulses of the capture unit
+   * - ``lb_running``
+     - in
+     - ``clk_lb`` is seen running (``STATUS.LB_IN_RESET`` inverted)
    * - ``ref_rd_en``, ``ref_rd_addr[6:0]``, ``ref_rd_data[63:0]``, ``ref_valid_bits[255:0]``
      - out, out, in, in
      - reference capture read port, data one cycle after the address
