@@ -2,7 +2,7 @@ include tools/unit.mk
 
 UNIT_DIR ?= build/unit
 UNIT_TESTS = model datapath datapath_1g2 trainer trainer_1g2 depth3_1g2 ring ring_four_state capture regfile regfile_1g2 frame \
-  product scalar scalar_1g2
+  product scalar scalar_1g2 training training_1g2
 
 # the specification's limit on the update interval, as the locked limits give it
 RLS_UPDATE_LIMIT ?= $(shell python3 -c 'import tomllib; \
@@ -102,3 +102,10 @@ unit-test-scalar:
 
 unit-test-scalar_1g2:
 	@$(call unit_test,scalar_1g2,OUT=$(UNIT_DIR)/scalar_1g2 UNIT=dpd_scalar_unit_1g2 sh tests/scalar/run.sh,^BENCH PASS$$)
+
+# P_REINIT during a capture and frame starts while clk_lb is in reset, through the ring on both engine tops
+unit-test-training:
+	@$(call unit_test,training,OUT=$(UNIT_DIR)/training TOP=spurwing_dpd sh tests/training/run.sh,^BENCH PASS$$)
+
+unit-test-training_1g2:
+	@$(call unit_test,training_1g2,OUT=$(UNIT_DIR)/training_1g2 TOP=spurwing_dpd_1g2 sh tests/training/run.sh,^BENCH PASS$$)
