@@ -10,7 +10,7 @@ ifeq ($(LEVEL),spurwing_dpd)
 DESIGN_JSON = design.json
 SYNTH_PARAMETERS = MEMORY_DEPTH=2
 # the first draw of synthesis whose area keeps starting utilization within half a point of 53% (doc/plan.rst)
-SYNTH_SEED = 2
+SYNTH_SEED = 12
 else ifeq ($(LEVEL),spurwing_dpd_m3)
 DESIGN_JSON = designs/spurwing_dpd_m3.json
 SYNTH_PARAMETERS =
@@ -20,7 +20,8 @@ else ifeq ($(LEVEL),spurwing_dpd_eco1)
 DESIGN_JSON = eco/spurwing_dpd_eco1.json
 TOP = spurwing_dpd
 SYNTH_PARAMETERS = MEMORY_DEPTH=2
-SYNTH_SEED = 2
+# the first draw whose area keeps starting utilization within half a point of 53% (doc/plan.rst)
+SYNTH_SEED = 1
 LEVEL_SOURCES = eco-sources
 else ifeq ($(LEVEL),spurwing_dpd_1g2)
 # the speed grade's engine top, memory depth two by its default; its bench is the mute's patched copy

@@ -7,7 +7,8 @@ run that covers it. Rows R1 to R14 come from the first review, rows Q1 to Q6 fro
 review of release 1.0, rows P1 to P5 from the review of the power recovery plan of release 1.2, rows U1 to U7 from a
 review of release 1.1, row U8 on the clock gating of release 1.2, rows M1 to M5 from the review of the DAC mute plan
 of release 1.3, rows V1 to V5 from a review of release 1.2, rows S1 to S4 from the review of the speed grade plan of
-release 1.4, and rows W1 to W4 from a review of release 1.3. Every row has a test or run. The bench runs and
+release 1.4, rows W1 to W4 from a review of release 1.3, and rows X1 to X7 from a check of the RTL of release 1.4
+against the interface and trainer specifications. Every row has a test or run. The bench runs and
 sign-off's checks are those of every whole sign-off run, and the unit tests run in CI.
 
 The speed grade's plan (plan, section "Speed grade at 1.2 GHz") and its locked limits were reviewed once, by reading,
@@ -395,11 +396,10 @@ sign-off was run for them.
        a window that opens while clk_dp is low holds 3,999 of them. At 0.833 ns the Verilator form counts 3,999 as
        well, while ``dac_valid`` is 1 in every cycle.
      - medium
-     - None in the locked bench, which stays as it is. The patched bench's window starts at a rising clk_dp edge and
-       counts 4,000 at any period. The locked bench's ``workload`` run fails at 0.833 ns and stays a listed miss, with
-       the level's coverage and mutant checks, which stop on it, listed in ``signoff/pending``.
-     - run record "Benches at 0.833 ns"; sign-off's bench of ``spurwing_dpd_1g2`` with the patched bench, and the
-       locked bench's ``workload`` run as its extra bench
+     - The locked bench's window now opens at a rising clk_dp edge, as the patched bench's does, and counts 4,000 at
+       any period, so the patch no longer carries that line.
+     - run record "Benches at 0.833 ns"; the locked bench's ``workload`` run as the extra bench of
+       ``spurwing_dpd_1g2`` in sign-off's bench, coverage and mutant checks
    * - W2
      - Sign-off's ``rtl`` check of ``spurwing_dpd_eco1`` left 1,127 of 27,323 compare points to 64 random runs of
        20,000 cycles, and whether a register of the change was among them was not known.
@@ -426,3 +426,47 @@ sign-off was run for them.
        start, and CI aims at 30 minutes alone on the machine. A clean clone passed it in 18 min 4 s, its slowest
        level, the derivative, in 18 min 3 s.
      - ``.ci/run`` on a clean clone (run record "Release 1.4", section "CI with four levels")
+   * - X1
+     - A malformed run of one to three bytes between two packets took the first packet's response: a write left the
+       node with status 0x00 and a read with the host's zeros, so a host retried a write whose ``COMMAND`` bits had
+       acted.
+     - high
+     - Only an executed packet moves the ring node to its other result slot, a run's first byte clears only the free
+       slot, and the answer to a read whose run ends malformed is dropped.
+     - ring unit test (exact case, 1,080 short runs, both nodes); run record "Seven RTL faults"
+   * - X2
+     - A ``P_REINIT`` during a capture left the capture unit running, and the abandoned capture completed the next
+       training cycle with samples and words of neither capture.
+     - high
+     - The trainer pulses ``cap_abandon`` and the capture unit drops the request and its walk; no capture starts at
+       a frame start with ``p_reinit``.
+     - top-level training testbench on both engine tops, capture and trainer unit tests
+   * - X3
+     - A ``HOST_SWAP`` taking effect between the decision cycle and the frame start of an earlier swap was lost, with
+       ``SWAP_PENDING`` 0.
+     - medium
+     - The second request is queued and taken at the next frame start.
+     - register file unit test on both register files, every offset from F - 9 to F + 1
+   * - X4
+     - A host ``TABLE`` write in the frame-start cycle of a host swap landed in the new shadow set with no owner, so
+       the trainer could be granted a set that held a host entry.
+     - medium
+     - The write is ordered after the swap, and the host owns the new shadow set.
+     - register file unit test, writes in F - 1, F and F + 1
+   * - X5
+     - A ``P_REINIT`` next to a clipping update left ``OVERFLOW`` set in about one run in 20 to 40, and no capture
+       started.
+     - high
+     - Operations in the scalar unit's pipeline at the clear can no longer set the flag.
+     - scalar unit test on both units, 132 trials
+   * - X6
+     - A frame start while ``clk_lb`` was seen in reset cleared ``UPDATE_COUNT``.
+     - low
+     - ``cap_start`` needs ``clk_lb`` seen running.
+     - top-level training testbench, ``rst_lb_n`` held and ``clk_lb`` stopped
+   * - X7
+     - A read meeting the start of ``rst_dp_n`` could return 0x01 with data bits that the reset cleared while the
+       ring side was taking them, and the bridge's crossing waiver did not hold during that reset.
+     - medium
+     - The bridge's held response and read data have no reset.
+     - ring unit test's held-word monitor and ``rst_dp_n`` under a read's acknowledge; sign-off's crossings check

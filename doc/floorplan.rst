@@ -525,8 +525,13 @@ end.
 Metal-only change
 -----------------
 
-``spurwing_dpd_eco1`` adds the DAC mute to release 1.2's routed layout of ``spurwing_dpd`` with eleven spare cells of two
-clusters and 23 nets. No cell is added, removed, moved or resized, and every other net keeps its wiring. The flow
+``spurwing_dpd_eco1`` is laid out as a whole, in the outline and floorplan of ``spurwing_dpd``, from the mute's
+patched sources (plan, section "DAC mute"). In release 1.3 it was a change of the metal layers alone, which this
+section records. Its rules stay in ``flow/eco1.mk``, which the Makefile no longer includes, and run at commit bd2d46a,
+whose rebuilt start equals release 1.2's layout.
+
+That change added the DAC mute to release 1.2's routed layout of ``spurwing_dpd`` with eleven spare cells of two
+clusters and 23 nets. No cell was added, removed, moved or resized, and every other net kept its wiring. The flow
 (``flow/eco1.mk``) has four steps on the rebuilt start.
 
 #. ``scripts/layout_digest.py`` compares the start with ``eco/spurwing_dpd_release_1_2.digest`` and stops on any

@@ -839,50 +839,22 @@ At FF the hold report reads the worst hold of ``spurwing_dpd`` 0.7 ps above sign
 of the second band's mixer. Sign-off's figure is the one that binds, and the hold report's lower figure is met as
 well.
 
-DAC mute (release 1.3)
-----------------------
+DAC mute
+--------
 
-``spurwing_dpd_eco1`` is ``spurwing_dpd`` with the DAC mute, made in the metal and via layers alone on release 1.2's
-layout. It keeps the top module ``spurwing_dpd``, every port, pin, pin order, outline, supply strap, clock, mode, port
-budget and scan port, so it replaces release 1.2's views of ``spurwing_dpd`` in the chip as they stand. Its views are
-written by ``make handoff LEVEL=spurwing_dpd_eco1`` under ``build/spurwing_dpd_eco1/handoff/``. The GDS top cell, the
-LEF macro and the Liberty cell are all named ``spurwing_dpd``, as in release 1.2, while the files carry the level's
-name.
+``spurwing_dpd_eco1`` is ``spurwing_dpd`` with the DAC mute. It keeps the top module ``spurwing_dpd``, every port,
+pin, pin order, outline, supply strap, clock, mode, port budget and scan port. Its views are written by ``make handoff
+LEVEL=spurwing_dpd_eco1`` under ``build/spurwing_dpd_eco1/handoff/``. The GDS top cell, the LEF macro and the Liberty
+cell are all named ``spurwing_dpd``, while the files carry the level's name. Release 1.3 built it in the metal and via
+layers alone on release 1.2's layout. It is now laid out as a whole in the same outline and floorplan (plan, section
+"DAC mute"), so every view is its own and none is release 1.2's with changed wiring.
 
 The host mutes with a write of ``COMMAND[3]`` (``MUTE``) and unmutes with ``COMMAND[4]`` (``UNMUTE``), and reads the
 state in ``STATUS[9]`` (``DAC_MUTED``). While it is set, ``dac_valid`` and ``dac_data`` are 0, and the converter
 interface, the clocks and the engine run on. The interface document, section "DAC mute of spurwing_dpd_eco1", gives the
 cycle at which the output changes over and the outcome with frame starts, swaps, captures, training and resets.
-``rst_dp_n`` clears the mute.
-
-.. list-table:: What differs from release 1.2's views of ``spurwing_dpd``
-   :header-rows: 1
-
-   * - view
-     - difference
-   * - GDS, DEF
-     - wiring of 23 nets on M1 to M4 and the cuts V1 to V3; every cell, the fill, the pins and the layers from V4 up
-       are those of release 1.2
-   * - netlist
-     - 11 spare cells connected and 11 new nets (``eco_*``); no cell added, removed or resized
-   * - LEF
-     - the same pins and outline
-   * - Liberty, SDC
-     - the same ports, arcs and constraints, from the changed layout's parasitics
-   * - SPEF
-     - the 23 changed nets
-   * - spare list
-     - ``spurwing_dpd_eco1_spares.txt`` lists every spare with the net on its inputs, and
-       ``spurwing_dpd_eco1_spares_used.txt`` the 11 that the change uses; 907 are left
-
-The change's own paths run through the eleven spare cells. On sign-off's parasitics the worst of them has +198.5 ps of
-setup at SS (into ``pending_data[9]``) and +31.4 ps of hold at FF in both modes (the same register), against the
-block's worst of +33.8 ps and +6.9 ps, which the change leaves as they were. The mute register is clocked by the
-free-running leaf ``clknet_leaf_16__012617_``, which also clocks ``dac_data[11]``.
-
-The mute register is a plain flop outside the scan chains, which keep their lengths. In shift mode it is clocked like
-every register, so its state after a shift is unknown until ``rst_dp_n`` or an ``UNMUTE``. A test that shifts and then
-captures must reset the clk_dp domain or write ``UNMUTE`` before it reads ``dac_data``.
+``rst_dp_n`` clears the mute. The mute register is an ordinary scan flop of the clk_dp domain, so its state after a
+shift is whatever the chain left there, until ``rst_dp_n`` or a write of ``UNMUTE``.
 
 Speed grade at 1.2 GHz (release 1.4)
 ------------------------------------
@@ -915,7 +887,7 @@ cell are named ``spurwing_dpd_1g2``.
      - south converter edge, ring west and east, test north
      - the same sides and order, at the positions that the wider outline gives
    * - mute register
-     - a spare flop outside the scan chains
+     - an ordinary register on a scan chain, reset by ``rst_dp_n`` (a spare flop outside the chains in release 1.3)
      - an ordinary register on a scan chain, reset by ``rst_dp_n``
    * - spare cells
      - release 1.2's mix, one tie net a cluster

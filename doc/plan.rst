@@ -201,13 +201,13 @@ Levels
 
 The derivative's top is a wrapper that instantiates ``spurwing_dpd`` with ``MEMORY_DEPTH`` = 3 and passes every port
 through unchanged. A wrapper was chosen over a second default of the parameter, because the frozen RTL then stays as it
-is, the released level's netlist stays that of release 1.0, and each level has a top module of its own name, so that
-the two levels' GDS cells and views cannot collide at the chip. Instance names in the derivative carry the prefix
+is, the released level's netlist stays that of release 1.0, and each level has a top module of its own name, so that the
+two levels' GDS cells and views cannot collide at the chip. Instance names in the derivative carry the prefix
 ``u_engine.``. Both levels keep every clock, mode, port, port budget and constraint. ``make`` builds the released level
-by default and the derivative with ``LEVEL=spurwing_dpd_m3``. ``spurwing_dpd_eco1`` is the released level with the
-DAC mute, made as a change of its metal layers alone (section "DAC mute, a metal-only change"), and is built with
-``LEVEL=spurwing_dpd_eco1``. ``spurwing_dpd_1g2`` is the speed grade, a top of its own over the same units except
-where its arithmetic changed (section "Speed grade at 1.2 GHz"), built with ``LEVEL=spurwing_dpd_1g2``.
+by default and the derivative with ``LEVEL=spurwing_dpd_m3``. ``spurwing_dpd_eco1`` is the released level with the DAC
+mute (section "DAC mute"), and is built with ``LEVEL=spurwing_dpd_eco1``. ``spurwing_dpd_1g2`` is the speed grade, a top
+of its own over the same units except where its arithmetic changed (section "Speed grade at 1.2 GHz"), built with
+``LEVEL=spurwing_dpd_1g2``.
 
 Clocks and modes
 ----------------
@@ -477,41 +477,33 @@ below release 1.1: 69.9 mW for ``spurwing_dpd`` and 81.5 mW for ``spurwing_dpd_m
 Synthesis draws its cells anew on any change of the text, by about 2% of area either way, which is more than the half
 point of starting utilization (about 100 um2) that the locked outlines allow. Each level is therefore built like its
 release 1.1 netlist (the operators as they were) and with a fixed seed, the first that keeps the floorplan check's
-utilization window. The draws of the gated RTL at depth two were 9,993, 10,005, 10,110 and 9,971 um2 at seeds 0 to 3,
-against 10,128 um2 at release 1.1, so ``spurwing_dpd`` is built at seed 2. At depth three seed 0 gave 11,044 um2
-against 11,060 um2.
+utilization window. With the mends of the seven RTL faults (run record "Seven RTL faults") the draws of
+``spurwing_dpd`` gave 52.12% to 52.46% of starting utilization at seeds 0 to 11 and 52.51% at seed 12, so it is built
+at seed 12 (10,053 um2). The mute's level is built at seed 1 (53.13%, against 52.40% and 52.45% at seeds 2 and 0), and
+``spurwing_dpd_m3`` and ``spurwing_dpd_1g2`` stay at seed 0 (52.91% and 52.88%).
 
-DAC mute, a metal-only change
------------------------------
+DAC mute
+--------
 
 The instrument blanks a channel's RF output while it retunes or reconfigures, and the converter interface and the
-engine keep running. Release 1.3 adds this mute to the released level as a change of the metal and via layers alone,
-on release 1.2's routed layout of ``spurwing_dpd`` and its spare cells, as it would be made after the base layers had
-gone to the mask shop. The changed design is the level ``spurwing_dpd_eco1``, with the top module, clocks, modes,
+engine keep running. ``spurwing_dpd_eco1`` is the released level with this mute, with the top module, clocks, modes,
 ports, pins, outline and floorplan of ``spurwing_dpd`` and the same limits.
 
 ``COMMAND[3]`` (``MUTE``) and ``COMMAND[4]`` (``UNMUTE``) are write-one bits, and the state is ``STATUS[9]``
 (``DAC_MUTED``), cleared by ``rst_dp_n``. While it is 1 the DAC output register loads as it does when both bands are
 invalid, so ``dac_data`` and ``dac_valid`` are 0 and the reference capture stores invalid samples. doc/interface.rst,
-section "DAC mute", gives the cycle rule and every outcome. The mute needs no read-modify-write of ``CONTROL``, whose
-``TRAIN_ENABLE`` the trainer clears in once mode.
-
-The frozen design stays buildable as it is. Its RTL, model, bench, vectors, constraints and scripts do not change, and
-the change takes its start from release 1.2's final layout as ``make`` rebuilds it. A digest of that layout (each cell
-with its master, place and orientation, the fill, the pins and the supply and signal wiring), made from a rebuild of
-the release commit, is committed as ``eco/spurwing_dpd_release_1_2.digest``, and the change stops when the rebuilt
-start differs from it. The thread count of the layout tools is fixed in the flow's settings, because a route repeats
-exactly only at one count.
+section "DAC mute of spurwing_dpd_eco1", gives the cycle rule and every outcome. The mute needs no read-modify-write of
+``CONTROL``, whose ``TRAIN_ENABLE`` the trainer clears in once mode.
 
 The RTL, model and bench of the mute are a patch in ``eco/``, which ``make`` applies to a copy of the sources under
-``build/``. The copy is synthesized like the released level and is the reference of sign-off's equivalence check. The
-locked bench runs unchanged on the patched design as a second bench.
+``build/``, so that ``spurwing_dpd`` keeps its own. The copy is synthesized and laid out as ``spurwing_dpd`` is, with
+its own seed. The locked bench runs unchanged on the patched design as a second bench.
 
-The layout change adds, removes, moves and resizes no cell. ``DAC_MUTED`` is a spare flop, off the scan chains, on the
-free-running clk_dp leaf that clocks the DAC output registers. Its write decode, the read of ``STATUS[9]`` and a gate
-on the predistorter's valid ahead of its branch into the 33 DAC output registers are spare gates. Only the nets of the
-change are routed, on M2 to M4, while every other net keeps its wiring, so the masks from V4 up are those of release
-1.2. doc/floorplan.rst, section "Metal-only change", gives the cells and nets.
+Release 1.3 made the mute as a change of the metal and via layers alone, on release 1.2's routed layout of
+``spurwing_dpd`` and its spare cells (doc/floorplan.rst, section "Metal-only change"). That start is no longer what
+``make`` builds, since the mends of seven RTL faults reach units that every level shares (run record "Seven RTL
+faults"), and a metal-only change cannot add their cells. The level is therefore laid out as a whole. The rules of the
+metal-only change stay in ``flow/eco1.mk``, outside the build and CI, and run at commit bd2d46a.
 
 Speed grade at 1.2 GHz
 ----------------------
