@@ -1,6 +1,6 @@
 # The released levels against the digests of their release: the synthesized netlist whole, the final layout by part
 # (scripts/layout_digest.py). Neither check builds what it reads, so a missing file fails.
-RELEASED_LEVELS = spurwing_dpd spurwing_dpd_m3 spurwing_dpd_eco1
+RELEASED_LEVELS = spurwing_dpd spurwing_dpd_m3 spurwing_dpd_eco1 spurwing_dpd_1g2
 RELEASED_NETLISTS = releases/netlists.sha256
 DIGEST_NETLIST = $(NETLIST)
 
