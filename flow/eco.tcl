@@ -11,6 +11,27 @@ write_spef $extracted
 read_constraints 1 [list read_spef $extracted]
 report_scenes eco_start
 
+# scan_en is a constant under both modes' case analysis, so the timer sees no slew on the scan enable nets, while
+# sign-off reads it there; its slew is counted and repaired with scan_en free, and the case analysis is then put back
+proc free_scan_enable {free} {
+  foreach mode [dict keys $::constraint_modes] {
+    set_mode $mode
+    if {$free} {
+      unset_case_analysis [get_ports scan_en]
+    } else {
+      set_case_analysis [expr {[dict get $::constraint_modes $mode] eq "shift" ? 1 : 0}] [get_ports scan_en]
+    }
+  }
+  set_mode [lindex [dict keys $::constraint_modes] 0]
+}
+
+proc slew_violations {} {
+  free_scan_enable 1
+  set count [sta::max_slew_violation_count]
+  free_scan_enable 0
+  return $count
+}
+
 proc failing_scenes {} {
   set failing {}
   foreach scene [scenes] {
@@ -23,7 +44,7 @@ proc failing_scenes {} {
     }
   }
   # hold cells drive weakly, and a long route behind one can break the slew limit
-  if {[sta::max_slew_violation_count] > 0} {
+  if {[slew_violations] > 0} {
     lappend failing slew
   }
   return $failing
@@ -61,7 +82,9 @@ while {([llength $failing] > 0 || [llength $trim_pending] > 0) && $round < $eco_
   }
   # Design repair goes first, since a cell it resizes after the hold repair loses hold that the repair counted. The
   # hold repair is the last edit of a round, and a slew that its buffers break starts the next round.
+  free_scan_enable 1
   repair_design
+  free_scan_enable 0
   repair_timing -setup -setup_margin 0
   repair_hold $eco_hold_margin
   detailed_placement
@@ -100,7 +123,7 @@ if {[info exists slvt_share_max]} {
 }
 
 report_scenes eco
-puts "eco: [sta::max_slew_violation_count] pins over their slew limit"
+puts "eco: [slew_violations] pins over their slew limit, scan enable nets included"
 report_cells eco
 
 save_stage 11_eco

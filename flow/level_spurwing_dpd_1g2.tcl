@@ -36,8 +36,10 @@ set slvt_share_max 23.0
 # is aimed at this stage (placement estimate of the tree) where the routed layout's hold report lands near release
 # 1.2's 308.3, 311.0 and 355.9 ps. Release 1.2 had 319.5, 319.5 and 375.0 ps here. On this level clk_dp and clk_lb
 # at 320.9 and 319.5 ps read +0.9 and +0.5 ps at SS and +3.3 and -3.5 ps at FF, and scan_clk at 371.6 ps, behind its
-# one root buffer, read -5.8 ps at SS and -2.4 ps at FF, so its aim is 5 ps later.
-set clock_mean_aims {clk_dp 318.0 clk_lb 323.5 scan_clk 376.5}
+# one root buffer, read -5.8 ps at SS and -2.4 ps at FF, so its aim was 5 ps later. With the mended RTL that aim
+# read -9.3, -7.8 and -6.9 ps at SS, TT and FF after routing, and the trim's sizes of its one root buffer left -5.2 ps
+# at FF, so its aim is 8 ps later again.
+set clock_mean_aims {clk_dp 318.0 clk_lb 323.5 scan_clk 384.5}
 set clock_aim_tolerance 2.0
 set clock_root_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
