@@ -81,6 +81,12 @@ equivalence: $(SYNTH_DIR)/equivalence.pass
 LAYOUT_DIR = build/$(DESIGN)/layout
 LAYOUT_NETLIST = $(NETLIST)
 LAYOUT_SDC = constraints/func.sdc
+ifeq ($(LEVEL),spurwing_dpd_m3)
+# The ECO makes the latest clk_dp sinks earlier: the tree of the mended RTL reached 358.6 ps at SS on sign-off's
+# parasitics, against the limit of 350 ps (the flow's extraction reads about 4 ps more).
+ECO_INPUTS = flow/clock_insertion.tcl
+ECO_ENV = CLOCK_INSERTION_TARGET=344
+endif
 ifeq ($(LEVEL),spurwing_dpd_1g2)
 LAYOUT_SDC = constraints/func_1g2.sdc
 LAYOUT_SHIFT_SDC = constraints/shift_1g2.sdc

@@ -62,12 +62,21 @@ if {[info exists clock_trim_reference]} {
   set trim_pending [trim_needed $trim_table]
   set trim_passes 0
 }
-while {([llength $failing] > 0 || [llength $trim_pending] > 0) && $round < $eco_rounds} {
+# A level with a target on its latest clock arrival trims the branches of its latest sinks in the first round
+# (clock_insertion.tcl).
+set insertion_target [setting CLOCK_INSERTION_TARGET ""]
+set insertion_pending [expr {$insertion_target ne ""}]
+if {$insertion_pending} {
+  source [file join [file dirname [info script]] clock_insertion.tcl]
+}
+while {([llength $failing] > 0 || [llength $trim_pending] > 0 || $insertion_pending) && $round < $eco_rounds} {
   incr round
   if {[llength $failing] > 0} {
     puts "eco: round $round, failing in [join $failing {, }]"
-  } else {
+  } elseif {[llength $trim_pending] > 0} {
     puts "eco: round $round, clock trim of [join $trim_pending {, }]"
+  } else {
+    puts "eco: round $round, insertion trim"
   }
   global_route -start_incremental
   # the incremental session drops the extracted parasitics, and repair would fall back on placement estimates
@@ -79,6 +88,14 @@ while {([llength $failing] > 0 || [llength $trim_pending] > 0) && $round < $eco_
     set trimmed [trim_clocks $trim_table $trim_pending $kind]
     puts "eco: clock trim changed [llength $trimmed] cells ($kind)"
     incr trim_passes
+  }
+  if {$insertion_pending} {
+    foreach clock {clk_dp clk_lb} {
+      set trimmed [trim_insertion $clock [lindex $timing_modes 0] [lindex $repair_corners 0] $insertion_target \
+        $clock_insertion_sizes $clock_insertion_steps]
+      puts "eco: insertion trim changed [llength $trimmed] cells of $clock"
+    }
+    set insertion_pending 0
   }
   # Design repair goes first, since a cell it resizes after the hold repair loses hold that the repair counted. The
   # hold repair is the last edit of a round, and a slew that its buffers break starts the next round.

@@ -71,7 +71,7 @@ $(eval $(call route_stage,7_clock_tree,clock_tree,$(LAYOUT_DIR)/6_detail_place.i
 $(eval $(call route_stage,8_tree_repair,tree_repair,$(LAYOUT_DIR)/7_clock_tree.inputs,$(LAYOUT_DIR)/7_clock_tree.odb))
 $(eval $(call route_stage,9_global_route,global_route,$(LAYOUT_DIR)/8_tree_repair.inputs,$(LAYOUT_DIR)/8_tree_repair.odb))
 $(eval $(call route_stage,10_detail_route,detail_route,$(LAYOUT_DIR)/9_global_route.inputs,$(LAYOUT_DIR)/9_global_route.odb))
-# a level may give the ECO more inputs and settings (ECO_INPUTS, ECO_ENV); the released levels give none
+# a level may give the ECO more inputs and settings (ECO_INPUTS, ECO_ENV)
 $(eval $(call route_stage,11_eco,eco,$(LAYOUT_DIR)/10_detail_route.inputs flow/vt_recovery.tcl $(ECO_INPUTS),\
   $(LAYOUT_DIR)/10_detail_route.odb,$(ECO_ENV)))
 $(eval $(call route_stage,12_finish,finish,$(LAYOUT_DIR)/11_eco.inputs,$(LAYOUT_DIR)/11_eco.odb,TIMING_CORNERS="SS TT FF"))
