@@ -770,13 +770,12 @@ level's settings (outline, spare mix, hold floor, clock aims, SLVT share) are in
 Every other unit is the released file. The level's main testbench is the mute's patched bench of
 ``spurwing_dpd_eco1``, on the copy that ``make eco-sources`` makes, and the locked bench runs unchanged beside it.
 
-Each released level is held to its release by digests in ``releases/``. ``make check-netlist-digest`` compares a
-released level's synthesized netlist with the sha256 of release 1.3 in ``releases/netlists.sha256``, and CI runs it on
-``spurwing_dpd``, ``spurwing_dpd_m3`` and ``spurwing_dpd_eco1``. ``make check-layout-digest`` compares a final layout
-with its committed digest, made by ``scripts/layout_digest.py``: release 1.2's of ``spurwing_dpd``
-(``eco/spurwing_dpd_release_1_2.digest``) and ``spurwing_dpd_m3``, and release 1.3's of ``spurwing_dpd_eco1``. It
-builds nothing, so a missing layout fails. At the release ``spurwing_dpd`` and ``spurwing_dpd_m3`` are laid out again
-and compared (run record "Release 1.4", section "Released levels").
+Each level is held to its last layout by digests in ``releases/``. ``make check-netlist-digest`` compares a level's
+synthesized netlist with its sha256 in ``releases/netlists.sha256``, and CI runs it on all four levels. ``make
+check-layout-digest`` compares a final layout with its committed digest (``releases/LEVEL_layout.digest``), made by
+``scripts/layout_digest.py`` from the layout of the mended RTL that sign-off judged (run record "Sign-off of the
+mended RTL"). It builds nothing, so a missing layout fails. Release 1.2's digest of ``spurwing_dpd``
+(``eco/spurwing_dpd_release_1_2.digest``) stays as the start of the metal-only change of release 1.3.
 
 RTL freeze
 ----------
@@ -784,5 +783,6 @@ RTL freeze
 The RTL is frozen at commit 1bb1cc4, on which the testbench, coverage and mutant checks pass. The starting utilization
 of 53%, taken on the scan-swapped netlist with taps and macros, gives a die of 184.248 x 115.830 um (21,341 um2) and a
 core of 182.088 x 113.670 um (20,698 um2). A later change of the RTL needs a reason from a report, a review or a failing
-test. Release 1.2 adds the macro clock gates of section "Power and spare cells", which the run record
+test. The mends of seven RTL faults, each shown by a failing test, change units that every level shares (run record
+"Seven RTL faults"). Release 1.2 adds the macro clock gates of section "Power and spare cells", which the run record
 "Power at the workload, release 1.1" calls for.

@@ -1,4 +1,4 @@
-# The released levels against the digests of their release: the synthesized netlist whole, the final layout by part
+# Each level against the digests of its last layout: the synthesized netlist whole, the final layout by part
 # (scripts/layout_digest.py). Neither check builds what it reads, so a missing file fails.
 RELEASED_LEVELS = spurwing_dpd spurwing_dpd_m3 spurwing_dpd_eco1 spurwing_dpd_1g2
 RELEASED_NETLISTS = releases/netlists.sha256
@@ -20,11 +20,11 @@ check-netlist-digest:
 test-netlist-digest:
 	@MAKE="$(MAKE)" sh tests/digests/bad_netlist.sh $(LEVEL) $(DIGEST_NETLIST) build/$(DESIGN)/tests
 
-# release 1.2's layouts of spurwing_dpd (the start of the metal-only change) and spurwing_dpd_m3, release 1.3's of
-# spurwing_dpd_eco1
-LAYOUT_DIGEST_spurwing_dpd = eco/spurwing_dpd_release_1_2.digest
-LAYOUT_DIGEST_spurwing_dpd_m3 = releases/spurwing_dpd_m3_release_1_2.digest
-LAYOUT_DIGEST_spurwing_dpd_eco1 = releases/spurwing_dpd_eco1_release_1_3.digest
+# the layouts of the mended RTL that sign-off judged (run record "Sign-off of the mended RTL")
+LAYOUT_DIGEST_spurwing_dpd = releases/spurwing_dpd_layout.digest
+LAYOUT_DIGEST_spurwing_dpd_m3 = releases/spurwing_dpd_m3_layout.digest
+LAYOUT_DIGEST_spurwing_dpd_eco1 = releases/spurwing_dpd_eco1_layout.digest
+LAYOUT_DIGEST_spurwing_dpd_1g2 = releases/spurwing_dpd_1g2_layout.digest
 DIGEST_LAYOUT = $(FINAL_DEF)
 
 check-layout-digest:
