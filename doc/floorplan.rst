@@ -778,6 +778,12 @@ On the final layout the hold report read every mean within 3.1 ps of release 1.2
 trim's own reading, sign-off's extraction read clk_lb 0.9 ps earlier at SS, 0.5 ps at TT and 0.3 ps at FF, and
 scan_clk within 0.3 ps: the offsets hold to about a picosecond on a changed root.
 
+On the layout of the mended RTL (run record "Sign-off of the mended RTL") the same aims left scan_clk -9.3, -7.8 and
+-6.9 ps from release 1.2's by the trim's reading, and the trim's sizes of its one root buffer reached only -5.2 ps at
+FF, so the aim of scan_clk moved 8 ps later, to 384.5 ps. The trim then read scan_clk at -1.3, -3.1 and -4.2 ps and
+clk_lb at +2.6, -0.8 and -2.1 ps, and the hold report read every mean within 4.0 ps of release 1.2's (scan_clk -4.0 ps
+at FF, clk_lb +3.2 ps at SS).
+
 Speed grade ECO
 ~~~~~~~~~~~~~~~
 

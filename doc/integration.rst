@@ -7,8 +7,10 @@ clocks from it. The register ring and the test controller are shared. This docum
 place, connect, time and power the block. The ports and their behaviour are specified in the interface document, and
 the floorplan and power grid in the floorplan document.
 
-Unless a figure names another source, it was measured on the routed layout of the level's release 1.2 verdict run, with
-that run's extracted parasitics. The release 1.2 verdict run of a level is a whole sign-off with ``make signoff``,
+Every level was laid out again for the mends of seven RTL faults. The clock arrivals and port holds of those layouts,
+which the neighbour balances to, are in section "Layouts of the mended RTL". Unless another figure names another
+source, it was measured on the routed layout of the level's release 1.2 verdict run, with that run's extracted
+parasitics. The release 1.2 verdict run of a level is a whole sign-off with ``make signoff``,
 from a clean clone at commit acd348c (run record "Release 1.2"). A first verdict run, in a working checkout at commit
 30fe5c8, had a fault in the clock tree that it did not find (section "Known weaknesses and open items"). A figure that
 still comes from that run says so. The timing figures come from the hold report (``make hold-report``) of the run,
@@ -962,3 +964,48 @@ corner (clk_lb 3.1 ps early at FF is the largest; hold report), set by a trim of
 (floorplan document, section "Clock roots"), and counted from them every port holds at FF (table above). Sign-off takes
 the IR drop with the macro power scaled to the clock (1.7 mW a 64x28, 3.4 mW the others), and reads 1.11%; the plan's
 estimate of about 2.1% at 72 mW rested on release 1.2's figure scaled with power.
+
+Layouts of the mended RTL
+-------------------------
+
+Every level was synthesized, laid out and signed off again with the mends of seven RTL faults (run record "Sign-off of
+the mended RTL"). The host sees them only where the interface document now settles what was a fault: a short
+malformed run on the ring, a second ``HOST_SWAP`` after the decision cycle, a ``TABLE`` write at a swap's frame start,
+``P_REINIT`` during a capture or next to a clipping update, frame starts while ``clk_lb`` is in reset, and a read that
+meets the start of ``rst_dp_n``. The neighbour balances its clocks to the means below, from each level's hold report
+on sign-off's parasitics; the speed grade keeps release 1.2's within 5 ps.
+
+.. list-table:: Mean clock arrival at the registers (ps) and worst port hold at FF (ps), hold reports of the mended RTL
+   :header-rows: 1
+
+   * - level
+     - ``clk_dp`` SS / TT / FF
+     - ``clk_lb`` SS / TT / FF
+     - ``scan_clk`` SS / TT / FF
+     - DAC output hold, func / shift
+     - worst input hold, func / shift
+   * - ``spurwing_dpd``
+     - 303.5 / 223.4 / 178.7
+     - 296.4 / 221.2 / 178.5
+     - 358.8 / 265.0 / 212.5
+     - +14.2 / +11.3
+     - +27.6 / +28.5 (loopback)
+   * - ``spurwing_dpd_m3``
+     - 314.6 / 233.5 / 188.1
+     - 306.9 / 229.5 / 185.6
+     - 368.7 / 274.1 / 220.9
+     - +17.3 / +14.9
+     - +26.4 / +26.1 (loopback, band A)
+   * - ``spurwing_dpd_eco1``
+     - 313.1 / 230.4 / 184.2
+     - 304.5 / 228.9 / 186.1
+     - 376.8 / 277.7 / 221.7
+     - +18.0 / +15.0
+     - +29.9 / +26.7 (loopback)
+   * - ``spurwing_dpd_1g2``
+     - 309.1 / 230.3 / 185.8
+     - 314.2 / 234.1 / 188.5
+     - 355.4 / 262.2 / 210.0
+     - +12.9 / +11.2
+     - +25.1 / +31.3 (loopback, band A)
+

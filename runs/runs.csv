@@ -44,3 +44,8 @@ speed_grade_verdict_trim,sign-off,2,2950ab5,65277,,9756,10909.3,23.4,0,9.5,0,0,4
 speed_grade_release_trim,sign-off,2,2950ab5,65277,,9756,10909.3,23.4,0,9.5,0,0,4.4,signoff run --release on the verdict layout with the clock trim: SIGNOFF FAIL 27 passed; coverage 98.92/97.43% and mutants 29 of 30 and 17 of 20 meet their bars with the design's own bench alone and fail only on their pending rows; record 19 of 19
 speed_grade_release_commit,sign-off,2,bd2d46a,65277,,9756,10909.3,23.4,0,9.5,0,0,4.4,make signoff LEVEL=spurwing_dpd_1g2 from a clean clone of the release 1.4 commit: SIGNOFF OPEN 26 passed as the verdict run at 2950ab5; final DEF byte-identical; hold report identical with every clock mean within 3.1 ps; own checks 7 of 7; views PASS
 eco1_release_1_4_final_commit,sign-off,2,bd2d46a,60949,,8820,9740.9,33.8,0,6.9,0,0,15.2,make signoff LEVEL=spurwing_dpd_eco1 from a clean clone of the release 1.4 commit bd2d46a: SIGNOFF PASS 30 passed; own checks 7 of 7; views PASS; netlist bench 8 of 8; final layout equal to the release 1.3 digest and the rebuilt spurwing_dpd to the release 1.2 digest
+m3_mended_first,sign-off,3,c82156b,,,,,,,,0,0,,make signoff LEVEL=spurwing_dpd_m3 on the first layout of the mended RTL (working checkout): electrical failed (slew 0.384 ns at SS on eight pins of a scan enable net against 0.32); the flow's ECO saw no slew with scan_en constant; run stopped and the ECO stage mended
+m3_mended_second,sign-off,3,c82156b,,,,,,,,0,0,20.6,make signoff LEVEL=spurwing_dpd_m3 after the scan enable slew repair: SIGNOFF PASS 28 passed; own clock tree check failed with clk_dp insertion 358.6 ps at SS against 350 ps (skew 62.1 ps); the ECO stage gained the insertion trim
+dpd_mended,sign-off,2,c82156b,60152,60016,8825,9699.7,35.2,0,6.8,0,0,14.3,make signoff LEVEL=spurwing_dpd from an empty build/ in the working checkout: SIGNOFF PASS 28 passed; own checks 7 of 7; four-state reset check and views PASS; hold report +7.5 ps; seed 12
+eco1_mended,sign-off,2,c82156b,61744,61628,8826,9831.4,33.8,0,6.1,0,0,14.5,make signoff LEVEL=spurwing_dpd_eco1 laid out as a whole from the patched sources: SIGNOFF PASS 28 passed; own checks 7 of 7; four-state reset check and views PASS; hold report +6.9 ps; locked bench on the final netlist 8 of 8; seed 1
+speed_grade_mended,sign-off,2,c82156b,65337,65176,9762,10876.7,30.5,0,8.4,0,0,2.2,make signoff LEVEL=spurwing_dpd_1g2: SIGNOFF PASS 28 passed with coverage and mutants; own checks 7 of 7; four-state reset check and views PASS; the hold report stopped on sign-off's parasitics older than an identical rebuild and met on a parasitics run of the same layout (+9.1 ps; every clock mean within 4.0 ps of release 1.2's); hold loss 5.84 ps under the 9 ps floor
