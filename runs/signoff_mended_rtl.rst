@@ -107,16 +107,17 @@ time.
      - SIGNOFF PASS, 28 passed
      - 7 of 7
      - PASS, PASS
-     - met on a parasitics run of the same layout, +9.1 ps, hold buffers 2.18%, every mean within 4.0 ps of release
-       1.2's
-     - exit 2, 2,404 s: the ECO and finishing stages were rebuilt after the sign-off run (byte-identical final DEF,
-       sha256 74687ea3), and the hold report then refused sign-off's parasitics as older than the layout
+     - met, +9.1 ps, hold buffers 2.18%, every mean within 4.0 ps of release 1.2's
+     - first run exit 2, 2,404 s: the ECO and finishing stages were rebuilt after the sign-off run (byte-identical
+       final DEF, sha256 74687ea3), and the hold report then refused sign-off's parasitics as older than the layout;
+       second run exit 0, 1,711 s, with the same verdict and figures
 
 The verdict line of each whole run is "SIGNOFF PASS LEVEL: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults, record". ``signoff run signoff/spurwing_dpd_1g2.toml --only parasitics`` in a folder of its own gave sign-off's
-extraction of the same layout again, on which ``make hold-report`` met and ``make hold-loss`` read a largest loss of
-5.84 ps against the floor of 9 ps. ``.ci/run`` passed on a clean clone of 6bbef61 in 1,074 s, with the early sign-off
-of ``spurwing_dpd_eco1`` on its placed DEF ("SIGNOFF PARTIAL spurwing_dpd_eco1 (not signed off): 5 passed").
+faults, record". Between the two runs of ``spurwing_dpd_1g2``, ``signoff run signoff/spurwing_dpd_1g2.toml --only
+parasitics`` in a folder of its own gave sign-off's extraction of the same layout, on which the hold report met with
+the same figures. ``make hold-loss`` on the second run read a largest loss of 5.84 ps against the floor of 9 ps.
+``.ci/run`` passed on clean clones of 6bbef61 in 1,074 s and of 68c554c in 1,200 s, with the early sign-off of
+``spurwing_dpd_eco1`` on its placed DEF ("SIGNOFF PARTIAL spurwing_dpd_eco1 (not signed off): 5 passed").
 
 Not run: ``make signoff`` from a clean clone of a commit, ``signoff run --release`` on these layouts, and the worst
 paths by unit (``make worst-paths``).

@@ -36,22 +36,22 @@ cannot take RTL changes of the units that it shares with `spurwing_dpd`; that ch
 (`flow/eco1.mk`, floorplan document, section "Metal-only change"). The locked testbench's `workload` window now
 opens at a rising clk_dp edge, so the speed grade's coverage and mutants pass, and the pending list is empty. The
 figures below come from these runs, in the working checkout at commit 6bbef61, whose flow, RTL and configurations are
-those of this commit; `.ci/run` passed on a clean clone of 6bbef61 in 1,074 s.
+unchanged by later commits; `.ci/run` passed on clean clones of 6bbef61 (1,074 s) and 68c554c (1,200 s, beside a
+sign-off).
 
 | level | `signoff run` (whole run) | own checks | four-state reset | views | hold report | `make signoff` |
 |---|---|---|---|---|---|---|
 | `spurwing_dpd` | SIGNOFF PASS, 28 passed | 7 of 7 | PASS | PASS | met, +7.5 ps | exit 0 (1,473 s) |
 | `spurwing_dpd_m3` | SIGNOFF PASS, 28 passed | 7 of 7 | PASS | PASS | met, +7.0 ps | exit 0 (1,475 s) |
 | `spurwing_dpd_eco1` | SIGNOFF PASS, 28 passed | 7 of 7 | PASS | PASS | met, +6.9 ps | exit 0 (1,744 s), locked bench on the final netlist 8 of 8 |
-| `spurwing_dpd_1g2` | SIGNOFF PASS, 28 passed | 7 of 7 | PASS | PASS | met, +9.1 ps, every clock mean within 4.0 ps of release 1.2's | exit 2, see below (2,404 s) |
+| `spurwing_dpd_1g2` | SIGNOFF PASS, 28 passed | 7 of 7 | PASS | PASS | met, +9.1 ps, every clock mean within 4.0 ps of release 1.2's | exit 0 (1,711 s), second run at 68c554c, see below |
 
 Each whole run gives "SIGNOFF PASS LEVEL: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record". `make signoff LEVEL=spurwing_dpd_1g2` rebuilt its ECO and finishing stages after its sign-off run, because a
-later commit had changed the ECO script (in a part that this level does not set); the rebuilt final DEF is
-byte-identical to the one that sign-off judged (sha256 74687ea3), but the hold report then refused sign-off's
-parasitics as older than the layout and stopped. It passed on sign-off's extraction of the same layout, made again by
-`signoff run --only parasitics` in a folder of its own, which also gave the hold-loss check (largest loss 5.84 ps
-against the floor of 9 ps).
+record". The first `make signoff LEVEL=spurwing_dpd_1g2` (2,404 s) rebuilt its ECO and finishing stages after its
+sign-off run, because a later commit had changed the ECO script in a part that this level does not set. The rebuilt
+final DEF is byte-identical to the one that sign-off judged (sha256 74687ea3), but the hold report then refused
+sign-off's parasitics as older than the layout and stopped. The second run, on the same layout, passed every step
+with the same figures, and `make hold-loss` read a largest loss of 5.84 ps against the floor of 9 ps.
 
 | target (specification) | limit | `spurwing_dpd` | `spurwing_dpd_m3` | `spurwing_dpd_eco1` | `spurwing_dpd_1g2` |
 |---|---|---|---|---|---|
@@ -117,7 +117,6 @@ Open, and noticed:
 
 - `make signoff` was not run from a clean clone of the final commit; the runs above were made in the working checkout
   at 6bbef61, from an empty `build/`. No `signoff run --release` was made on these layouts.
-- The speed grade's `make signoff` stopped at the hold report's date guard after an identical rebuild (above).
 - `spurwing_dpd`'s mean clk_dp arrival is 4.8 to 5.3 ps earlier than release 1.2's at every corner, with no limit on
   this level; the neighbour balances to the means in its hold report. The integration notes' detailed figures (pin
   positions, gate timing, spare lists, port tables) are those of release 1.2's and 1.4's layouts, except the section
