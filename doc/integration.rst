@@ -8,13 +8,13 @@ place, connect, time and power the block. The ports and their behaviour are spec
 the floorplan and power grid in the floorplan document.
 
 Every level was laid out again for the mends of seven RTL faults. The clock arrivals and port holds of those layouts,
-which the neighbour balances to, are in section "Layouts of the mended RTL". Unless another figure names another
-source, it was measured on the routed layout of the level's release 1.2 verdict run, with that run's extracted
-parasitics. The release 1.2 verdict run of a level is a whole sign-off with ``make signoff``,
-from a clean clone at commit acd348c (run record "Release 1.2"). A first verdict run, in a working checkout at commit
-30fe5c8, had a fault in the clock tree that it did not find (section "Known weaknesses and open items"). A figure that
-still comes from that run says so. The timing figures come from the hold report (``make hold-report``) of the run,
-which times each mode and corner in a session of its own.
+which the neighbour balances to, are in section "Layouts of the mended RTL". Unless a figure names another source, it
+was measured on the routed layout of the level's release 1.2 verdict run, with that run's extracted parasitics. The
+release 1.2 verdict run of a level is a whole sign-off with ``make signoff``, from a clean clone at commit acd348c (run
+record "Release 1.2"). A first verdict run, in a working checkout at commit 30fe5c8, had a fault in the clock tree that
+it did not find (section "Known weaknesses and open items"). A figure that still comes from that run says so. The timing
+figures come from the hold report (``make hold-report``) of the run, which times each mode and corner in a session of
+its own.
 
 Instancing
 ----------
