@@ -36,8 +36,8 @@ cannot take RTL changes of the units that it shares with `spurwing_dpd`; that ch
 (`flow/eco1.mk`, floorplan document, section "Metal-only change"). The locked testbench's `workload` window now
 opens at a rising clk_dp edge, so the speed grade's coverage and mutants pass, and the pending list is empty. The
 figures below come from these runs, in the working checkout at commit 6bbef61, whose flow, RTL and configurations are
-unchanged by later commits; `.ci/run` passed on clean clones of 6bbef61 (1,074 s) and 68c554c (1,200 s, beside a
-sign-off).
+unchanged by later commits; `.ci/run` passed on clean clones of 6bbef61 (1,074 s), 68c554c (1,200 s, beside a
+sign-off) and 61d535c (1,178 s, beside a release run).
 
 | level | `signoff run` (whole run) | own checks | four-state reset | views | hold report | `make signoff` |
 |---|---|---|---|---|---|---|
@@ -116,7 +116,9 @@ Closed since release 1.4:
 Open, and noticed:
 
 - `make signoff` was not run from a clean clone of the final commit; the runs above were made in the working checkout
-  at 6bbef61, from an empty `build/`. No `signoff run --release` was made on these layouts.
+  at 6bbef61, from an empty `build/`. Of the release runs, only the speed grade's was made on these layouts:
+  "SIGNOFF PASS spurwing_dpd_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults" (record 19 of
+  19, 1,662 s).
 - `spurwing_dpd`'s mean clk_dp arrival is 4.8 to 5.3 ps earlier than release 1.2's at every corner, with no limit on
   this level; the neighbour balances to the means in its hold report. The integration notes' detailed figures (pin
   positions, gate timing, spare lists, port tables) are those of release 1.2's and 1.4's layouts, except the section
