@@ -51,3 +51,5 @@ eco1_mended,sign-off,2,c82156b,61744,61628,8826,9831.4,33.8,0,6.1,0,0,14.5,make 
 speed_grade_mended,sign-off,2,c82156b,65337,65176,9762,10876.7,30.5,0,8.4,0,0,2.2,make signoff LEVEL=spurwing_dpd_1g2: SIGNOFF PASS 28 passed with coverage and mutants; own checks 7 of 7; four-state reset check and views PASS; the hold report stopped on sign-off's parasitics older than an identical rebuild and met on a parasitics run of the same layout (+9.1 ps; every clock mean within 4.0 ps of release 1.2's); hold loss 5.84 ps under the 9 ps floor
 speed_grade_mended_second,sign-off,2,c82156b,65337,65176,9762,10876.7,30.5,0,8.4,0,0,2.2,make signoff LEVEL=spurwing_dpd_1g2 again on the same layout at 68c554c: SIGNOFF PASS 28 passed; own checks 7 of 7; four-state reset check and views PASS; hold report +9.1 ps with every clock mean within 4.0 ps of release 1.2's; exit 0 in 1711 s
 speed_grade_mended_release,sign-off,2,c82156b,65337,65176,9762,10876.7,30.5,0,8.4,0,0,2.2,signoff run --release on the speed grade's layout of the mended RTL: SIGNOFF PASS 29 passed; record 19 of 19; 1662 s
+dpd_mended_release,sign-off,2,c82156b,60152,60016,8825,9699.7,35.2,0,6.8,0,0,14.3,signoff run --release on spurwing_dpd's layout of the mended RTL: SIGNOFF PASS 29 passed; record 19 of 19; 1036 s
+eco1_mended_release,sign-off,2,c82156b,61744,61628,8826,9831.4,33.8,0,6.1,0,0,14.5,signoff run --release on spurwing_dpd_eco1's layout of the mended RTL: SIGNOFF PASS 29 passed; record 19 of 19; 1130 s

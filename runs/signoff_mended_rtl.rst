@@ -119,9 +119,10 @@ the same figures. ``make hold-loss`` on the second run read a largest loss of 5.
 ``.ci/run`` passed on clean clones of 6bbef61 in 1,074 s and of 68c554c in 1,200 s, with the early sign-off of
 ``spurwing_dpd_eco1`` on its placed DEF ("SIGNOFF PARTIAL spurwing_dpd_eco1 (not signed off): 5 passed").
 
-``signoff run signoff/spurwing_dpd_1g2.toml --release`` on the speed grade's layout, in a folder of its own, gave
-"SIGNOFF PASS spurwing_dpd_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults" in 1,662 s, with
-its record check 19 of 19 against ``runs/signoff.csv``.
+``signoff run signoff/LEVEL.toml --release`` on the same layouts, each in a folder of its own and one at a time, gave
+"SIGNOFF PASS LEVEL: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults", with the record check 19 of
+19 against ``runs/signoff.csv``, for ``spurwing_dpd_1g2`` (1,662 s), ``spurwing_dpd`` (1,036 s) and
+``spurwing_dpd_eco1`` (1,130 s).
 
-Not run: ``make signoff`` from a clean clone of a commit, the release runs of the other three levels, and the worst
-paths by unit (``make worst-paths``).
+Not run: ``make signoff`` from a clean clone of a commit, the release run of ``spurwing_dpd_m3``, and the worst paths
+by unit (``make worst-paths``).

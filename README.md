@@ -116,9 +116,9 @@ Closed since release 1.4:
 Open, and noticed:
 
 - `make signoff` was not run from a clean clone of the final commit; the runs above were made in the working checkout
-  at 6bbef61, from an empty `build/`. Of the release runs, only the speed grade's was made on these layouts:
-  "SIGNOFF PASS spurwing_dpd_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults" (record 19 of
-  19, 1,662 s).
+  at 6bbef61, from an empty `build/`. `signoff run --release` on these layouts gave "SIGNOFF PASS LEVEL: 29 passed;
+  not applicable: frozen, antenna, rebuilt, levels, faults" (record 19 of 19) for `spurwing_dpd_1g2` (1,662 s),
+  `spurwing_dpd` (1,036 s) and `spurwing_dpd_eco1` (1,130 s); `spurwing_dpd_m3` had no release run.
 - `spurwing_dpd`'s mean clk_dp arrival is 4.8 to 5.3 ps earlier than release 1.2's at every corner, with no limit on
   this level; the neighbour balances to the means in its hold report. The integration notes' detailed figures (pin
   positions, gate timing, spare lists, port tables) are those of release 1.2's and 1.4's layouts, except the section
