@@ -901,15 +901,6 @@ after a shift is whatever the chain left there, until ``rst_dp_n`` or a write of
 
 Known weaknesses of the speed grade:
 
-* The locked testbench's run ``workload`` counts 3,999 valid DAC samples in its window of 4,000 cycles at 0.833 ns in
-  the Verilator form, and 4,000 in the event-driven form, the other way round from 0.941 ns. The window opens at a
-  clk_ring edge, which falls in either phase of clk_dp, and the scoreboard counts at falling edges of clk_dp, so the
-  count depends on the clock period and on the ring cycle in which an access is answered. No sample is lost: the
-  scoreboard compares ``dac_valid`` in every cycle without error (run record "Benches at 0.833 ns"). The RTL does not
-  race. A chip-level simulation that counts output samples should open its window at a clk_dp edge. The level's main
-  bench, the mute's patched copy, does so; sign-off's coverage and mutants checks run the locked bench unchanged and
-  stop on that run, so they stand open for this level (pending list), while the same checks without that one run
-  pass their bars (run record "Release 1.4").
 * 26 registers have a constant D pin: 20 sum or carry bits of recoded products whose operands never take their full
   range (the envelope squares and three of the trainer's factors), and 6 in released units.
 

@@ -730,10 +730,10 @@ Outcomes where requests meet
 DAC mute of spurwing_dpd_eco1
 -----------------------------
 
-The level ``spurwing_dpd_eco1`` is ``spurwing_dpd`` with a DAC mute, made in the metal layers alone. The instrument
-blanks the channel's output with it while it retunes or reconfigures, and the converter interface and the engine keep
-running. Everything else in this document holds for it unchanged: the ports, the latency of 16, the pipeline,
-``PD_ENABLE``, the table sets, the frame timer and every other register and field. In ``spurwing_dpd`` and
+The level ``spurwing_dpd_eco1`` is ``spurwing_dpd`` with a DAC mute. The instrument blanks the channel's output with
+it while it retunes or reconfigures, and the converter interface and the engine keep running. Everything else in this
+document holds for it unchanged: the ports, the latency of 16, the pipeline, ``PD_ENABLE``, the table sets, the frame
+timer and every other register and field. In ``spurwing_dpd`` and
 ``spurwing_dpd_m3`` bits 3 and 4 of ``COMMAND`` are ignored and bit 9 of ``STATUS`` reads 0.
 
 .. list-table::
@@ -821,8 +821,8 @@ after the write's answer sees the new value.
    * - ``rst_lb_n`` or ``rst_ring_n``
      - ``DAC_MUTED`` keeps its value.
    * - scan shift
-     - The mute register is not on a scan chain, so its state after shift is unknown until a ``rst_dp_n`` reset or an
-       ``UNMUTE``.
+     - The mute register is on a scan chain, so after a shift it holds what the chain left in it until a ``rst_dp_n``
+       reset or an ``UNMUTE`` write.
 
 Speed grade spurwing_dpd_1g2
 ----------------------------
@@ -844,8 +844,4 @@ register file. After a scan shift it holds what the chain left in it until a ``r
 ``UNMUTE`` write.
 
 The level is specified by two testbenches, both at its own periods: the mute's patched testbench of
-``spurwing_dpd_eco1``, which is its main testbench, and the locked testbench, unchanged, beside it. The locked
-testbench's ``workload`` run opens its counting window at a ``clk_ring`` edge and counts at falling ``clk_dp`` edges,
-so at 0.833 ns it counts 3,999 valid samples in 4,000 cycles although ``dac_valid`` is 1 in every cycle (run record
-"Benches at 0.833 ns"). That run stays a listed miss, and the patched testbench, whose window starts at a rising
-``clk_dp`` edge, counts 4,000.
+``spurwing_dpd_eco1``, which is its main testbench, and the locked testbench, unchanged, beside it.

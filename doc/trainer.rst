@@ -114,7 +114,9 @@ Initial state, ceiling and overflow
 
 After ``rst_dp_n`` and at each ``P_REINIT`` the trainer writes ``P = TRAIN_P_INIT x I`` and ``w_0 = 1`` (``2^28``,
 the linear element of tap 0) with every other weight 0, so that a refill from untrained weights gives a gain of one.
-``P_READY`` is 0 until all entries are written, which takes less than 32 cycles.
+``P_READY`` is 0 until all entries are written. The writes start once the update pass in flight and the writes of an
+earlier ``P_REINIT`` have ended, so ``P_READY`` returns to 1 within 32 cycles of a reset or of a ``P_REINIT`` that meets
+neither, and within 73 cycles (38 at two taps) of any ``P_REINIT`` (run record "P_READY after P_REINIT").
 
 If a diagonal entry written in pass 3 is at least ``TRAIN_P_CEILING``, both compared as signed Q12.20 numbers, the whole
 next update, which may belong to the next training cycle, runs with lambda = 1 in the gain, in P and in the weights

@@ -105,6 +105,8 @@ Closed since release 1.4:
   rows X1 to X7).
 - The interface and trainer specifications give the skip law as 16 + 6k cycles and settle thirteen points that a
   reader could not settle from them.
+- The trainer specification bounds `P_READY` after a `P_REINIT` that meets an update pass: 73 cycles, 38 at two taps
+  (run record "P_READY after P_REINIT"); the interface document no longer calls the mute's level a metal-only change.
 - The locked testbench's `workload` window opens at a rising clk_dp edge; the speed grade's coverage and mutants pass,
   and the pending list is empty.
 - `spurwing_dpd_eco1` is laid out as a whole; CI places it and runs the early sign-off on its placed DEF, as for the
